@@ -1,0 +1,24 @@
+// ============================================================================
+// ICGx1_ASAP7_75t_L.sv    Simulation model of the kit's clock gate cell
+// ============================================================================
+
+// Latch open while CLK is low, as the cell's Liberty states, so an enable
+// that changes after the rising edge affects only the next pulse.
+module ICGx1_ASAP7_75t_L (
+    input  logic CLK,
+    input  logic ENA,
+    input  logic SE,
+    output logic GCLK
+);
+
+    logic enable_latched;
+
+    always_latch begin
+        if (!CLK) begin
+            enable_latched = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule

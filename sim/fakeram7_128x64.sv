@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram7_128x64.sv    Simulation model of the 128x64 single-port SRAM
+// ============================================================================
+
+// Pins and timing follow the macro's LEF and Liberty: every input is sampled
+// at the rising edge of clk and rd_out changes after that edge. A write does
+// not update rd_out, and rd_out holds its value between reads.
+module fakeram7_128x64 (
+    input  logic        clk,
+    input  logic        ce_in,
+    input  logic        we_in,
+    input  logic [6:0]  addr_in,
+    input  logic [63:0] wd_in,
+    output logic [63:0] rd_out
+);
+
+    logic [63:0] memory [0:127];
+
+    always_ff @(posedge clk) begin
+        if (ce_in && we_in) begin
+            memory[addr_in] <= wd_in;
+        end
+        if (ce_in && !we_in) begin
+            rd_out <= memory[addr_in];
+        end
+    end
+
+endmodule
