@@ -51,10 +51,9 @@ pos_valid             out    1       clk_mem    position beat valid
 pos_ready             in     1       clk_mem    binner ready
 pos_mask              out    2       clk_mem    elements in the beat (01 or 11)
 pos_data              out    256     clk_mem    two 128-bit elements
-vry0_valid..vry7_valid out   1       clk_shd    link beat valid
-vry0_data..vry7_data  out    128     clk_shd    one unpacked attribute
-vry0_credit..         in     1       clk_shd    one credit returned per cycle high
-vry7_credit
+vryN_valid            out    1       clk_shd    link beat valid (N = 0 to 7)
+vryN_data             out    128     clk_shd    one unpacked attribute
+vryN_credit           in     1       clk_shd    one credit returned per cycle high
 scan_en               in     1       both       scan shift enable
 scan_in               in     8       both       scan chain inputs
 scan_out              out    8       both       scan chain outputs
@@ -184,18 +183,18 @@ The byte address of an attribute of vertex ``i`` is
 attribute spans ``count + 1`` components of the format's size, except
 10-10-10-2, which always spans 4 bytes.
 
-======  ===============  =====  =============================================
-Format  Name             Bytes  Conversion of component c to FP32
-======  ===============  =====  =============================================
-0       UNORM8           1      c / 255
-1       SNORM8           1      max(c / 127, -1)
-2       UNORM16          2      c / 65535
-3       SNORM16          2      max(c / 32767, -1)
-4       FP16             2      exact, denormals normalized, NaN payload kept
-5       UNORM 10-10-10-2 4      x, y, z in bits 9:0, 19:10, 29:20 over 1023; w in 31:30 over 3
-6       FP32             4      unchanged
-7       reserved         4      as FP32
-======  ===============  =====  =============================================
+======  =================  =====  ==============================================================
+Format  Name               Bytes  Conversion of component c to FP32
+======  =================  =====  ==============================================================
+0       UNORM8             1      c / 255
+1       SNORM8             1      max(c / 127, -1)
+2       UNORM16            2      c / 65535
+3       SNORM16            2      max(c / 32767, -1)
+4       FP16               2      exact, denormals normalized, NaN payload kept
+5       UNORM 10-10-10-2   4      x, y, z in bits 9:0, 19:10, 29:20 over 1023; w in 31:30 over 3
+6       FP32               4      unchanged
+7       reserved           4      as FP32
+======  =================  =====  ==============================================================
 
 Every quotient is rounded to nearest, ties to even, which a repeating binary
 fraction never produces, so each result is the correctly rounded value.
@@ -310,12 +309,18 @@ links are kept, because the receivers were not reset.
 A reset of ``clk_shd`` alone aborts the deferred pass. The links and their
 credits are reset with the receivers. On the memory side the varying
 generator and the deferred grants are held, every deferred request already
-issued is dropped, and the write side of each staging buffer is reset.
-Deferred grants stay held until every slice has dropped all deferred
-requests from before the reset, so a one-bit epoch is enough whatever the L2
-latency. Deferred index beats that arrive after the reset are accepted and
-discarded until the next tile-start packet, from which the deferred pass
-resumes. The binning pass continues throughout.
+issued is dropped, and the write side of each staging buffer is reset. The
+deferred pass stays held until every slice has dropped all deferred requests
+from before the reset, so a one-bit epoch is enough whatever the L2 latency.
+While it is held, a deferred index beat or tile-start packet waits at the
+decoder, and the packets behind it wait too. After the hold, deferred index
+beats are discarded until the next tile-start packet, from which the deferred
+pass resumes. The binning pass continues throughout, except behind a waiting
+deferred packet.
+
+Every deferred pass begins with a tile-start packet. After any reset, deferred
+index beats are accepted and discarded until a tile-start packet has been
+accepted.
 
 The minimum length of each reset, in cycles of both clocks, is given in the
 specification.

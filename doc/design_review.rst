@@ -1,0 +1,133 @@
+.. ============================================================================
+.. design_review.rst    Faults found in the plan and their fixes
+.. ============================================================================
+
+=========================
+Kyanite-VAF Design Review
+=========================
+
+1. Scope
+========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+only faults that they could show. A second review of the plan and the
+requirements followed. No requirement was eased by either. The tables below
+give each failing case, its severity, the fix and the test or run that covers
+it. A test is named by its testbench run (``+test=NAME``); the protocol models
+are those of the Kyanite-VAF Design Specification, Section 7.
+
+2. First Review
+===============
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Two misses to one set one cycle apart both read the old tag row; the second write erases the first way's new tag and a later lookup hits the wrong line.
+     - high
+     - Tag rows are written whole from the newest copy of the other way (miss register or forwarding register); lookups compare against the copies; a lookup waits one cycle while the tag RAM is written.
+     - slice pipeline model; ``misses`` (back-to-back misses to one set from planar buffers)
+   * - 2
+     - A miss merges into an entry in the cycle its R beat is accepted; the merge lands in a freed or reallocated entry and the slice is never filled.
+     - high
+     - No merge from the cycle the beat is accepted; no reallocation until the cycle after the free; a lost match allocates a new entry.
+     - message model; ``misses`` (stride-12 positions shared between slices, delayed and reordered responses)
+   * - 3
+     - A miss finds one way pending and the other locked; stalling the slice blocks the replays that would free them.
+     - high
+     - The miss takes no way and waits in the replay queue; followers take no locks; replays win the RAM slot; the queue reserves the round trip.
+     - slice pipeline model (deadlock); ``misses`` (three lines per set in flight under slow responses)
+   * - 4
+     - A reset of clk_shd alone leaves the staging buffers at different points of a tile, so attribute order is lost on the links.
+     - high
+     - Each reset is synchronized into the other clock; the clk_shd reset aborts the deferred pass, which resumes at the next tile start; pointer synchronizers are held while either side is in reset; minimum lengths are specified.
+     - ``reset_shd``, ``reset_both``, ``reset_epoch``
+   * - 5
+     - axi_arvalid stays high for cycles after the L2 port's reset asserts.
+     - medium
+     - The handshake flip-flops take the port reset directly; ports reopen after every branch.
+     - AXI assertions of the testbench's L2 model, in ``reset_mem`` and ``reset_both``
+   * - 6
+     - Power-of-two strides reach 16 of 128 sets.
+     - medium
+     - Set index is line bits 6:0 XOR bits 13:7.
+     - ``layouts`` (hit rate of a power-of-two stride layout); reference model
+   * - 7
+     - The rate of 8 varyings per clk_shd cycle assumed one lookup per varying.
+     - high
+     - Kept line per pass and a two-line window; the conditions for 8.0 are specified.
+     - ``workload`` (FIGURE varyings_per_clk_shd); ``layouts`` (line-crossing rate, no bar)
+   * - 8
+     - With two position lanes and the reserve register the binner port is reached at edge 14.
+     - high
+     - Four position lanes; the multiply starts from the input register; edge 11, 12 for crossing.
+     - ``workload`` and ``layouts`` (FIGURE hit_latency_cycles, line-crossing positions, last index of a beat)
+   * - 9
+     - The deferred-pass latency had no measuring point.
+     - high
+     - The slice port is the result register in both passes; the crossing bound is specified.
+     - ``workload`` (FIGURE deferred_latency_clk_mem)
+   * - 10
+     - The miss path could not reach 32 bytes per clk_mem cycle.
+     - medium
+     - 32-byte misses with a half mask, 256-bit fills into line buffers, 32 entries.
+     - ``streaming`` (FIGURE miss_bytes_per_clk_mem)
+   * - 11
+     - Band routing demand at the top exceeds the M4 and M6 tracks of a 34 um band.
+     - medium
+     - One fill bus and one position pre-merge for each half; the band grows to about 45 um.
+     - top global route (next milestone)
+   * - 12
+     - Macro power in the IR check is about 44 mW per slice, not 11.5 mW.
+     - medium
+     - Locked figures kept; grids sized for 45 mW of macros per slice; figures marked as estimates.
+     - first full sign-off run at both levels (next milestone)
+   * - 13
+     - Setting the lane count by cell count can cost throughput.
+     - none
+     - The requirements accept 2 to 4 lanes; the rate follows the lane count.
+     - cell counts and the choice in the table of runs
+
+3. Second Review
+================
+
+The cases of the second review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - One kept line for both passes is replaced by a lookup of the other pass between two attributes of a vertex, so the second is built from the wrong line.
+     - high
+     - One kept line for each pass, updated only when a request of that pass completes in order.
+     - slice pipeline model; ``formats`` (crossing attributes with both passes interleaved)
+   * - 15
+     - Reads in flight across a cache invalidate put old data back into the cache.
+     - high
+     - The invalidate waits until every earlier lookup, miss register and queue entry has finished, then clears valid bits and kept lines.
+     - message model; ``config_inval`` (memory rewritten and invalidated while old reads are in flight)
+   * - 16
+     - Without reserved result space the two passes can deadlock through the shared slice pipelines.
+     - high
+     - A lookup is granted only after its result's place is reserved (merger entry or staging entry).
+     - ``backpressure`` (link 0 without credit until link 1 has delivered)
+   * - 17
+     - A one-bit epoch accepts an old deferred result after two clk_shd resets.
+     - high
+     - Deferred grants stay held after a clk_shd reset until every slice has dropped the older requests.
+     - ``reset_epoch`` (two clk_shd resets while a deferred read is held 300 cycles)

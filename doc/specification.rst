@@ -1,0 +1,340 @@
+.. ============================================================================
+.. specification.rst    Kyanite-VAF design specification
+.. ============================================================================
+
+================================
+Kyanite-VAF Design Specification
+================================
+
+1. Design
+=========
+
+Kyanite-VAF is the vertex attribute fetch and unpack unit of a tile-based
+GPU. It sits between primitive assembly and the shader cores, reads vertex
+attributes from memory over an AXI4 read port to the GPU L2 and converts them
+to four-component FP32 values. In the binning pass it fetches each vertex's
+position and streams two positions per ``clk_mem`` cycle to the binner. In the
+deferred pass it fetches the varyings of the vertices that land in each
+visible tile and delivers eight varyings per ``clk_shd`` cycle over eight
+credit links. Both passes can run at once and share the caches.
+
+The block is built in ASAP7 as two levels. The top level ``kyanite_vaf`` holds
+the shared units and eight instances of one hardened slice,
+``kyanite_vaf_slice``. Slice ``s`` serves every vertex whose index has
+``index[2:0] == s``, so a vertex is always cached in the same slice and its
+varyings always leave on link ``s``. The ports, packets and stream order are
+specified in the Kyanite-VAF Interface.
+
+The main targets are listed below. They are the customer's and are never
+relaxed.
+
+=====================================  ===========================================
+Target                                 Value
+=====================================  ===========================================
+clk_mem                                1.4 GHz (714 ps), setup / hold uncertainty 20 / 8 ps
+clk_shd                                1.1 GHz (909 ps), asynchronous, 25 / 8 ps
+Timing corners                         SS 0.63 V 100 C with 5% OCV for setup; hold also at FF
+Scan shift                             200 MHz on both clocks
+Hit latency                            at most 13 clk_mem cycles, accepted index to slice port
+Position rate                          2 per clk_mem cycle on hits
+Varying rate                           8 per clk_shd cycle on hits (4 unpack lanes)
+Size estimate                          34,000 cells per slice, 32,000 at the top
+Memories                               56 macros: 40 fakeram7_128x64, 16 fakeregfile_128x64
+SLVT share                             at most 35% of the cells at each level
+Slice utilization                      63%
+Channels between slices                at most 12 um
+Layers                                 slice M1-M6; top M1-M7; M8, M9 power only
+Static IR drop                         3% in all, shared 1.0% slice and 2.0% top
+=====================================  ===========================================
+
+The withdrawn single-port shape ``fakeram_256x128`` is removed from the macro
+list by the kit setup at build time and is never instanced at any level.
+
+2. Clocks, Resets and Modes
+===========================
+
+2.1 Clocks
+----------
+
+The block has two asynchronous clocks. ``clk_mem`` runs the top units, the AXI
+port, the slices' caches and unpack pipelines and the write side of every
+staging buffer. ``clk_shd`` runs the read side of the staging buffers and the
+varying links. The shader cores scale ``clk_shd``, so no phase or frequency
+relation between the clocks is assumed.
+
+Signals cross between the clocks at three places only, listed below. Every
+crossing goes through a two-stage synchronizer wrapper.
+
+==========================  ===================  ================================================
+Crossing                    Direction            Scheme
+==========================  ===================  ================================================
+Staging write pointer       clk_mem to clk_shd   Gray code, two-stage synchronizer
+Staging read pointer        clk_shd to clk_mem   Gray code, two-stage synchronizer
+Each reset                  both                 two-stage synchronizer of the other clock's reset
+==========================  ===================  ================================================
+
+The staging data itself crosses inside the two-clock register file and is read
+only after its write pointer has been synchronized, so it is stable when read.
+
+2.2 Modes
+---------
+
+The block has two modes. In ``func`` both clocks run at their targets and
+``scan_en`` is 0. In ``shift`` both clock pins run at 200 MHz and ``scan_en``
+is 1. Every flip-flop is a scan flip-flop, stitched into chains that hold one
+clock domain each. The slice has four chains (three on ``clk_mem``, one on
+``clk_shd``) and the top has eight (six on ``clk_mem``, two on ``clk_shd``),
+each of which passes through the top's own flip-flops and the matching slice
+chains. Clock gates are ICG cells behind a wrapper, with the test enable tied
+to ``scan_en``.
+
+2.3 Resets
+----------
+
+Each clock has its own active-low synchronous reset, ``rst_mem_n`` and
+``rst_shd_n``, asserted and released on edges of its own clock. Every
+flip-flop has a synchronous reset or none. The flip-flops that drive a
+handshake at a top-level port take the reset input directly, so they are low
+from the first edge at which the reset is sampled. The rest of the logic takes
+the reset through registered branches, one per slice and one for the top's
+own units, and each port stays closed after release until every branch
+behind it has left reset. ``rst_mem_n`` is also the AXI interface reset, so no
+read is outstanding across it.
+
+Each reset is carried into the other clock through a two-stage synchronizer,
+in the top for the top's own logic and in each slice for the slice's logic.
+The effect of each reset alone is given in the Kyanite-VAF Interface,
+Section 6.3. The pointer synchronizers of a staging buffer are held in reset
+whenever either side is in reset, so a pointer that returns to zero is never
+sampled half-changed. When both resets are asserted, the sides may enter and
+leave reset in any order: the staging buffer is empty and both pointers are
+zero once both have been held for the minimum length.
+
+Each reset must be held low for at least 16 cycles of its own clock and at
+least 16 cycles of the other clock. The longest chain that a reset must clear
+is its port branch register, the slice branch register, the two synchronizer
+stages into the other clock and that clock's branch register, which is five
+cycles of the slower clock. The minimum of 16 cycles of both clocks covers it
+with a margin for the case in which the other clock is the slower one.
+
+3. Top-Level Units
+==================
+
+The top-level units are listed below in data-flow order.
+
+=====================  ========================================================================
+Unit                   Function
+=====================  ========================================================================
+Command decoder        Splits the index stream into binning beats, deferred beats, configuration
+                       and control packets; holds the two descriptor tables of 16 attributes.
+Position generator     Four lanes, so every index of a binning beat gets its address in one cycle.
+Varying generator      One attribute walker and address datapath for each slice, so each slice
+                       can get one deferred lookup per cycle.
+Dual-pass arbiter      Grants each slice one lookup per cycle, position or varying, alternating
+                       when both wait, and only with the result's place reserved.
+Deferred fetch queue   32 entries of 32-byte blocks; merges misses from any slice; one AXI read
+                       per entry with ``arid`` equal to the entry number.
+Return router          Takes R beats in any ID order and broadcasts each with its waiter mask on
+                       one fill bus for each half of the die.
+Position merger        Restores stream order from the per-slice results, with one pre-merge for
+                       each half of the die and the final merge at the binner port.
+=====================  ========================================================================
+
+The west half holds slices 0, 1, 4 and 5, and the east half slices 2, 3, 6
+and 7.
+
+3.1 Address Generation
+----------------------
+
+The address of an attribute of vertex ``i`` is
+``base + i * stride + offset`` modulo 2^40. The index fields of a beat are at
+fixed places, so the 32 by 12 bit multiply starts from the input register
+while the packet kind is decoded beside it. The add and the split into the
+16-byte line, the first byte and the crossing flag follow in the next cycle.
+An attribute crosses a line when its first byte plus its size exceeds 16. It
+never spans more than two lines, since the largest attribute is 16 bytes.
+
+3.2 Arbitration and Result Reservation
+--------------------------------------
+
+Every lookup is granted only after the place of its result has been reserved:
+a position merger entry for a binning lookup and a staging buffer entry for a
+deferred lookup. The shared pipeline of a slice therefore never waits for a
+consumer, and a stalled binner or link never blocks the other pass. A slice's
+``req_ready`` carries its deferred reservation and its replay-queue room; the
+top holds the position merger's reservation itself.
+
+3.3 Deferred Fetch Queue
+------------------------
+
+A slice has four miss registers, so the block has 32, and the queue has one
+entry for each. An entry is therefore always free when a miss arrives. A new
+miss is compared against every entry in one cycle and merged into, or
+allocated, in the next. The address register that feeds the 32 comparators is
+replicated, and the entry written and the entry freed in the cycle before are
+forwarded into the compare. An entry accepts no merge from the cycle its R
+beat is accepted and is not allocated again until the cycle after it is
+freed. A miss whose match is lost this way allocates a new entry.
+
+With 32 entries of 32 bytes in flight, the AXI port runs at its full rate of 32
+bytes per ``clk_mem`` cycle (44.8 GB/s, matching 5,600 MT/s on a 64-bit
+LPDDR5 channel) for an L2 round trip of up to 32 cycles.
+
+4. Slice
+========
+
+Each slice holds a two-way vertex cache, the unpack pipeline and a staging
+buffer. Its memories are listed below.
+
+===============  ===================  =====  =============================================
+Role             Macro                Count  Organization
+===============  ===================  =====  =============================================
+Tag RAM          fakeram7_128x64      1      row = set; bits 31:0 way 0, bits 63:32 way 1
+Data RAM         fakeram7_128x64      4      RAM 2w+b is way w, bank b; a line is banks 1 and 0
+Staging buffer   fakeregfile_128x64   2      128 entries of 128 bits; bits 63:0 and 127:64
+===============  ===================  =====  =============================================
+
+4.1 Cache
+---------
+
+The cache line is 16 bytes. There are 128 sets of two ways, 4 KiB in all. The
+set index is the line address bits 6:0 exclusive-ORed with bits 13:7, so that
+power-of-two strides, which advance by eight vertices in each slice, use every
+set. A tag entry holds line address bits 35:7 in bits 28:0 and the poison bit
+in bit 29; bits 31:30 are zero. Valid, pending and lock state and the
+replacement bit are held in flip-flops, so that a reset or an invalidate
+clears the cache in one cycle.
+
+The tag RAM and the four data RAMs are read in the same cycle. The cycle after
+the access carries the tag compare, the way and bank multiplexer and the
+window register. The tag RAM has no write mask, so a tag row is always written
+whole. The other way's half comes from the newest copy of that set's tags,
+which is in a miss register while that way is pending and in a two-entry
+forwarding register just after a write. Every lookup compares against those
+copies as well as the RAM row, and a lookup is held for one cycle while the
+tag RAM is written.
+
+4.2 Misses, Fills and Replay
+----------------------------
+
+A miss allocates one of four miss registers, marks the victim way pending and
+sends the 32-byte block and its miss register number to the fetch queue. A
+miss that finds both ways of its set pending or locked takes no way yet. It
+leaves the pipeline into the replay queue like any other waiting request, so
+the pipeline never stalls on a full set. A line that a miss register serves
+stays locked until every request waiting on it has replayed. Requests behind a
+waiting request take no locks and repeat their lookup when they replay, and
+replays win the RAM slot over new lookups.
+
+A fill beat names the miss registers that it completes. Each takes its
+16-byte half into its own line buffer, so a fill never waits, and the line is
+then written 128 bits per cycle into both banks of its way. An error response
+sets the line's poison bit.
+
+4.3 Kept Lines
+--------------
+
+The slice keeps the last line read by each pass: its address, data and poison
+bit. A kept line is updated only when a request of its pass completes in
+order, never when a request that will wait or replay reads the RAM. An
+attribute whose first line is the kept line of its pass needs no RAM read for
+that line, so consecutive attributes of a vertex in one line, and an attribute
+that continues into the next line, need one lookup each. Keeping one line for
+each pass means that a lookup of the other pass between two attributes cannot
+replace the line that the second attribute continues from.
+
+4.4 Unpack and Staging
+----------------------
+
+The extractor takes the attribute's bytes from a 32-byte window of its first
+line and the next. The unpack pipeline converts ``UNPACK_LANES`` components per
+``clk_mem`` cycle, so an attribute of ``n`` components takes
+``ceil(n / UNPACK_LANES)`` cycles. The conversions are given in the Kyanite-VAF
+Interface, Section 4.2. Binning results leave the slice on its ``res_`` port.
+Deferred results are written to the staging buffer, whose Gray-coded pointers
+cross between the clocks through two-stage synchronizers. The ``clk_shd`` side
+sends one beat per cycle on the slice's link while it holds a credit.
+
+5. Latency and Throughput
+=========================
+
+5.1 Hit Pipeline
+----------------
+
+The hit path is one pipeline for both passes up to the slice's result
+register. Edge 0 is the ``clk_mem`` edge at which ``idx_valid`` and
+``idx_ready`` are both high. The stages are listed below.
+
+=====  ============================================  =====  ============================================
+Edge   Register                                      Edge   Register
+=====  ============================================  =====  ============================================
+0      index input                                   6      window (tag compare, way and bank mux)
+1      address multiply, packet decode               7      extract and align
+2      address add, line split                       8      unpack 1
+3      arbiter grant, dispatch                       9      unpack 2, slice result register
+4      slice input; RAM address launched             10     position pre-merge
+5      RAM access                                    11     binner port register
+=====  ============================================  =====  ============================================
+
+The unpacked attribute is at the slice's result register at edge 9, which is
+the slice port of the hit-latency requirement. In the binning pass that
+register drives the slice's ``res_`` port and a position reaches the binner
+port at edge 11. An attribute whose first line is not kept and that crosses
+into the next line takes a second lookup and arrives one edge later, at 12.
+The binner-port latency of hits without contention is held to at most 13
+cycles, which is stricter than the requirement at the slice port.
+
+In the deferred pass the result register is the staging buffer's write port.
+The first attribute of a vertex reaches its link after the crossing: the
+write itself, the Gray pointer register, two synchronizer stages, the staging
+read and the link register.
+
+5.2 Throughput
+--------------
+
+On hits, each slice takes one lookup per ``clk_mem`` cycle. With four unpack
+lanes a slice unpacks one varying per ``clk_mem`` cycle, 1.27 per ``clk_shd``
+cycle, so the eight links, at one beat per ``clk_shd`` cycle each, limit the
+deferred rate to 8.0. The rate holds when these conditions are met:
+
+* a slice needs at most 1.27 lookups per varying,
+* vertices carry at least 1.6 varyings each, since the index stream gives
+  four vertices per ``clk_mem`` cycle,
+* the low three index bits are balanced over the slices,
+* every link returns a credit in every cycle.
+
+With two lanes the rate falls to 5.1. With three lanes a four-component
+varying still takes two cycles, since the pipeline converts whole attributes,
+so three lanes give the rate of two for such varyings.
+
+The position rate is two per ``clk_mem`` cycle, set by the 256-bit binner
+port, for vertices with one enabled binning attribute.
+
+6. Floorplan
+============
+
+The top outline is a 2:1 rectangle with every pin on its south long edge. The
+slices stand in two rows of four, all in orientation R0, with their pins on
+their own south edges and 12 um channels between them. The channels hold only
+repeaters, pipeline flip-flops and clock buffers. The shared units lie in a
+band along the south edge, with the AXI, index and position pins in the middle
+of the edge and each varying link under its own slice column. The pin order
+west to east is ``vry0``, ``vry4``, ``vry1``, ``vry5``, ``idx``, ``pos``,
+``axi_ar``, ``axi_r``, ``vry2``, ``vry6``, ``vry3``, ``vry7``. Signals of the
+north row cross over the south row on M7, which the slice leaves free.
+
+Inside a slice the five cache macros form a cluster around a vertical spine
+that holds the input register, the tag compare and the way and bank
+multiplexer. Every fakeram signal pin is on one edge, so the macros west of
+the spine are mirrored to face it. The unpack logic lies between the cluster
+and the south pins, and the two staging buffers lie near the link pins.
+
+7. Verification
+===============
+
+The miss protocol is model-checked in Murphi as a message model and as a
+cycle-by-cycle model of the slice pipeline. A Python reference model gives the
+expected position and link streams of each test case, bit-exact. The
+self-checking top-level testbench is written from this specification and the
+Kyanite-VAF Interface, and its workload run measures the throughput and the
+hit latency.
