@@ -1,0 +1,117 @@
+# ============================================================================
+# kyanite_vaf.func.sdc    Functional-mode constraints of the top level
+# ============================================================================
+
+# Times in ps, capacitances in fF
+set_cmd_units -time ps -capacitance fF
+
+# Scan enable held low in functional mode, so that every flop and clock gate
+# works on its functional inputs
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk_mem -period 714 -waveform {0 357} [get_ports clk_mem]
+create_clock -name clk_shd -period 909 -waveform {0 454.5} [get_ports clk_shd]
+
+set_clock_uncertainty -setup 20 [get_clocks clk_mem]
+set_clock_uncertainty -setup 25 [get_clocks clk_shd]
+set_clock_uncertainty -hold  8  [get_clocks {clk_mem clk_shd}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Drivers, loads and derates
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Crossings between clk_mem and clk_shd
+# ----------------------------------------------------------------------------
+
+# The clocks are asynchronous, and every path between them ends on a two-stage
+# synchronizer (Gray pointers of the staging buffers, reset synchronizers).
+# Bound each path to one clk_mem period so that no Gray bit lags its neighbours
+# by a whole cycle, and drop the hold check, which has no meaning across them.
+set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_mem] -to [get_clocks clk_shd]
+set_false_path -hold                    -from [get_clocks clk_mem] -to [get_clocks clk_shd]
+
+# The same bound from clk_shd into clk_mem.
+set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_shd] -to [get_clocks clk_mem]
+set_false_path -hold                    -from [get_clocks clk_shd] -to [get_clocks clk_mem]
+
+# ----------------------------------------------------------------------------
+# Port budgets, counted from the mean clock arrival at the registers
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set mem_clock [at_mean_arrival clk_mem]
+set shd_clock [at_mean_arrival clk_shd]
+
+# Index and configuration stream (clk_mem)
+set idx_inputs  [get_ports {idx_valid idx_kind* idx_count* idx_data*}]
+set idx_outputs [get_ports idx_ready]
+set_input_delay  {*}$mem_clock -max 285 $idx_inputs
+set_input_delay  {*}$mem_clock -min 0   $idx_inputs
+set_output_delay {*}$mem_clock -max 285 $idx_outputs
+set_output_delay {*}$mem_clock -min 0   $idx_outputs
+
+# AXI4 read port to the L2 (clk_mem)
+set axi_inputs  [get_ports {axi_arready axi_rvalid axi_rdata* axi_rid* axi_rresp*}]
+set axi_outputs [get_ports {axi_arvalid axi_araddr* axi_arid* axi_rready}]
+set_input_delay  {*}$mem_clock -max 357 $axi_inputs
+set_input_delay  {*}$mem_clock -min 0   $axi_inputs
+set_output_delay {*}$mem_clock -max 357 $axi_outputs
+set_output_delay {*}$mem_clock -min 0   $axi_outputs
+
+# Position stream to the binner (clk_mem)
+set pos_inputs  [get_ports pos_ready]
+set pos_outputs [get_ports {pos_valid pos_mask* pos_data*}]
+set_input_delay  {*}$mem_clock -max 285 $pos_inputs
+set_input_delay  {*}$mem_clock -min 0   $pos_inputs
+set_output_delay {*}$mem_clock -max 285 $pos_outputs
+set_output_delay {*}$mem_clock -min 0   $pos_outputs
+
+# Varying credit links to the shader cores (clk_shd)
+set vry_inputs  [get_ports vry*_credit]
+set vry_outputs [get_ports {vry*_valid vry*_data*}]
+set_input_delay  {*}$shd_clock -max 409 $vry_inputs
+set_input_delay  {*}$shd_clock -min 0   $vry_inputs
+set_output_delay {*}$shd_clock -max 409 $vry_outputs
+set_output_delay {*}$shd_clock -min 0   $vry_outputs
+
+# Resets, each synchronous to its own clock
+set_input_delay  {*}$mem_clock -max 285 [get_ports rst_mem_n]
+set_input_delay  {*}$mem_clock -min 0   [get_ports rst_mem_n]
+set_input_delay  {*}$shd_clock -max 285 [get_ports rst_shd_n]
+set_input_delay  {*}$shd_clock -min 0   [get_ports rst_shd_n]
+
+# Scan ports: chains 0 to 5 hold clk_mem registers, chains 6 and 7 the clk_shd
+# ones, and the enable reaches both clocks.
+set scan_mem_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set scan_mem_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set scan_shd_inputs  [get_ports {scan_in[6] scan_in[7]}]
+set scan_shd_outputs [get_ports {scan_out[6] scan_out[7]}]
+set_input_delay  {*}$mem_clock -max 285 $scan_mem_inputs
+set_input_delay  {*}$mem_clock -min 0   $scan_mem_inputs
+set_output_delay {*}$mem_clock -max 285 $scan_mem_outputs
+set_output_delay {*}$mem_clock -min 0   $scan_mem_outputs
+set_input_delay  {*}$shd_clock -max 285 $scan_shd_inputs
+set_input_delay  {*}$shd_clock -min 0   $scan_shd_inputs
+set_output_delay {*}$shd_clock -max 285 $scan_shd_outputs
+set_output_delay {*}$shd_clock -min 0   $scan_shd_outputs
+set_input_delay  {*}$mem_clock -max 285 [get_ports scan_en]
+set_input_delay  {*}$mem_clock -min 0   [get_ports scan_en]
+set_input_delay  {*}$shd_clock -max 285 [get_ports scan_en] -add_delay
+set_input_delay  {*}$shd_clock -min 0   [get_ports scan_en] -add_delay

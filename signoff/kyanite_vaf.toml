@@ -1,0 +1,100 @@
+# =============================================================================
+# kyanite_vaf.toml    Sign-off configuration of the top level
+# =============================================================================
+
+include  = "signoff/kyanite_vaf.limits.toml"
+design   = "design.json"
+
+# The top holds about 140,000 placed cells, and its early run took 25 minutes,
+# past the tools' default time-outs.
+patience = 3
+
+[vars]
+flow  = "build/flow/kyanite_vaf"
+slice = "build/flow/kyanite_vaf_slice"
+
+[files]
+synth = "$flow/synth/kyanite_vaf.v"
+def   = "$flow/final.def"
+gds   = "$flow/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/kyanite_vaf.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kyanite_vaf.shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+# The hardened slice, eight times, with the views that its own flow writes
+[[macro]]
+name = "kyanite_vaf_slice"
+lef  = "$slice/views/kyanite_vaf_slice.lef"
+gds  = "$slice/final.gds"
+lib  = { slow = "$slice/views/kyanite_vaf_slice_slow.lib", typical = "$slice/views/kyanite_vaf_slice_typical.lib", fast = "$slice/views/kyanite_vaf_slice_fast.lib" }
+
+# The slice's memories, which the top simulates inside the slice's RTL
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+# The clk_shd reset seen in clk_mem, which toggles the top's deferred epoch and
+# holds the deferred grants
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset.view_source_q"]
+to     = ["u_reset.u_shd_reset_sync.stage_first"]
+reason = "registered rst_shd_n synchronized into clk_mem for the deferred epoch and hold"
+
+# Each slice's clk_shd reset branch. Inside the slice the pin reaches clk_shd
+# registers and the slice's own synchronizer into clk_mem, which the slice's
+# configuration lists and its crossing check verifies.
+[[crossing]]
+scheme = "other"
+from   = ["u_reset.slice_shd_q"]
+to     = ["g_slice[*].u_slice.rst_shd_n"]
+reason = "slice reset branch, synchronized into clk_mem inside the hardened slice"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Own checks, each seen to fail on a damaged copy
+# -----------------------------------------------------------------------------
+
+[[fault]]
+name    = "slice_mirrored"
+build   = "tclsh scripts/faults/turn_slice.tcl build/flow/kyanite_vaf/place.def"
+command = "make check-floorplan-top"
+says    = "check_floorplan: FAIL macro_orientation"
+needs   = ["build/flow/kyanite_vaf/place.def", "build/flow/kyanite_vaf_slice/views/kyanite_vaf_slice.lef"]
+
+[[fault]]
+name    = "withdrawn_sram_at_top"
+build   = "tclsh scripts/faults/plant_withdrawn_macro.tcl build/flow/kyanite_vaf/synth/kyanite_vaf.v"
+command = "make check-withdrawn-macro"
+says    = "instances fakeram_256x128"
+needs   = ["build/flow/kyanite_vaf/synth/kyanite_vaf.v"]
