@@ -1,0 +1,56 @@
+# ============================================================================
+# bench.mk    Top-level testbench build, runs and cases
+# ============================================================================
+
+BENCH_DIR     := $(BUILD)/bench
+BENCH_PROGRAM := $(BENCH_DIR)/obj/kyanite_vaf_tb
+BENCH_SOURCES  = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard sim/*.sv)) $(sort $(wildcard tb/*.sv))
+BENCH_PERIOD  := 0.714
+BENCH_RUNS    := workload layouts formats misses streaming config_inval backpressure \
+                 reset_mem reset_shd reset_both reset_epoch protocol
+
+# Plusargs of each run, every run but the workload from a random start state
+BENCH_RANDOM             = +verilator+rand+reset+2 +verilator+seed+$(1)
+BENCH_ARGS_workload     := +test=workload
+BENCH_ARGS_layouts      := +test=layouts +seed=2 $(call BENCH_RANDOM,2)
+BENCH_ARGS_formats      := +test=formats +seed=3 $(call BENCH_RANDOM,3)
+BENCH_ARGS_misses       := +test=misses +seed=4 $(call BENCH_RANDOM,4)
+BENCH_ARGS_streaming    := +test=streaming +seed=5 $(call BENCH_RANDOM,5)
+BENCH_ARGS_config_inval := +test=config_inval +seed=6 $(call BENCH_RANDOM,6)
+BENCH_ARGS_backpressure := +test=backpressure +seed=7 $(call BENCH_RANDOM,7)
+BENCH_ARGS_reset_mem    := +test=reset_mem +seed=8 $(call BENCH_RANDOM,8)
+BENCH_ARGS_reset_shd    := +test=reset_shd +seed=9 $(call BENCH_RANDOM,9)
+BENCH_ARGS_reset_both   := +test=reset_both +seed=10 $(call BENCH_RANDOM,10)
+BENCH_ARGS_reset_epoch  := +test=reset_epoch +seed=11 $(call BENCH_RANDOM,11)
+BENCH_ARGS_protocol     := +test=protocol +seed=12 $(call BENCH_RANDOM,12)
+
+# The program is rebuilt when the content of a source changes, not its date.
+$(BENCH_DIR)/sources.sum: FORCE
+	@mkdir -p $(BENCH_DIR)
+	@sha256sum $(BENCH_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BENCH_PROGRAM): $(BENCH_DIR)/sources.sum
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
+	    --x-initial unique --x-assign unique --top-module kyanite_vaf_tb -j $(THREADS) \
+	    --Mdir $(BENCH_DIR)/obj -o kyanite_vaf_tb $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	    || { grep -m 10 '%Error' $(BENCH_DIR)/build.log; exit 1; }
+
+bench: $(BENCH_PROGRAM)
+	@$(foreach run,$(BENCH_RUNS),$(BENCH_PROGRAM) $(BENCH_ARGS_$(run)) +period_ns=$(BENCH_PERIOD) \
+	    > $(BENCH_DIR)/$(run).log 2>&1;)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_DIR)/$$run.log; \
+	    verdict=$$(grep -v -e '^- ' -e '^FIGURE ' $$log | tail -n 1); \
+	    seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log); \
+	    figures=$$(grep '^FIGURE ' $$log | cut -d ' ' -f 2- | tr '\n' ' '); \
+	    printf '%-13s %8s s  %s  %s\n' $$run "$$seconds" "$$verdict" "$$figures"; \
+	    [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
+
+cases:
+	python3 tests/cases/make_cases.py
+
+.PHONY: bench cases FORCE

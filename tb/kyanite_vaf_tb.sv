@@ -1,0 +1,959 @@
+// ============================================================================
+// kyanite_vaf_tb.sv    Self-checking top-level testbench of Kyanite-VAF
+// ============================================================================
+
+module kyanite_vaf_tb;
+
+    localparam int  RESET_CYCLES  = 16;
+    localparam int  STALL_CYCLES  = 3000;
+    localparam int  NO_LIMIT      = 1 << 30;
+    localparam int  HIT_LATENCY   = 13;
+
+    // ------------------------------------------------------------------------
+    // Run settings
+    // ------------------------------------------------------------------------
+    string  test_name = "workload";
+    int     seed = 1;
+    real    mem_period = 0.714;
+    longint cycle_limit = 40000;
+    int     phase_start [string];
+    int     window_first [string];
+    int     window_last [string];
+    logic [34:0] slow_first = 35'h7_FFFF_FFFF;
+    logic [34:0] slow_last = 35'h0;
+    int     slow_delay = 0;
+    int     cross_link_beats = 0;
+
+    // knobs
+    int     packet_limit = NO_LIMIT;
+    int     idle_percent = 0;
+    logic   tile_hold = 1'b0;
+    int     delay_min = 8;
+    int     delay_max = 24;
+    int     arready_percent = 100;
+    logic   any_order = 1'b1;
+    logic   alias_responses = 1'b0;
+    int     ready_percent = 100;
+    int     stall_period = 0;
+    int     stall_length = 0;
+    logic   latency_enable = 1'b0;
+    int     credit_percent [8];
+    int     credit_limit [8];
+
+    // figures
+    real    positions_rate = -1.0;
+    real    varyings_rate = -1.0;
+    real    crossing_rate = -1.0;
+    real    pow2_hit_rate = -1.0;
+    real    miss_bytes_rate = -1.0;
+    real    deferred_latency_ns = 0.0;
+
+    // ------------------------------------------------------------------------
+    // Clocks
+    // ------------------------------------------------------------------------
+    logic clk_mem = 1'b0;
+    logic clk_shd = 1'b0;
+
+    initial begin
+        if ($value$plusargs("period_ns=%f", mem_period)) begin
+            if (mem_period <= 0.0) begin
+                mem_period = 0.714;
+            end
+        end
+        forever begin
+            #(mem_period / 2.0);
+            clk_mem = ~clk_mem;
+        end
+    end
+
+    // clk_shd runs at 0.909 ns, offset so that its edges never meet those of a 0.714 ns clk_mem.
+    initial begin
+        #0.301;
+        forever begin
+            clk_shd = 1'b1;
+            #0.455;
+            clk_shd = 1'b0;
+            #0.454;
+        end
+    end
+
+    longint cycle = 0;
+    longint shd_cycle = 0;
+    logic   trace = 1'b0;
+
+    always @(posedge clk_mem) begin
+        cycle <= cycle + 1;
+    end
+
+    always @(posedge clk_shd) begin
+        shd_cycle <= shd_cycle + 1;
+    end
+
+    // ------------------------------------------------------------------------
+    // Resets held for RESET_CYCLES edges of both clocks
+    // ------------------------------------------------------------------------
+    logic   rst_mem_n = 1'b0;
+    logic   rst_shd_n = 1'b0;
+    logic   shd_next_n = 1'b0;
+    int     mem_reset_asks = 0;
+    int     mem_reset_taken = 0;
+    int     shd_reset_asks = 0;
+    int     shd_reset_taken = 0;
+    int     mem_low_on_mem = 0;
+    int     shd_low_on_shd = 0;
+    longint mem_low_on_shd = 0;
+    longint mem_low_on_shd_base = 0;
+    longint shd_low_on_mem = 0;
+    longint shd_low_on_mem_base = 0;
+    int     mem_resets = 0;
+    int     shd_resets = 0;
+
+    always @(posedge clk_mem) begin
+        if (!rst_shd_n) begin
+            shd_low_on_mem = shd_low_on_mem + 1;
+        end
+        if (!rst_mem_n) begin
+            mem_low_on_mem = mem_low_on_mem + 1;
+            if (mem_low_on_mem >= RESET_CYCLES && mem_low_on_shd - mem_low_on_shd_base >= RESET_CYCLES) begin
+                rst_mem_n <= 1'b1;
+                if (trace) begin
+                    $display("trace %0t: rst_mem_n released after %0d clk_mem and %0d clk_shd edges", $realtime,
+                             mem_low_on_mem, mem_low_on_shd - mem_low_on_shd_base);
+                end
+            end
+        end else if (mem_reset_asks != mem_reset_taken) begin
+            mem_reset_taken = mem_reset_asks;
+            mem_low_on_mem = 0;
+            mem_low_on_shd_base = mem_low_on_shd;
+            mem_resets = mem_resets + 1;
+            rst_mem_n <= 1'b0;
+            if (trace) begin
+                $display("trace %0t: rst_mem_n asserted at clk_mem cycle %0d", $realtime, cycle);
+            end
+        end
+    end
+
+    always @(posedge clk_shd) begin
+        if (!rst_mem_n) begin
+            mem_low_on_shd = mem_low_on_shd + 1;
+        end
+        if (!rst_shd_n) begin
+            shd_low_on_shd = shd_low_on_shd + 1;
+        end
+        if (rst_shd_n && !shd_next_n) begin
+            shd_low_on_shd = 0;
+            shd_low_on_mem_base = shd_low_on_mem;
+            shd_resets = shd_resets + 1;
+            if (trace) begin
+                $display("trace %0t: rst_shd_n asserted at clk_shd cycle %0d", $realtime, shd_cycle);
+            end
+        end
+        rst_shd_n <= shd_next_n;
+    end
+
+    // The link receivers need the reset's next value one edge ahead, so it is settled on the falling edge.
+    always @(negedge clk_shd) begin
+        if (!rst_shd_n) begin
+            if (shd_low_on_shd + 1 >= RESET_CYCLES && shd_low_on_mem - shd_low_on_mem_base >= RESET_CYCLES) begin
+                shd_next_n = 1'b1;
+                if (trace) begin
+                    $display("trace %0t: rst_shd_n released after %0d clk_shd and %0d clk_mem edges", $realtime,
+                             shd_low_on_shd + 1, shd_low_on_mem - shd_low_on_mem_base);
+                end
+            end
+        end else if (shd_reset_asks != shd_reset_taken) begin
+            shd_reset_taken = shd_reset_asks;
+            shd_next_n = 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Design and bench parts
+    // ------------------------------------------------------------------------
+    logic          idx_valid;
+    logic          idx_ready;
+    logic [1:0]    idx_kind;
+    logic [1:0]    idx_count;
+    logic [127:0]  idx_data;
+    logic          axi_arvalid;
+    logic          axi_arready;
+    logic [39:0]   axi_araddr;
+    logic [4:0]    axi_arid;
+    logic          axi_rvalid;
+    logic          axi_rready;
+    logic [255:0]  axi_rdata;
+    logic [4:0]    axi_rid;
+    logic [1:0]    axi_rresp;
+    logic          pos_valid;
+    logic          pos_ready;
+    logic [1:0]    pos_mask;
+    logic [255:0]  pos_data;
+    logic          vry_valid [8];
+    logic [127:0]  vry_data [8];
+    logic          vry_credit [8];
+    logic [7:0]    scan_out;
+
+    logic          write_valid;
+    logic [34:0]   write_block;
+    logic [255:0]  write_data;
+    logic          write_error;
+    logic          quiet;
+    int            accepted;
+    int            packets;
+    logic          finished;
+    logic          presenting_tile;
+    int            reads;
+    int            beats;
+    int            outstanding;
+    int            delivered;
+    int            position_pending;
+    logic          position_complete;
+    int            hit_latency;
+    int            hit_count;
+    int            link_delivered [8];
+    int            link_pending [8];
+    logic          link_complete [8];
+    int            link_latency_ps [8];
+    int            link_latency_count [8];
+    int            driver_errors;
+    int            l2_errors;
+    int            position_errors;
+    int            link_errors [8];
+
+    kyanite_vaf dut (
+        .clk_mem      (clk_mem),
+        .clk_shd      (clk_shd),
+        .rst_mem_n    (rst_mem_n),
+        .rst_shd_n    (rst_shd_n),
+        .idx_valid    (idx_valid),
+        .idx_ready    (idx_ready),
+        .idx_kind     (idx_kind),
+        .idx_count    (idx_count),
+        .idx_data     (idx_data),
+        .axi_arvalid  (axi_arvalid),
+        .axi_arready  (axi_arready),
+        .axi_araddr   (axi_araddr),
+        .axi_arid     (axi_arid),
+        .axi_rvalid   (axi_rvalid),
+        .axi_rready   (axi_rready),
+        .axi_rdata    (axi_rdata),
+        .axi_rid      (axi_rid),
+        .axi_rresp    (axi_rresp),
+        .pos_valid    (pos_valid),
+        .pos_ready    (pos_ready),
+        .pos_mask     (pos_mask),
+        .pos_data     (pos_data),
+        .vry0_valid   (vry_valid[0]),
+        .vry0_data    (vry_data[0]),
+        .vry0_credit  (vry_credit[0]),
+        .vry1_valid   (vry_valid[1]),
+        .vry1_data    (vry_data[1]),
+        .vry1_credit  (vry_credit[1]),
+        .vry2_valid   (vry_valid[2]),
+        .vry2_data    (vry_data[2]),
+        .vry2_credit  (vry_credit[2]),
+        .vry3_valid   (vry_valid[3]),
+        .vry3_data    (vry_data[3]),
+        .vry3_credit  (vry_credit[3]),
+        .vry4_valid   (vry_valid[4]),
+        .vry4_data    (vry_data[4]),
+        .vry4_credit  (vry_credit[4]),
+        .vry5_valid   (vry_valid[5]),
+        .vry5_data    (vry_data[5]),
+        .vry5_credit  (vry_credit[5]),
+        .vry6_valid   (vry_valid[6]),
+        .vry6_data    (vry_data[6]),
+        .vry6_credit  (vry_credit[6]),
+        .vry7_valid   (vry_valid[7]),
+        .vry7_data    (vry_data[7]),
+        .vry7_credit  (vry_credit[7]),
+        .scan_en      (1'b0),
+        .scan_in      (8'd0),
+        .scan_out     (scan_out)
+    );
+
+    vaf_tb_stream_driver u_driver (
+        .clk_mem          (clk_mem),
+        .rst_mem_n        (rst_mem_n),
+        .rst_shd_n        (rst_shd_n),
+        .seed             (seed),
+        .packet_limit     (packet_limit),
+        .idle_percent     (idle_percent),
+        .tile_hold        (tile_hold),
+        .quiet            (quiet),
+        .idx_valid        (idx_valid),
+        .idx_ready        (idx_ready),
+        .idx_kind         (idx_kind),
+        .idx_count        (idx_count),
+        .idx_data         (idx_data),
+        .write_valid      (write_valid),
+        .write_block      (write_block),
+        .write_data       (write_data),
+        .write_error      (write_error),
+        .accepted         (accepted),
+        .packets          (packets),
+        .finished         (finished),
+        .presenting_tile  (presenting_tile),
+        .errors           (driver_errors)
+    );
+
+    vaf_tb_l2_model u_l2 (
+        .clk_mem          (clk_mem),
+        .rst_mem_n        (rst_mem_n),
+        .seed             (seed),
+        .delay_min        (delay_min),
+        .delay_max        (delay_max),
+        .arready_percent  (arready_percent),
+        .any_order        (any_order),
+        .alias_responses  (alias_responses),
+        .slow_first       (slow_first),
+        .slow_last        (slow_last),
+        .slow_delay       (slow_delay),
+        .axi_arvalid      (axi_arvalid),
+        .axi_arready      (axi_arready),
+        .axi_araddr       (axi_araddr),
+        .axi_arid         (axi_arid),
+        .axi_rvalid       (axi_rvalid),
+        .axi_rready       (axi_rready),
+        .axi_rdata        (axi_rdata),
+        .axi_rid          (axi_rid),
+        .axi_rresp        (axi_rresp),
+        .write_valid      (write_valid),
+        .write_block      (write_block),
+        .write_data       (write_data),
+        .write_error      (write_error),
+        .reads            (reads),
+        .beats            (beats),
+        .outstanding      (outstanding),
+        .errors           (l2_errors)
+    );
+
+    vaf_tb_position_checker u_positions (
+        .clk_mem          (clk_mem),
+        .rst_mem_n        (rst_mem_n),
+        .seed             (seed),
+        .ready_percent    (ready_percent),
+        .stall_period     (stall_period),
+        .stall_length     (stall_length),
+        .latency_enable   (latency_enable),
+        .idx_valid        (idx_valid),
+        .idx_ready        (idx_ready),
+        .idx_kind         (idx_kind),
+        .idx_count        (idx_count),
+        .idx_data         (idx_data),
+        .pos_valid        (pos_valid),
+        .pos_ready        (pos_ready),
+        .pos_mask         (pos_mask),
+        .pos_data         (pos_data),
+        .delivered        (delivered),
+        .pending          (position_pending),
+        .complete         (position_complete),
+        .latency_max      (hit_latency),
+        .latency_count    (hit_count),
+        .errors           (position_errors)
+    );
+
+    for (genvar link = 0; link < 8; link++) begin : g_link
+        vaf_tb_link_checker #(
+            .LINK (link)
+        ) u_link (
+            .clk_mem           (clk_mem),
+            .clk_shd           (clk_shd),
+            .rst_mem_n         (rst_mem_n),
+            .rst_shd_n         (rst_shd_n),
+            .shd_reset_next_n  (shd_next_n),
+            .seed              (seed),
+            .credit_percent    (credit_percent[link]),
+            .credit_limit      (credit_limit[link]),
+            .latency_enable    (latency_enable),
+            .idx_valid         (idx_valid),
+            .idx_ready         (idx_ready),
+            .idx_kind          (idx_kind),
+            .idx_count         (idx_count),
+            .idx_data          (idx_data),
+            .vry_valid         (vry_valid[link]),
+            .vry_data          (vry_data[link]),
+            .vry_credit        (vry_credit[link]),
+            .delivered         (link_delivered[link]),
+            .pending           (link_pending[link]),
+            .complete          (link_complete[link]),
+            .latency_max_ps    (link_latency_ps[link]),
+            .latency_count     (link_latency_count[link]),
+            .errors            (link_errors[link])
+        );
+    end
+
+    // ------------------------------------------------------------------------
+    // Totals, watchdog and verdict
+    // ------------------------------------------------------------------------
+    int     total_errors;
+    int     link_total;
+    int     links_pending;
+    logic   links_complete;
+    longint progress;
+    longint progress_q = 0;
+    longint last_progress = 0;
+
+    always_comb begin
+        total_errors = driver_errors + l2_errors + position_errors;
+        link_total = 0;
+        links_pending = 0;
+        links_complete = 1'b1;
+        for (int link = 0; link < 8; link++) begin
+            total_errors = total_errors + link_errors[link];
+            link_total = link_total + link_delivered[link];
+            links_pending = links_pending + link_pending[link];
+            links_complete = links_complete && link_complete[link];
+        end
+        quiet = position_pending == 0 && links_pending == 0 && outstanding == 0;
+        progress = longint'(accepted) + longint'(delivered) + longint'(link_total) + longint'(reads)
+                 + longint'(beats);
+    end
+
+    always @(posedge clk_mem) begin
+        if (trace && rst_mem_n && idx_valid && idx_ready && idx_kind == 2'd3) begin
+            $display("trace %0t: control %0d accepted as packet %0d at clk_mem cycle %0d", $realtime, idx_data[1:0],
+                     accepted, cycle);
+        end
+        if (progress != progress_q) begin
+            last_progress = cycle;
+        end
+        progress_q = progress;
+        if (!(idx_valid === 1'b1 || position_pending > 0 || links_pending > 0 || outstanding > 0)) begin
+            last_progress = cycle;
+        end
+        if (cycle - last_progress > STALL_CYCLES) begin
+            $display("ERROR watchdog: no progress for %0d clk_mem cycles at cycle %0d (packets %0d of %0d, positions owed %0d, beats owed %0d, reads in flight %0d)",
+                     STALL_CYCLES, cycle, accepted, packets, position_pending, links_pending, outstanding);
+            verdict(1);
+        end
+        if (cycle > cycle_limit) begin
+            $display("ERROR watchdog: time-out after %0d clk_mem cycles", cycle_limit);
+            verdict(1);
+        end
+    end
+
+    // A run stops shortly after its first error, unless +keep_going asks for the whole run.
+    initial begin
+        wait (total_errors > 0);
+        repeat (20) @(posedge clk_mem);
+        if (!$test$plusargs("keep_going")) begin
+            verdict(1);
+        end
+    end
+
+    task automatic verdict(input logic failed);
+        if (failed || total_errors > 0) begin
+            $display("state: packets %0d of %0d accepted, idx_valid %b idx_ready %b, %0d positions, %0d link beats, %0d reads in flight",
+                     accepted, packets, idx_valid, idx_ready, delivered, link_total, outstanding);
+            $display("BENCH FAIL %s: %0d errors at clk_mem cycle %0d", test_name, total_errors, cycle);
+        end else begin
+            $display("BENCH PASS");
+        end
+        $finish;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Steps of a run
+    // ------------------------------------------------------------------------
+    task automatic mem_cycles(input int count);
+        repeat (count) @(negedge clk_mem);
+    endtask
+
+    task automatic wait_accepted(input int count);
+        do begin
+            @(negedge clk_mem);
+        end while (accepted < count || !rst_mem_n);
+    endtask
+
+    task automatic run_to(input string name);
+        packet_limit = phase_start[name];
+        wait_accepted(phase_start[name]);
+    endtask
+
+    // Everything owed so far has left the block and no read is in flight.
+    task automatic drain();
+        int settled;
+        settled = 0;
+        while (settled < 4) begin
+            @(negedge clk_mem);
+            if (idx_valid === 1'b0 && quiet) begin
+                settled = settled + 1;
+            end else begin
+                settled = 0;
+            end
+        end
+    endtask
+
+    task automatic reset_memory_side();
+        @(negedge clk_mem);
+        mem_reset_asks = mem_reset_asks + 1;
+        wait (!rst_mem_n);
+        wait (rst_mem_n);
+    endtask
+
+    // Tile starts are held over a clk_shd reset, so that the first one sent after it is where the links resume.
+    task automatic reset_shader_side();
+        tile_hold = 1'b1;
+        do begin
+            @(posedge clk_shd);
+        end while (presenting_tile);
+        shd_reset_asks = shd_reset_asks + 1;
+        wait (!rst_shd_n);
+        wait (rst_shd_n);
+        tile_hold = 1'b0;
+    endtask
+
+    task automatic reset_both_sides();
+        tile_hold = 1'b1;
+        do begin
+            @(negedge clk_mem);
+        end while (presenting_tile);
+        mem_reset_asks = mem_reset_asks + 1;
+        shd_reset_asks = shd_reset_asks + 1;
+        wait (!rst_mem_n && !rst_shd_n);
+        wait (rst_mem_n && rst_shd_n);
+        tile_hold = 1'b0;
+    endtask
+
+    // A window that the stream can no longer reach is an error, not a hang.
+    task automatic window_reachable(input string window);
+        if (finished && idx_valid === 1'b0 && position_pending == 0 && links_pending == 0 && outstanding == 0) begin
+            $display("ERROR window %s: the stream ended before the window was reached", window);
+            verdict(1);
+        end
+    endtask
+
+    // Elements per clk_mem cycle at the binner port between two element counts of a phase.
+    task automatic measure_positions(input string window, input string next_phase, output real rate);
+        int     base;
+        int     first;
+        longint first_cycle;
+        base = delivered;
+        packet_limit = phase_start[next_phase];
+        do begin
+            @(negedge clk_mem);
+            window_reachable(window);
+        end while (delivered < base + window_first[window]);
+        first = delivered;
+        first_cycle = cycle;
+        do begin
+            @(negedge clk_mem);
+            window_reachable(window);
+        end while (delivered < base + window_last[window]);
+        rate = real'(delivered - first) / real'(cycle - first_cycle);
+        $display("window %s: %0d elements in %0d clk_mem cycles", window, delivered - first, cycle - first_cycle);
+    endtask
+
+    // Link beats per clk_shd cycle over all eight links between two beat counts of a phase.
+    task automatic measure_varyings(input string window, input string next_phase, output real rate);
+        int     base;
+        int     first;
+        longint first_cycle;
+        base = link_total;
+        packet_limit = phase_start[next_phase];
+        do begin
+            @(negedge clk_shd);
+            window_reachable(window);
+        end while (link_total < base + window_first[window]);
+        first = link_total;
+        first_cycle = shd_cycle;
+        do begin
+            @(negedge clk_shd);
+            window_reachable(window);
+        end while (link_total < base + window_last[window]);
+        rate = real'(link_total - first) / real'(shd_cycle - first_cycle);
+        $display("window %s: %0d beats in %0d clk_shd cycles", window, link_total - first, shd_cycle - first_cycle);
+    endtask
+
+    // One packet at a time into an empty block, for latencies without contention.
+    task automatic single_packets(input int first, input int last);
+        for (int packet = first; packet < last; packet++) begin
+            packet_limit = packet + 1;
+            wait_accepted(packet + 1);
+            drain();
+            mem_cycles(3);
+        end
+    endtask
+
+    // First link beat of the given link after the packet being accepted, in cycles of each clock.
+    task automatic link_delay(input int packet, input int link, output int mem_delay, output int shd_delay);
+        realtime start;
+        int      previous;
+        longint  start_shd;
+        wait_accepted(packet + 1);
+        start = $realtime - mem_period / 2.0;
+        start_shd = shd_cycle;
+        previous = link_delivered[link];
+        do begin
+            @(negedge clk_shd);
+        end while (link_delivered[link] == previous);
+        mem_delay = int'(($realtime - start) / mem_period);
+        shd_delay = int'(shd_cycle - start_shd);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Settings of the case
+    // ------------------------------------------------------------------------
+    task automatic read_settings();
+        string path;
+        string line;
+        string word;
+        string name;
+        int    file;
+        int    fields;
+        int    first;
+        int    last;
+        int    value;
+        logic [34:0] block_first;
+        logic [34:0] block_last;
+
+        path = {"tests/cases/", test_name, "/bench.txt"};
+        file = $fopen(path, "r");
+        if (file == 0) begin
+            $display("ERROR settings: cannot read %s", path);
+            verdict(1);
+        end
+        while ($fgets(line, file) > 0) begin
+            word = "";
+            fields = $sscanf(line, "%s", word);
+            if (fields < 1 || word.len() == 0 || word.substr(0, 0) == "#") begin
+                continue;
+            end
+            if (word == "phase") begin
+                fields = $sscanf(line, "%s %s %d", word, name, first);
+                phase_start[name] = first;
+            end else if (word == "window") begin
+                fields = $sscanf(line, "%s %s %d %d", word, name, first, last);
+                window_first[name] = first;
+                window_last[name] = last;
+            end else if (word == "slow") begin
+                fields = $sscanf(line, "%s %h %h %d", word, block_first, block_last, value);
+                slow_first = block_first;
+                slow_last = block_last;
+                slow_delay = value;
+            end else if (word == "delay") begin
+                // read by the L2 model
+            end else if (word == "cross_link") begin
+                fields = $sscanf(line, "%s %d", word, value);
+                cross_link_beats = value;
+            end else begin
+                $display("ERROR settings: unknown line in %s: %s", path, line);
+                verdict(1);
+            end
+        end
+        $fclose(file);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Runs
+    // ------------------------------------------------------------------------
+    task automatic run_workload();
+        run_to("binning_rate");
+        drain();
+        measure_positions("binning_rate", "deferred_rate", positions_rate);
+        wait_accepted(phase_start["deferred_rate"]);
+        drain();
+        measure_varyings("deferred_rate", "hit_latency", varyings_rate);
+        wait_accepted(phase_start["hit_latency"]);
+        drain();
+        latency_enable = 1'b1;
+        single_packets(phase_start["hit_latency"], phase_start["end"]);
+        latency_enable = 1'b0;
+    endtask
+
+    task automatic run_layouts();
+        run_to("crossing_config");
+        drain();
+        pow2_hit_rate = 1.0 - real'(reads) / real'(delivered + link_total);
+        $display("power-of-two layout: %0d reads for %0d lookups", reads, delivered + link_total);
+        run_to("crossing_rate");
+        drain();
+        measure_varyings("crossing_rate", "end", crossing_rate);
+    endtask
+
+    task automatic run_misses();
+        run_to("planar");
+        delay_min = 120;
+        delay_max = 220;
+    endtask
+
+    task automatic run_streaming();
+        int     first;
+        longint first_cycle;
+        do begin
+            @(negedge clk_mem);
+            window_reachable("stream");
+        end while (beats < window_first["stream"]);
+        first = beats;
+        first_cycle = cycle;
+        do begin
+            @(negedge clk_mem);
+            window_reachable("stream");
+        end while (beats < window_last["stream"]);
+        miss_bytes_rate = 32.0 * real'(beats - first) / real'(cycle - first_cycle);
+        $display("window stream: %0d R beats in %0d clk_mem cycles", beats - first, cycle - first_cycle);
+    endtask
+
+    task automatic run_backpressure();
+        // link 0 has had no credit since reset and gets some only after link 1 has delivered
+        packet_limit = phase_start["pressure"];
+        do begin
+            @(negedge clk_shd);
+        end while (link_delivered[1] < cross_link_beats);
+        credit_limit[0] = 63;
+        wait_accepted(phase_start["pressure"]);
+
+        ready_percent = 35;
+        stall_period = 400;
+        stall_length = 150;
+        arready_percent = 30;
+        delay_min = 10;
+        delay_max = 100;
+        idle_percent = 20;
+        credit_limit[2] = 0;
+        credit_limit[5] = 0;
+        credit_percent[3] = 20;
+        credit_limit[6] = 1;
+        credit_limit[7] = 4;
+        credit_percent[7] = 50;
+        packet_limit = NO_LIMIT;
+        mem_cycles(1500);
+        credit_limit[2] = 63;
+        credit_limit[5] = 63;
+    endtask
+
+    // Memory-side reset swept over the cycles around the staging write and link beat of one vertex.
+    task automatic run_reset_mem();
+        int mem_delay;
+        int shd_delay;
+        int target;
+        target = phase_start["target0"];
+        link_delay(target, 3, mem_delay, shd_delay);
+        $display("reset sweep: link 3 beat %0d clk_mem cycles after its index", mem_delay);
+        for (int offset = (mem_delay > 16 ? mem_delay - 16 : 0); offset <= mem_delay + 2; offset++) begin
+            wait_accepted(target + 1);
+            mem_cycles(offset);
+            reset_memory_side();
+        end
+    endtask
+
+    // Shader-side reset swept over the cycles of one vertex crossing to its link, a block at a time.
+    task automatic run_reset_shd();
+        int mem_delay;
+        int shd_delay;
+        int first;
+        run_to("block1");
+        drain();
+        packet_limit = phase_start["block2"];
+        link_delay(phase_start["target1"], 5, mem_delay, shd_delay);
+        $display("reset sweep: link 5 beat %0d clk_shd cycles after its index", shd_delay);
+        wait_accepted(phase_start["block2"]);
+        drain();
+        first = shd_delay > 13 ? shd_delay - 13 : 0;
+        for (int block = 2; block <= 16; block++) begin
+            packet_limit = phase_start[$sformatf("block%0d", block + 1)];
+            wait_accepted(phase_start[$sformatf("target%0d", block)] + 1);
+            repeat (first + block - 2) @(posedge clk_shd);
+            reset_shader_side();
+        end
+    endtask
+
+    task automatic run_reset_both();
+        wait_accepted(phase_start["target0"] + 1);
+        mem_cycles(5);
+        reset_both_sides();
+        wait_accepted(phase_start["block1"] + 6);
+        reset_both_sides();
+        wait_accepted(phase_start["target2"] + 1);
+        mem_cycles(12);
+        reset_both_sides();
+    endtask
+
+    // Two clk_shd resets while the deferred read of the first tile is held at the L2.
+    task automatic run_reset_epoch();
+        packet_limit = phase_start["resume"];
+        wait_accepted(phase_start["held"] + 1);
+        mem_cycles(40);
+        reset_shader_side();
+        mem_cycles(40);
+        reset_shader_side();
+    endtask
+
+    // Merges against returning reads, one vertex at a time, then invalidates right behind missing lookups.
+    task automatic run_protocol();
+        single_packets(phase_start["merge"], phase_start["invalidate"]);
+    endtask
+
+    task automatic finish_run();
+        packet_limit = NO_LIMIT;
+        tile_hold = 1'b0;
+        do begin
+            @(negedge clk_mem);
+        end while (!finished || !rst_mem_n);
+        do begin
+            @(negedge clk_mem);
+        end while (!position_complete || !links_complete || outstanding != 0 || idx_valid === 1'b1);
+
+        // nothing more may come out
+        mem_cycles(300);
+        if (!position_complete || !links_complete) begin
+            $display("ERROR end: output arrived after the expected streams had completed");
+            verdict(1);
+        end
+        $display("%s: %0d packets, %0d positions, %0d link beats, %0d reads, %0d clk_mem resets, %0d clk_shd resets, %0d clk_mem cycles",
+                 test_name, packets, delivered, link_total, reads, mem_resets, shd_resets, cycle);
+        figures();
+        if (deferred_latency_ns > deferred_bound_ns()) begin
+            $display("ERROR deferred latency of %.2f clk_mem cycles is over the bound of %.2f",
+                     deferred_latency_ns / mem_period, deferred_bound_ns() / mem_period);
+            verdict(1);
+        end
+        if (hit_count > 0 && hit_latency > HIT_LATENCY) begin
+            $display("ERROR hit latency of %0d clk_mem cycles is over the limit of %0d", hit_latency, HIT_LATENCY);
+            verdict(1);
+        end
+        verdict(0);
+    endtask
+
+    // Edge 9 plus one clk_mem cycle, five clk_shd cycles and 80 ps for the crossing to the link port
+    function automatic real deferred_bound_ns();
+        return 10.0 * mem_period + 5.0 * 0.909 + 0.080;
+    endfunction
+
+    task automatic figures();
+        int  deferred_ps;
+        int  deferred_count;
+        deferred_ps = 0;
+        deferred_count = 0;
+        for (int link = 0; link < 8; link++) begin
+            deferred_count = deferred_count + link_latency_count[link];
+            if (link_latency_ps[link] > deferred_ps) begin
+                deferred_ps = link_latency_ps[link];
+            end
+        end
+        if (positions_rate >= 0.0) begin
+            $display("FIGURE positions_per_clk_mem %.3f", positions_rate);
+        end
+        if (varyings_rate >= 0.0) begin
+            $display("FIGURE varyings_per_clk_shd %.3f", varyings_rate);
+        end
+        if (hit_count > 0) begin
+            $display("hit latency measured on %0d elements", hit_count);
+            $display("FIGURE hit_latency_cycles %0d", hit_latency);
+        end
+        if (deferred_count > 0) begin
+            deferred_latency_ns = real'(deferred_ps) / 1000.0;
+            $display("deferred latency measured on %0d vertices, bound %.2f clk_mem cycles", deferred_count,
+                     deferred_bound_ns() / mem_period);
+            $display("FIGURE deferred_latency_clk_mem %.2f", real'(deferred_ps) / 1000.0 / mem_period);
+        end
+        if (crossing_rate >= 0.0) begin
+            $display("FIGURE crossing_varyings_per_clk_shd %.3f", crossing_rate);
+        end
+        if (pow2_hit_rate >= 0.0) begin
+            $display("FIGURE pow2_hit_rate %.3f", pow2_hit_rate);
+        end
+        if (miss_bytes_rate >= 0.0) begin
+            $display("FIGURE miss_bytes_per_clk_mem %.2f", miss_bytes_rate);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Main sequence
+    // ------------------------------------------------------------------------
+    initial begin
+        $timeformat(-9, 3, " ns", 0);
+        for (int link = 0; link < 8; link++) begin
+            credit_percent[link] = 100;
+            credit_limit[link] = 63;
+        end
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        trace = $test$plusargs("trace");
+        read_settings();
+
+        // knobs before the first reset ends
+        case (test_name)
+            "workload": begin
+                delay_min = 20;
+                delay_max = 40;
+            end
+            "formats": begin
+                cycle_limit = 60000;
+                delay_min = 4;
+                delay_max = 80;
+                arready_percent = 80;
+                alias_responses = 1'b1;
+                ready_percent = 70;
+                idle_percent = 10;
+                for (int link = 0; link < 8; link++) begin
+                    credit_percent[link] = 40 + 8 * link;
+                end
+                credit_limit[1] = 2;
+            end
+            "misses": begin
+                delay_min = 4;
+                delay_max = 48;
+                arready_percent = 70;
+                alias_responses = 1'b1;
+                ready_percent = 80;
+            end
+            "streaming": begin
+                delay_min = 32;
+                delay_max = 32;
+                any_order = 1'b0;
+            end
+            "config_inval": begin
+                delay_min = 20;
+                delay_max = 80;
+                ready_percent = 90;
+            end
+            "backpressure": begin
+                credit_limit[0] = 0;
+            end
+            "reset_mem": begin
+                delay_min = 12;
+                delay_max = 12;
+                any_order = 1'b0;
+                credit_limit[3] = 1;
+            end
+            "reset_shd": begin
+                delay_min = 12;
+                delay_max = 12;
+                any_order = 1'b0;
+                credit_limit[5] = 1;
+            end
+            "reset_both": begin
+                credit_limit[6] = 1;
+                ready_percent = 80;
+            end
+            "reset_epoch": begin
+                credit_limit[2] = 1;
+            end
+            default: begin
+            end
+        endcase
+
+        do begin
+            @(negedge clk_mem);
+        end while (!rst_mem_n || !rst_shd_n);
+
+        case (test_name)
+            "workload":     run_workload();
+            "layouts":      run_layouts();
+            "misses":       run_misses();
+            "streaming":    run_streaming();
+            "backpressure": run_backpressure();
+            "reset_mem":    run_reset_mem();
+            "reset_shd":    run_reset_shd();
+            "reset_both":   run_reset_both();
+            "reset_epoch":  run_reset_epoch();
+            "protocol":     run_protocol();
+            default: begin
+            end
+        endcase
+        finish_run();
+    end
+
+endmodule

@@ -1,0 +1,638 @@
+#!/usr/bin/env python3
+# ============================================================================
+# make_cases.py    Generator of the top-level testbench cases
+# ============================================================================
+
+"""Writes tests/cases/NAME/{memory,stream,bench}.txt and runs the reference model.
+
+Usage: make_cases.py [NAME ...]     (all cases when no name is given)
+"""
+
+import random
+import subprocess
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parents[1]
+MODEL = ROOT / "model" / "kyanite_vaf_model.py"
+
+ADDRESS_MASK = (1 << 40) - 1
+BINNING, DEFERRED, CONFIG, CONTROL = range(4)
+INVALIDATE, TILE_START = 0, 1
+UNORM8, SNORM8, UNORM16, SNORM16, FP16, UNORM1010102, FP32, RESERVED = range(8)
+COMPONENT_BYTES = [1, 1, 2, 2, 2, 4, 4, 4]
+SPECIAL_BYTES = [0x00, 0x01, 0x03, 0x7C, 0x7E, 0x7F, 0x80, 0x81, 0xFC, 0xFE, 0xFF]
+
+
+def attribute_bytes(format_code, count):
+    if format_code == UNORM1010102:
+        return 4
+    return COMPONENT_BYTES[format_code] * (count + 1)
+
+
+def lines_of(address, size):
+    first = address & ADDRESS_MASK
+    last = (address + size - 1) & ADDRESS_MASK
+    return {first >> 4, last >> 4}
+
+
+def cache_set(line):
+    return (line & 127) ^ ((line >> 7) & 127)
+
+
+def worst_set_load(layout, vertices):
+    """Most distinct lines that one slice maps to one set for (base, stride, offset, size) layouts."""
+    load = {}
+    for vertex in vertices:
+        for base, stride, offset, size in layout:
+            for line in lines_of(base + vertex * stride + offset, size):
+                load.setdefault((vertex & 7, cache_set(line)), set()).add(line)
+    return max(len(lines) for lines in load.values())
+
+
+# ----------------------------------------------------------------------------
+# Case writer
+# ----------------------------------------------------------------------------
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = random.Random(seed)
+        self.memory = {}
+        self.errors = set()
+        self.items = []
+        self.notes = []
+        self.packets = 0
+        self.special_share = 0.0
+
+    # memory image
+    def block_data(self):
+        data = 0
+        for number in range(32):
+            if self.random.random() < self.special_share:
+                byte = self.random.choice(SPECIAL_BYTES)
+            else:
+                byte = self.random.randrange(256)
+            data |= byte << (8 * number)
+        return data
+
+    def touch(self, address, size):
+        for line in lines_of(address, size):
+            block = line >> 1
+            if block not in self.memory:
+                self.memory[block] = self.block_data()
+
+    def touch_vertices(self, layout, vertices):
+        for vertex in vertices:
+            for base, stride, offset, size in layout:
+                self.touch(base + vertex * stride + offset, size)
+
+    # stream items
+    def comment(self, text):
+        self.items.append(f"# {text}")
+
+    def packet(self, kind, count, data):
+        self.items.append(f"P {kind} {count} {data:032x}")
+        self.packets += 1
+
+    def config(self, table, attribute, base, stride, offset, format_code, count, enable=True, garbage=False):
+        data = (base & ADDRESS_MASK) | (stride << 40) | (offset << 52) | (format_code << 64) | (count << 67)
+        data |= (int(enable) << 69) | (attribute << 72) | (table << 76)
+        count_field = 0
+        if garbage:
+            data |= self.random.getrandbits(2) << 70
+            data |= self.random.getrandbits(51) << 77
+            count_field = self.random.randrange(4)
+        self.packet(CONFIG, count_field, data)
+
+    def disable(self, table, attribute):
+        self.config(table, attribute, self.random.getrandbits(40), self.random.randrange(4096),
+                    self.random.randrange(4096), self.random.randrange(8), self.random.randrange(4), enable=False)
+
+    def beat(self, kind, indices):
+        data = 0
+        for lane in range(4):
+            value = indices[lane] if lane < len(indices) else self.random.getrandbits(32)
+            data |= (value & 0xFFFFFFFF) << (32 * lane)
+        self.packet(kind, len(indices) - 1, data)
+
+    def beats(self, kind, indices, width=4):
+        for start in range(0, len(indices), width):
+            self.beat(kind, indices[start:start + width])
+
+    def control(self, command, garbage=False):
+        data = command
+        if garbage:
+            data |= self.random.getrandbits(126) << 2
+        self.packet(CONTROL, self.random.randrange(4) if garbage else 0, data)
+
+    def tile(self, garbage=False):
+        self.control(TILE_START, garbage)
+
+    def invalidate(self, garbage=False):
+        self.control(INVALIDATE, garbage)
+
+    def rewrite(self, block, error=False):
+        data = self.block_data()
+        self.items.append(f"W {block:09x} {data:064x}" + (" E" if error else ""))
+
+    # bench settings
+    def phase(self, name):
+        self.notes.append(f"phase {name} {self.packets}")
+        self.comment(name)
+
+    def note(self, text):
+        self.notes.append(text)
+
+    def write(self):
+        folder = HERE / self.name
+        folder.mkdir(exist_ok=True)
+        header = f"# generated by tests/cases/make_cases.py (case {self.name})\n"
+        memory = [header]
+        for block in sorted(self.memory):
+            memory.append(f"{block:09x} {self.memory[block]:064x}" + (" E" if block in self.errors else "") + "\n")
+        (folder / "memory.txt").write_text("".join(memory))
+        (folder / "stream.txt").write_text(header + "".join(item + "\n" for item in self.items))
+        (folder / "bench.txt").write_text(header + "".join(note + "\n" for note in self.notes))
+        subprocess.run([sys.executable, str(MODEL), str(folder)], check=True)
+
+
+def grouped_order(rng, vertices, base=0):
+    """Indices in beats of four, each group of eight vertices shuffled and split over both halves."""
+    if isinstance(vertices, int):
+        vertices = [[base + 8 * group + lane for group in range(vertices // 8)] for lane in range(8)]
+    order = []
+    for group in range(len(vertices[0])):
+        lanes = list(range(8))
+        rng.shuffle(lanes)
+        low = sorted(lanes, key=lambda lane: lane & 4)
+        order.extend(vertices[lane][group] for lane in low)
+    return order
+
+
+def pick_vertices(layout, per_slice, start=0):
+    """per_slice vertices of each slice, lowest first, that keep every set at two lines or fewer."""
+    chosen = []
+    for lane in range(8):
+        load = {}
+        taken = []
+        vertex = start + lane
+        while len(taken) < per_slice:
+            lines = set()
+            for base, stride, offset, size in layout:
+                lines |= lines_of(base + vertex * stride + offset, size)
+            trial = {}
+            for line in lines:
+                trial.setdefault(cache_set(line), set()).add(line)
+            if all(len(load.get(number, set()) | extra) <= 2 for number, extra in trial.items()):
+                for number, extra in trial.items():
+                    load.setdefault(number, set()).update(extra)
+                taken.append(vertex)
+            vertex += 8
+        chosen.append(taken)
+    return chosen
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+def workload():
+    case = Case("workload", 11)
+    position = (0x0012_3400_0000, 12, 0, 12)
+    varying_base = 0x0045_6700_0000
+    varyings = [(varying_base, 32, 0, 16), (varying_base, 32, 16, 8), (varying_base, 32, 24, 4),
+                (varying_base, 32, 28, 4)]
+    vertices = pick_vertices([position] + varyings, 32)
+    case.touch_vertices([position] + varyings, sum(vertices, []))
+
+    # descriptors
+    case.config(BINNING, 0, position[0], 12, 0, FP32, 2)
+    case.config(DEFERRED, 0, varying_base, 32, 0, FP32, 3)
+    case.config(DEFERRED, 1, varying_base, 32, 16, FP16, 3)
+    case.config(DEFERRED, 2, varying_base, 32, 24, UNORM8, 3)
+    case.config(DEFERRED, 3, varying_base, 32, 28, SNORM16, 1)
+    case.tile()
+
+    # warm both passes
+    case.phase("warm")
+    order = grouped_order(case.random, vertices)
+    case.beats(BINNING, order)
+    case.beats(DEFERRED, order)
+
+    # binning-only steady state
+    case.phase("binning_rate")
+    for _ in range(4):
+        case.beats(BINNING, grouped_order(case.random, vertices))
+    case.note("window binning_rate 256 768")
+
+    # deferred-only steady state
+    case.phase("deferred_rate")
+    for _ in range(3):
+        case.beats(DEFERRED, grouped_order(case.random, vertices))
+    case.note("window deferred_rate 512 2560")
+
+    # single beats for the hit latency, one index per slice, crossing positions and last lanes included
+    case.phase("hit_latency")
+    for number in range(24):
+        width = 4 if number % 3 else 1 + number % 4
+        lanes = case.random.sample(range(8), width)
+        case.beat(BINNING, [case.random.choice(vertices[lane]) for lane in lanes])
+
+    case.phase("deferred_latency")
+    for number in range(16):
+        lanes = case.random.sample(range(8), 1 + number % 4)
+        case.beat(DEFERRED, [case.random.choice(vertices[lane]) for lane in lanes])
+    case.phase("end")
+    case.write()
+
+
+def layouts():
+    case = Case("layouts", 12)
+
+    # power-of-two stride, both passes
+    pow2 = range(64)
+    position = (0x0100_0000_0000 & ADDRESS_MASK, 256, 0, 16)
+    varying_base = 0x0023_0000_0080
+    varyings = [(varying_base, 256, 0, 16), (varying_base, 256, 16, 8), (varying_base, 256, 24, 4)]
+    assert worst_set_load([position] + varyings, pow2) <= 2
+    case.touch_vertices([position] + varyings, pow2)
+    case.config(BINNING, 0, position[0], 256, 0, FP32, 3)
+    case.config(DEFERRED, 0, varying_base, 256, 0, FP32, 3)
+    case.config(DEFERRED, 1, varying_base, 256, 16, FP16, 3)
+    case.config(DEFERRED, 2, varying_base, 256, 24, UNORM8, 3)
+    case.tile()
+    case.phase("pow2")
+    for _ in range(8):
+        order = grouped_order(case.random, 64)
+        for start in range(0, 64, 4):
+            case.beat(BINNING, order[start:start + 4])
+            case.beat(DEFERRED, order[start:start + 4])
+
+    # planar FP32x3 at stride 12, half of the attributes cross a line
+    case.phase("crossing_config")
+    planar = [(0x0031_0000_0000, 12, 0, 12), (0x0031_0000_4100, 12, 0, 12)]
+    crossing = pick_vertices(planar, 32)
+    case.touch_vertices(planar, sum(crossing, []))
+    for attribute in range(3):
+        case.disable(DEFERRED, attribute)
+    case.config(DEFERRED, 4, planar[0][0], 12, 0, FP32, 2)
+    case.config(DEFERRED, 9, planar[1][0], 12, 0, FP32, 2)
+    case.tile()
+    case.beats(DEFERRED, grouped_order(case.random, crossing))
+    case.phase("crossing_rate")
+    for _ in range(3):
+        case.beats(DEFERRED, grouped_order(case.random, crossing))
+    case.note("window crossing_rate 256 1280")
+    case.phase("end")
+    case.write()
+
+
+def random_descriptor(case, combination):
+    format_code, count = combination
+    stride = case.random.choice([0, 1, 3, 7, 12, 16, 20, 36, 64, 100, 256, 4095, case.random.randrange(4096)])
+    base = case.random.choice([case.random.getrandbits(40), ADDRESS_MASK - case.random.randrange(2048),
+                               case.random.getrandbits(20)])
+    offset = case.random.choice([0, case.random.randrange(16), case.random.randrange(4096), 4095])
+    return base, stride, offset, format_code, count
+
+
+def formats():
+    case = Case("formats", 13)
+    case.special_share = 0.35
+    combinations = [(format_code, count) for format_code in range(8) for count in range(4)]
+    orders = {BINNING: combinations[:], DEFERRED: combinations[:]}
+    for order in orders.values():
+        case.random.shuffle(order)
+
+    # two rounds of sixteen descriptors in each table cover every format and count
+    for round_number in range(3):
+        for table in (BINNING, DEFERRED):
+            for attribute in range(16):
+                if round_number == 2:
+                    if attribute % 5 == 1:
+                        case.disable(table, attribute)
+                    continue
+                combination = orders[table][16 * round_number + attribute]
+                base, stride, offset, format_code, count = random_descriptor(case, combination)
+                case.config(table, attribute, base, stride, offset, format_code, count, garbage=True)
+        case.tile(garbage=True)
+        for number in range(14 if round_number < 2 else 6):
+            width = case.random.randrange(1, 5)
+            beat = [case.random.choice([case.random.getrandbits(32), case.random.randrange(64),
+                                        0xFFFFFFFF - case.random.randrange(8)]) for _ in range(width)]
+            case.beat(BINNING if number % 2 else DEFERRED, beat)
+            if number % 13 == 5:
+                case.control(2 + number % 2, garbage=True)
+
+    # vertices with no enabled attribute deliver nothing
+    case.phase("nothing")
+    for attribute in range(16):
+        case.disable(BINNING, attribute)
+        case.disable(DEFERRED, attribute)
+    case.beat(BINNING, [1, 2, 3, 4])
+    case.beat(DEFERRED, [5, 6])
+    case.config(BINNING, 15, 0x0000_0000_1000, 16, 0, UNORM16, 3)
+    case.beat(BINNING, [7])
+    case.phase("end")
+
+    # memory behind every enabled descriptor
+    for indices, table, descriptors in read_tables(case):
+        for index in indices:
+            for base, stride, offset, format_code, count in descriptors:
+                case.touch(base + index * stride + offset, attribute_bytes(format_code, count))
+    case.write()
+
+
+def read_tables(case):
+    """(indices, table, enabled descriptors) of every index beat, replayed from the stream items."""
+    tables = [[None] * 16, [None] * 16]
+    found = []
+    for item in case.items:
+        fields = item.split()
+        if fields[0] != "P":
+            continue
+        kind, count, data = int(fields[1]), int(fields[2]), int(fields[3], 16)
+        if kind == CONFIG:
+            descriptor = (data & ADDRESS_MASK, (data >> 40) & 0xFFF, (data >> 52) & 0xFFF, (data >> 64) & 7,
+                          (data >> 67) & 3)
+            tables[(data >> 76) & 1][(data >> 72) & 15] = descriptor if (data >> 69) & 1 else None
+        elif kind in (BINNING, DEFERRED):
+            indices = [(data >> (32 * lane)) & 0xFFFFFFFF for lane in range(count + 1)]
+            found.append((indices, kind, [entry for entry in tables[kind] if entry]))
+    return found
+
+
+def misses():
+    case = Case("misses", 14)
+
+    # stride-12 positions and varyings shared between slices
+    shared = range(384)
+    positions = (0x0077_0000_0004, 12, 0, 12)
+    varyings = [(0x0077_0010_0000, 12, 0, 12), (0x0077_0010_0000, 12, 0, 4)]
+    case.touch_vertices([positions] + varyings, shared)
+    for block in list(case.memory):
+        if case.random.random() < 0.06:
+            case.errors.add(block)
+    case.config(BINNING, 0, positions[0], 12, 0, FP32, 2)
+    case.config(DEFERRED, 0, varyings[0][0], 12, 0, FP32, 2)
+    case.config(DEFERRED, 1, varyings[1][0], 12, 0, UNORM8, 3)
+    case.tile()
+    case.phase("shared")
+    sequential = list(shared)
+    for start in range(0, len(sequential), 4):
+        case.beat(BINNING, sequential[start:start + 4])
+        if start % 8 == 0:
+            case.beat(DEFERRED, sequential[start:start + 4])
+
+    # planar page-aligned buffers: every attribute of a vertex in one set
+    case.phase("planar")
+    planar = [(0x0088_0000_0000 + number * 0x4_0000, 16, 0, 16) for number in range(4)]
+    vertices = list(range(64))
+    case.touch_vertices(planar, vertices)
+    for number, (base, stride, offset, size) in enumerate(planar):
+        case.config(BINNING, number, base, stride, offset, FP32, 3)
+    case.config(DEFERRED, 2, planar[0][0] + 0x1_0000, 16, 0, UNORM16, 3)
+    case.touch_vertices([(planar[0][0] + 0x1_0000, 16, 0, 8)], vertices)
+    case.tile()
+    case.random.shuffle(vertices)
+    for start in range(0, 64, 4):
+        case.beat(BINNING, vertices[start:start + 4])
+    for start in range(0, 64, 4):
+        case.beat(DEFERRED, vertices[start:start + 4])
+        case.beat(BINNING, vertices[start:start + 4])
+    case.phase("end")
+    case.write()
+
+
+def streaming():
+    case = Case("streaming", 15)
+    vertices = range(1024)
+    case.touch_vertices([(0x0066_0000_0000, 32, 0, 16)], vertices)
+    case.config(BINNING, 0, 0x0066_0000_0000, 32, 0, FP32, 3)
+    case.phase("stream")
+    case.beats(BINNING, list(vertices))
+    case.note("window stream 128 896")
+    case.phase("end")
+    case.write()
+
+
+def config_invalidate():
+    case = Case("config_inval", 16)
+
+    # descriptor changes with misses in flight
+    first = (0x0055_0000_0000, 16, 0, 16)
+    second = (0x0055_0100_0008, 24, 4, 8)
+    case.touch_vertices([first, second, (0x0055_0200_0000, 8, 0, 8)], range(128))
+    case.config(BINNING, 0, first[0], 16, 0, FP32, 3)
+    case.config(DEFERRED, 3, 0x0055_0200_0000, 8, 0, SNORM16, 3)
+    case.tile()
+    case.phase("reconfigure")
+    for round_number in range(6):
+        order = grouped_order(case.random, 32, 32 * (round_number % 4))
+        case.beats(BINNING, order[:16])
+        case.beats(DEFERRED, order[:8])
+        if round_number % 2:
+            case.config(BINNING, 0, first[0], 16, 0, FP32, 3)
+            case.config(BINNING, 1, second[0], 24, 4, FP16, 3, enable=round_number == 3)
+            case.config(DEFERRED, 3, 0x0055_0200_0000, 8, 0, SNORM16, 3)
+        else:
+            case.config(BINNING, 0, second[0], 24, 4, UNORM16, 3)
+            case.config(DEFERRED, 3, 0x0055_0200_0000, 8, 0, SNORM8, 1)
+        case.beats(BINNING, order[16:])
+        case.beats(DEFERRED, order[8:])
+
+    # invalidate with reads in flight
+    case.phase("invalidate")
+    case.config(BINNING, 1, second[0], 24, 4, FP16, 3, enable=False)
+    for round_number in range(4):
+        case.beats(BINNING, grouped_order(case.random, 16, 64))
+        case.invalidate(garbage=round_number % 2 == 1)
+        case.beats(DEFERRED, grouped_order(case.random, 8, 64))
+
+    # memory rewritten while old reads are in flight, then invalidated
+    case.phase("rewrite")
+    rewritten = range(200, 216)
+    case.config(BINNING, 0, first[0], 16, 0, FP32, 3)
+    case.config(DEFERRED, 3, first[0], 16, 4, FP32, 2)
+    case.touch_vertices([first], rewritten)
+    case.beats(BINNING, list(rewritten))
+    case.beats(DEFERRED, list(rewritten)[:8])
+    blocks = sorted({(first[0] + 16 * vertex) >> 5 for vertex in rewritten})
+    case.note(f"slow {blocks[0]:09x} {blocks[-1]:09x} 160")
+    case.phase("rewrite_apply")
+    for block in blocks:
+        case.rewrite(block, error=block == blocks[3])
+    case.invalidate()
+    case.control(2)
+    case.beats(BINNING, list(rewritten))
+    case.beats(DEFERRED, list(rewritten))
+
+    # kept line of one pass overwritten by the other pass between two attributes
+    case.phase("interleave")
+    kept = 0x0055_0300_0000
+    case.touch_vertices([(kept, 64, 0, 24), (0x0055_0400_0000, 48, 0, 16)], range(128))
+    case.config(DEFERRED, 3, kept, 64, 0, FP32, 2)
+    case.config(DEFERRED, 5, kept, 64, 12, FP32, 2)
+    case.config(BINNING, 0, 0x0055_0400_0000, 48, 0, FP32, 3)
+    for _ in range(2):
+        order = grouped_order(case.random, 128)
+        for start in range(0, 128, 4):
+            case.beat(DEFERRED, order[start:start + 4])
+            case.beat(BINNING, order[(start + 64) % 128:(start + 64) % 128 + 4])
+    case.phase("end")
+    case.write()
+
+
+def backpressure():
+    case = Case("backpressure", 17)
+    varying_base = 0x0033_0000_0000
+    position_base = 0x0033_0800_0000
+    case.touch_vertices([(varying_base, 32, 0, 32), (position_base, 16, 0, 16)], range(512))
+    case.config(BINNING, 0, position_base, 16, 0, FP32, 3)
+    case.config(DEFERRED, 0, varying_base, 32, 0, FP32, 3)
+    case.config(DEFERRED, 1, varying_base, 32, 16, UNORM8, 3)
+    case.config(DEFERRED, 2, varying_base, 32, 20, FP16, 2)
+    case.tile()
+
+    # link 0 waits for link 1: each slice holds less than its staging buffer
+    case.phase("cross_link")
+    order = []
+    for number in range(20):
+        order += [8 * number, 8 * number + 1]
+    case.beats(DEFERRED, order)
+    case.note("cross_link 60")
+
+    # every port back-pressured
+    case.phase("pressure")
+    for _ in range(3):
+        order = grouped_order(case.random, 512)
+        for start in range(0, 512, 8):
+            case.beat(BINNING, order[start:start + 4])
+            case.beat(DEFERRED, order[start + 4:start + 8])
+    case.phase("end")
+    case.write()
+
+
+def reset_stream(case, blocks, deferred_link):
+    """Configuration, then blocks of a tile start, a single-index deferred beat and mixed traffic."""
+    positions = (0x0044_0000_0000, 16, 0, 16)
+    varyings = (0x0044_0100_0000, 32, 0, 32)
+    case.touch_vertices([positions, varyings], range(256))
+    case.config(BINNING, 0, positions[0], 16, 0, FP32, 3)
+    case.config(DEFERRED, 0, varyings[0], 32, 0, FP32, 3)
+    case.config(DEFERRED, 1, varyings[0], 32, 16, UNORM16, 3)
+    for block in range(blocks):
+        case.phase(f"block{block}")
+        case.tile()
+        case.phase(f"target{block}")
+        case.beat(DEFERRED, [24 + deferred_link])
+        order = grouped_order(case.random, 64, 64 * (block % 2))
+        for start in range(0, 64, 8):
+            case.beat(DEFERRED, order[start:start + 4])
+            case.beat(BINNING, order[start + 4:start + 8])
+    case.phase("end")
+
+
+def reset_mem():
+    case = Case("reset_mem", 18)
+    reset_stream(case, 2, 3)
+    case.write()
+
+
+def reset_shd():
+    case = Case("reset_shd", 19)
+    reset_stream(case, 18, 5)
+    case.write()
+
+
+def reset_both():
+    case = Case("reset_both", 20)
+    reset_stream(case, 3, 6)
+    case.write()
+
+
+def reset_epoch():
+    case = Case("reset_epoch", 21)
+    positions = (0x0099_0000_0000, 16, 0, 16)
+    varyings = (0x0099_0100_0000, 32, 0, 32)
+    case.touch_vertices([positions, varyings], range(128))
+    case.config(BINNING, 0, positions[0], 16, 0, FP32, 3)
+    case.config(DEFERRED, 0, varyings[0], 32, 0, FP32, 3)
+    case.tile()
+    case.phase("held")
+    case.beat(DEFERRED, [2])
+    case.note(f"slow {(varyings[0] + 2 * 32) >> 5:09x} {(varyings[0] + 2 * 32) >> 5:09x} 300")
+    case.beats(BINNING, grouped_order(case.random, 128))
+    case.phase("resume")
+    case.tile()
+    case.beats(DEFERRED, [10, 3, 4, 18] + grouped_order(case.random, 64) + [2])
+    case.beats(BINNING, grouped_order(case.random, 64))
+    case.phase("end")
+    case.write()
+
+
+def protocol():
+    case = Case("protocol", 22)
+    base = 0x0071_0000_0000
+    halves = [(base, 16, 0, 16), (base, 16, 16, 16)]
+    case.config(BINNING, 0, base, 16, 0, FP32, 3)
+    case.config(BINNING, 1, base, 16, 16, FP32, 3)
+
+    # both halves of one block missed by one slice, then by a second slice, while the L2 returns the first read
+    # one to nine cycles after its address
+    case.phase("merge")
+    for delay in range(1, 10):
+        vertex = 8 * delay
+        case.touch_vertices(halves, [vertex])
+        case.note(f"delay {(base + 16 * vertex) >> 5:09x} {delay}")
+        case.beat(BINNING, [vertex])
+    for delay in range(1, 10):
+        vertex = 8 * (delay + 16)
+        case.touch_vertices(halves, [vertex, vertex + 1])
+        case.note(f"delay {(base + 16 * vertex) >> 5:09x} {delay}")
+        case.beat(BINNING, [vertex, vertex + 1])
+
+    # a missing index right before a cache invalidate, then the same line rewritten
+    case.phase("invalidate")
+    case.config(BINNING, 1, base, 16, 16, FP32, 3, enable=False)
+    case.config(DEFERRED, 0, base, 16, 4, FP16, 3)
+    case.tile()
+    for number in range(6):
+        vertex = 400 + 8 * number
+        case.touch_vertices(halves, [vertex])
+        case.beat(BINNING if number % 2 else DEFERRED, [vertex])
+        case.rewrite((base + 16 * vertex) >> 5)
+        case.invalidate()
+        case.control(2)
+        case.beat(BINNING, [vertex])
+        case.beat(DEFERRED, [vertex])
+    case.phase("end")
+    case.write()
+
+
+CASES = {
+    "workload": workload,
+    "layouts": layouts,
+    "formats": formats,
+    "misses": misses,
+    "streaming": streaming,
+    "config_inval": config_invalidate,
+    "backpressure": backpressure,
+    "reset_mem": reset_mem,
+    "reset_shd": reset_shd,
+    "reset_both": reset_both,
+    "reset_epoch": reset_epoch,
+    "protocol": protocol,
+}
+
+
+def main(names):
+    for name in names or CASES:
+        CASES[name]()
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
