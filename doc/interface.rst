@@ -123,7 +123,9 @@ reserves the place of each binning result in the position merger before it
 grants the lookup. A result therefore always has a place when it is made, and
 the shared pipeline of a slice never waits for a consumer.
 
-``req_inval`` is sent only while every slice reports ``req_idle``. It clears
+``req_inval`` is sent only after every slice has reported ``req_idle`` for
+four consecutive cycles with no request sent, because ``req_idle`` lags a
+request on the port by one cycle. It clears
 all valid bits, both kept lines and the replacement bits in one cycle.
 
 3.2 Miss and Fill Channels
@@ -304,14 +306,20 @@ part of the block behind them has left reset.
 A reset of ``clk_mem`` alone resets the whole memory side: caches, miss
 registers, fetch queue, decoder, generators and descriptors. It also empties
 every staging buffer on the ``clk_shd`` side. The credit counters of the
-links are kept, because the receivers were not reset.
+links are kept, because the receivers were not reset. The ``clk_shd`` side
+learns of the reset through a synchronizer, so up to five beats that it had
+already read from the staging buffer (three reads and two link registers)
+are still delivered after ``rst_mem_n`` is asserted. After them, a link
+delivers only data of indices accepted after the reset.
 
 A reset of ``clk_shd`` alone aborts the deferred pass. The links and their
 credits are reset with the receivers. On the memory side the varying
 generator and the deferred grants are held, every deferred request already
 issued is dropped, and the write side of each staging buffer is reset. The
 deferred pass stays held until every slice has dropped all deferred requests
-from before the reset, so a one-bit epoch is enough whatever the L2 latency.
+from before the reset. Each slice marks every deferred request inside it as
+dropped when its epoch changes, so an epoch that changes twice while a request
+waits for the L2 cannot revive it, whatever the L2 latency.
 While it is held, a deferred index beat or tile-start packet waits at the
 decoder, and the packets behind it wait too. After the hold, deferred index
 beats are discarded until the next tile-start packet, from which the deferred

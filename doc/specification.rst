@@ -176,9 +176,16 @@ forwarded into the compare. An entry accepts no merge from the cycle its R
 beat is accepted and is not allocated again until the cycle after it is
 freed. A miss whose match is lost this way allocates a new entry.
 
-With 32 entries of 32 bytes in flight, the AXI port runs at its full rate of 32
-bytes per ``clk_mem`` cycle (44.8 GB/s, matching 5,600 MT/s on a 64-bit
-LPDDR5 channel) for an L2 round trip of up to 32 cycles.
+With 32 entries of 32 bytes in flight, the queue alone would keep the AXI port
+at its full rate of 32 bytes per ``clk_mem`` cycle (44.8 GB/s, matching
+5,600 MT/s on a 64-bit LPDDR5 channel) for an L2 round trip of about 28
+cycles. The 32 miss registers of the slices bound the reads in flight more
+tightly, because each is held for the round trip plus the block's own miss
+and fill latency (five cycles from a slice's miss pulse to ``axi_arvalid``,
+two from the R handshake to the slice's fill input, and the slice's own
+write). The full rate therefore holds only for a shorter round trip, about 32 cycles
+less that latency when every read serves one miss register. The testbench's
+``streaming`` run measures the rate of the whole block against this bound.
 
 4. Slice
 ========
@@ -332,9 +339,69 @@ and the south pins, and the two staging buffers lie near the link pins.
 7. Verification
 ===============
 
-The miss protocol is model-checked in Murphi as a message model and as a
-cycle-by-cycle model of the slice pipeline. A Python reference model gives the
-expected position and link streams of each test case, bit-exact. The
+7.1 Protocol Models
+-------------------
+
+The miss protocol is model-checked in Murphi before sign-off, by two models
+at the smallest size at which requests collide (``make model``, outside CI,
+each run under five minutes). The message model has two slices with three
+miss registers between them, three fetch queue entries and two blocks, and
+treats any message that a state does not expect as an error. The pipeline
+model follows the slice's lookup, tag write, miss register, lock and replay
+pipeline cycle by cycle, with its tables, stalls and bypasses, for three
+requests of both passes. Both check ownership, data, order and progress.
+What each model leaves out is listed in the protocol folder's notes.
+
+The models confirmed the rules below. Each rule was removed once and the
+model then gave a counterexample, which the testbench's ``protocol`` run
+repeats as an input sequence where the rule is visible at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Rule
+     - Requirement on the design
+     - Counterexample without it
+   * - M1
+     - A merge is refused when the entry's R beat is accepted in the compare
+       cycle or in the merge-write cycle, and the miss allocates a new entry.
+     - The router frees the entry without the new waiter, which is never
+       filled.
+   * - M2
+     - The compare sees the entry that the write stage really writes after a
+       refused merge.
+     - A second miss allocates another live entry for the same block.
+   * - M3
+     - An invalidate follows four cycles in which every slice reports idle.
+     - The invalidate overtakes a lookup that has just reached a slice.
+   * - M4
+     - A test rewrites memory only when no read of the block is outstanding.
+     - An old read returns the new data, which the reference model does not
+       expect.
+   * - P1
+     - Every tag write is snooped into the other busy miss registers of its
+       set, and the other way's half is forwarded.
+     - A tag row write puts an old tag back on a valid way.
+   * - P2
+     - Every deferred request inside a slice is marked dropped at each epoch
+       change.
+     - A request that waits through two clk_shd resets is delivered.
+   * - P4
+     - A request that waits on the miss register being written in the same
+       cycle becomes ready.
+     - The request waits forever.
+
+The testbench applies a memory rewrite of a test case when the packet after
+the next cache invalidate is accepted, because the invalidate guarantees
+that no read of the old data is still outstanding then (rule M4).
+
+7.2 Reference Model and Testbench
+---------------------------------
+
+A Python reference model gives the expected position and link streams of
+each test case, bit-exact, and checks its own conversions exhaustively. The
 self-checking top-level testbench is written from this specification and the
-Kyanite-VAF Interface, and its workload run measures the throughput and the
-hit latency.
+Kyanite-VAF Interface. Its twelve runs and what each covers are listed in the
+Kyanite-VAF Design Review, and its workload run measures the throughput and
+the hit latency.
