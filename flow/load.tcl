@@ -1,0 +1,199 @@
+# ============================================================================
+# load.tcl    Views, constraints and hooks shared by the stages
+# ============================================================================
+
+# Environment from mk/flow.mk: KIT, LEVEL, RESULTS, SDC, THREADS, CORNER,
+# and for the top BLOCK_LEF and BLOCK_LIB. FLOW_HOOKS names the folder of
+# hooks that the tool in use needs.
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $::env(KIT)
+source $flow_dir/settings.tcl
+
+set level   $::env(LEVEL)
+set results $::env(RESULTS)
+file mkdir $results
+set_thread_count $::env(THREADS)
+
+proc run_hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)]} {
+        set file $::env(FLOW_HOOKS)/$name.tcl
+        if {[file exists $file]} {
+            uplevel #0 [list source $file]
+        }
+    }
+}
+
+proc block_views {key} {
+    if {[info exists ::env($key)] && $::env($key) ne ""} {
+        return $::env($key)
+    }
+    return {}
+}
+
+# ----------------------------------------------------------------------------
+# Physical and timing views
+# ----------------------------------------------------------------------------
+
+read_lef $kit(tech_lef)
+foreach lef $kit(cell_lefs) {
+    read_lef $lef
+}
+foreach lef $kit(macro_lefs) {
+    read_lef $lef
+}
+foreach lef [block_views BLOCK_LEF] {
+    read_lef $lef
+}
+
+# One corner a session: slow unless CORNER names typical or fast.
+set corner slow
+if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+    set corner $::env(CORNER)
+}
+foreach lib $kit(libs_$corner) {
+    read_liberty $lib
+}
+foreach lib $kit(macro_libs) {
+    read_liberty $lib
+}
+foreach lib [block_views BLOCK_LIB] {
+    read_liberty $lib
+}
+
+# ----------------------------------------------------------------------------
+# Design or saved stage
+# ----------------------------------------------------------------------------
+
+proc load_netlist {netlist} {
+    read_verilog $netlist
+    link_design $::level
+}
+
+proc load_stage {name} {
+    read_db $::results/$name.odb
+}
+
+proc load_constraints {} {
+    read_sdc $::env(SDC)
+    source $::kit(wire_rc)
+    set_dont_use $::kit(dont_use)
+}
+
+# Positions on a grid of step um
+proc snap {value step} {
+    return [expr {round($value / $step) * $step}]
+}
+proc snap_down {value step} {
+    return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc kit_site {} {
+    foreach lib [[ord::get_db] getLibs] {
+        set site [$lib findSite $::kit(site)]
+        if {$site ne "NULL"} {
+            return $site
+        }
+    }
+    error "no site $::kit(site) in the libraries"
+}
+
+# Needs the routing tracks, so it follows the floorplan.
+proc routing_layers {} {
+    set_routing_layers -signal $::place(min_layer)-$::place(max_layer,$::level) \
+        -clock $::place(clock_min_layer)-$::place(max_layer,$::level)
+    set_global_routing_layer_adjustment $::place(min_layer)-$::place(max_layer,$::level) \
+        $::place(layer_adjustment)
+}
+
+# ----------------------------------------------------------------------------
+# Netlist edits
+# ----------------------------------------------------------------------------
+
+# A net left without readers goes with the tie cell or port buffer that
+# drives it, and so does the tie net behind such a buffer.
+proc release_net {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] || ![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+            return
+        }
+        lappend drivers $inst
+    }
+    set behind {}
+    foreach inst $drivers {
+        set input [$inst findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+            lappend behind [$input getNet]
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach upstream [lsort -unique $behind] {
+        release_net $upstream
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Timing summary
+# ----------------------------------------------------------------------------
+
+# Worst setup slack (positive where met) and total negative slack of each
+# clock's path group, in ps.
+proc clock_slack {file} {
+    set channel [open $file w]
+    puts $channel "clock,wns_ps,tns_ps,endpoints_failing"
+    set groups {}
+    foreach clock [all_clocks] {
+        lappend groups [get_name $clock]
+    }
+    # The last row covers every group, the crossings' delay bounds too.
+    lappend groups all
+    foreach name $groups {
+        set selection [expr {$name eq "all" ? {} : [list -path_group $name]}]
+        set worst [find_timing_paths {*}$selection -path_delay max -group_path_count 1]
+        set wns 1e30
+        foreach path $worst {
+            set wns [expr {min($wns, [get_property $path slack])}]
+        }
+        set tns 0.0
+        set failing 0
+        foreach path [find_timing_paths {*}$selection -path_delay max -slack_max 0 \
+                          -group_path_count 1000000 -endpoint_path_count 1] {
+            set tns [expr {$tns + [get_property $path slack]}]
+            incr failing
+        }
+        puts $channel [format "%s,%.1f,%.1f,%d" $name $wns $tns $failing]
+    }
+    close $channel
+}
+
+# Cells of each threshold flavour; the specification allows SLVT on at most
+# 35% of the cells of a level.
+proc vt_mix {file} {
+    set count(LVT) 0
+    set count(SLVT) 0
+    set count(other) 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP_PRE}} {
+            continue
+        }
+        switch -glob [$master getName] {
+            *_ASAP7_75t_SL { incr count(SLVT) }
+            *_ASAP7_75t_L  { incr count(LVT) }
+            default        { incr count(other) }
+        }
+    }
+    set total [expr {$count(LVT) + $count(SLVT) + $count(other)}]
+    set channel [open $file w]
+    puts $channel "flavour,cells,share_pct"
+    foreach flavour {LVT SLVT other} {
+        puts $channel [format "%s,%d,%.1f" $flavour $count($flavour) [expr {100.0 * $count($flavour) / max($total, 1)}]]
+    }
+    close $channel
+}

@@ -1,0 +1,58 @@
+# ============================================================================
+# place.tcl    Global and detailed placement of one level
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+load_stage floorplan
+load_constraints
+routing_layers
+run_hook place
+
+# ----------------------------------------------------------------------------
+# Global placement and scan chains
+# ----------------------------------------------------------------------------
+
+if {[info exists place(output_buffer,$level)]} {
+    buffer_ports -outputs -buffer_cell $place(output_buffer,$level)
+}
+global_placement -timing_driven -density $place(density,$level)
+
+source $flow_dir/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Electrical repair and legal placement
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+write_db $results/place.odb
+write_def $results/place.def
+write_verilog $results/place.v
+
+estimate_parasitics -placement
+set reports $results/reports
+file mkdir $reports
+clock_slack $reports/place_clocks.csv
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.rpt
+report_tns -digits 1 > $reports/place_tns.rpt
+report_wns -digits 1 >> $reports/place_tns.rpt
+report_worst_slack -min -digits 1 >> $reports/place_tns.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.rpt
+report_design_area > $reports/place_area.rpt
+vt_mix $reports/place_vt.csv
+run_hook place_report
+
+# Congestion of a trial global route, for the record only; the database
+# above stays as placed.
+global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt

@@ -1,0 +1,189 @@
+# ============================================================================
+# scan_stitch.tcl    Scan chains by clock domain and location
+# ============================================================================
+
+# Run after global placement. Each chain holds one clock domain: the slice
+# has three clk_mem chains and one clk_shd chain (scan_in/scan_out bits 0-2
+# and 3), the top six and two (bits 0-5 and 6-7). Flops are ordered in a
+# snake over the rows, so neighbours in a chain are neighbours on the die.
+# SDFH has only QN, so every chain inverts.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock port behind a flop's clock pin, through ICGs and buffers
+proc clock_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc port_net {block name} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "${name}_chain"]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# ----------------------------------------------------------------------------
+# Flops by domain
+# ----------------------------------------------------------------------------
+
+array set domain_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    lappend domain_flops($root) $inst
+}
+foreach root [array names domain_flops] {
+    puts "scan: [llength $domain_flops($root)] flops on '$root'"
+}
+
+# ----------------------------------------------------------------------------
+# Chains
+# ----------------------------------------------------------------------------
+
+set row_height [expr {round(0.27 * $dbu)}]
+proc snake_key {inst row_height} {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $row_height}]
+    if {$row % 2} {
+        set x [expr {-$x}]
+    }
+    return [list $row $x]
+}
+
+# Domain, first and last chain bit. At the top, the slices' own chains are
+# appended to the top's: chains 0-5 take four clk_mem slice chains each,
+# chain 6 the clk_shd chains of the west slices and chain 7 of the east ones.
+array set segments {}
+if {$level eq "kyanite_vaf_slice"} {
+    set plan {{clk_mem 0 2} {clk_shd 3 3}}
+} else {
+    set plan {{clk_mem 0 5} {clk_shd 6 7}}
+    set slice_insts {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "kyanite_vaf_slice"
+            && [regexp {g_slice\\?\[([0-7])\\?\]} [$inst getName] -> index]} {
+            dict set slice_insts $index $inst
+        }
+    }
+    set position 0
+    for {set index 0} {$index < 8} {incr index} {
+        for {set chain 0} {$chain < 3} {incr chain} {
+            lappend segments([expr {$position / 4}]) [list [dict get $slice_insts $index] $chain]
+            incr position
+        }
+    }
+    foreach index {0 4 1 5} {
+        lappend segments(6) [list [dict get $slice_insts $index] 3]
+    }
+    foreach index {2 6 3 7} {
+        lappend segments(7) [list [dict get $slice_insts $index] 3]
+    }
+}
+
+foreach entry $plan {
+    lassign $entry root first last
+    if {![info exists domain_flops($root)]} {
+        set domain_flops($root) {}
+    }
+    set keyed {}
+    foreach inst $domain_flops($root) {
+        lappend keyed [list {*}[snake_key $inst $row_height] $inst]
+    }
+    # lsort is stable: sort by x, then by row.
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $item 2]
+    }
+
+    set chains [expr {$last - $first + 1}]
+    set count [llength $ordered]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set bit [expr {$first + $chain}]
+        set from [expr {$chain * $count / $chains}]
+        set to [expr {($chain + 1) * $count / $chains - 1}]
+        set members [lrange $ordered $from $to]
+
+        # Slice chains go into the middle of a top chain, so that both ends
+        # of it lie among the top's flops in the band, near the scan pins.
+        if {[info exists segments($bit)]} {
+            set half [expr {[llength $members] / 2}]
+            set members [concat [lrange $members 0 [expr {$half - 1}]] $segments($bit) \
+                [lrange $members $half end]]
+        }
+
+        # A chain must not end on a synchronizer's first stage.
+        set tail [lindex $members end]
+        if {[llength $members] > 1 && [llength $tail] == 1 && [string match *stage_first* [$tail getName]]} {
+            set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+        }
+        if {[llength $members] == 0} {
+            error "scan: chain $bit on $root has no member"
+        }
+
+        set net [port_net $block "scan_in\[$bit\]"]
+        set position 0
+        foreach member $members {
+            incr position
+            if {[llength $member] == 2} {
+                lassign $member inst slice_bit
+                set input [$inst findITerm "scan_in\[$slice_bit\]"]
+                set output [$inst findITerm "scan_out\[$slice_bit\]"]
+            } else {
+                set inst $member
+                set input [$inst findITerm SI]
+                set output [$inst findITerm QN]
+            }
+            set old [$input getNet]
+            if {$old ne "NULL"} {
+                $input disconnect
+                release_net $old
+            }
+            $input connect $net
+            set net [$output getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "scan_chain${bit}_link$position"]
+                $output connect $net
+            }
+        }
+
+        # The RTL ties scan_out low; the tie cell goes and the chain's last
+        # member drives the port.
+        set port [$block findBTerm "scan_out\[$bit\]"]
+        set old [$port getNet]
+        $port disconnect
+        release_net $old
+        $port connect $net
+        puts "scan: chain $bit on $root, [llength $members] members"
+    }
+}

@@ -1,0 +1,96 @@
+# ============================================================================
+# settings.tcl    Layout settings of both levels, by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Slice: core from the synthesized area (scan flops counted) at the
+# specification's 63%. Its width exceeds its height by half of the top's
+# band height less the channel's share, so that four columns and two rows
+# give a 2:1 top with that band under them. The plan's band of 45 um left
+# the top's logic at 34% of the die over routing capacity (run r05); 80 um
+# brings it to 2%.
+set slice(utilization)     0.63
+set slice(core_margin)     1.08
+set slice(band_height)     80.0
+set slice(channel)         12.0
+set slice(width_excess)    [expr {($slice(band_height) - $slice(channel) / 2.0) / 2.0}]
+
+# Cache cluster: spine between the two macro columns, measured from the
+# facing pin edges. The top pair leaves one row pitch to the core edge.
+set slice(spine_width)     24.0
+set slice(cluster_top_gap) 2.16
+set slice(macro_halo)      {2.0 2.0}
+
+# Top: four slice columns and two rows, 12 um channels, 6 um at the edges.
+set top(channel)           12.0
+set top(edge_margin)       6.0
+set top(core_margin)       1.08
+set top(macro_halo)        {1.0 1.0}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pins(layer)            M5
+set pins(min_pitch)        0.096
+set pins(length)           0.384
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Rails on M1 and M2; M5 and M6 straps in the slice, which exposes its M6
+# straps as pins; the top adds M7 straps over the slices, M8 and M9.
+set grid(rail_width)       0.018
+set grid(rail_pitch)       0.54
+set grid(m5_width)         0.12
+set grid(m5_spacing)       0.072
+set grid(m5_pitch)         5.4
+set grid(m5_offset)        0.3
+set grid(m6_width)         0.288
+set grid(m6_spacing)       0.096
+set grid(m6_pitch)         5.4
+set grid(m6_offset)        0.513
+set grid(m7_width)         0.544
+set grid(m7_spacing)       0.256
+set grid(m7_pitch)         10.8
+set grid(m7_offset)        2.0
+set grid(m8_width)         1.6
+set grid(m8_spacing)       1.0
+set grid(m8_pitch)         21.6
+set grid(m8_offset)        5.0
+set grid(m9_width)         1.6
+set grid(m9_spacing)       1.0
+set grid(m9_pitch)         21.6
+set grid(m9_offset)        5.0
+
+# V6 cuts between M6 and M7 straps need 45 nm spacing, which pdngen's
+# default arrays break.
+set grid(m6_m7_cut_pitch)  {0.34 0.08}
+set grid(m8_m9_cut_pitch)  0.114
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+set taps(distance)         25
+set taps(halo)             {2.0 2.0}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The slice's outputs drive wires of up to 300 um at the top, so each gets
+# a buffer of its own at the pin; the timing view then carries its drive.
+set place(output_buffer,kyanite_vaf_slice) BUFx4f_ASAP7_75t_L
+
+set place(density,kyanite_vaf_slice) 0.66
+set place(density,kyanite_vaf)       0.60
+set place(min_layer)       M2
+set place(max_layer,kyanite_vaf_slice) M6
+set place(max_layer,kyanite_vaf)       M7
+set place(clock_min_layer) M4
+set place(layer_adjustment) 0.25

@@ -1,0 +1,166 @@
+# ============================================================================
+# flow.mk    Synthesis, floorplan, placement and views of both levels
+# ============================================================================
+
+FLOW_DIR     = $(BUILD)/flow
+KIT          = $(FLOW_DIR)/kit/kit.tcl
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+SLICE        = kyanite_vaf_slice
+TOP          = kyanite_vaf
+SLICE_DIR    = $(FLOW_DIR)/$(SLICE)
+TOP_DIR      = $(FLOW_DIR)/$(TOP)
+
+WRAPPER_RTL  = rtl/vaf_clock_gate.sv rtl/vaf_ram_128x64.sv rtl/vaf_regfile_128x64.sv rtl/vaf_sync.sv
+SLICE_RTL    = $(WRAPPER_RTL) $(sort $(wildcard rtl/vaf_slice_*.sv)) rtl/$(SLICE).sv
+TOP_RTL      = $(SLICE_RTL) $(sort $(wildcard rtl/vaf_top_*.sv)) rtl/$(TOP).sv
+SLICE_SDC    = constraints/$(SLICE).func.sdc
+TOP_SDC      = constraints/$(TOP).func.sdc
+
+# A trial lane count for the first synthesis; empty keeps the RTL default.
+UNPACK_LANES ?=
+SLICE_PARAMS = $(if $(UNPACK_LANES),param=UNPACK_LANES=$(UNPACK_LANES))
+
+SLICE_NETLIST = $(SLICE_DIR)/synth/$(SLICE).v
+TOP_NETLIST   = $(TOP_DIR)/synth/$(TOP).v
+SLICE_LEF     = $(SLICE_DIR)/views/$(SLICE).lef
+SLICE_LIB     = $(SLICE_DIR)/views/$(SLICE)_slow.lib
+SLICE_LIBS    = $(foreach corner,slow typical fast,$(SLICE_DIR)/views/$(SLICE)_$(corner).lib)
+
+STAGE_ENV    = KIT=$(abspath $(KIT)) THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS)
+SLICE_ENV    = $(STAGE_ENV) LEVEL=$(SLICE) RESULTS=$(abspath $(SLICE_DIR)) SDC=$(abspath $(SLICE_SDC))
+TOP_ENV      = $(STAGE_ENV) LEVEL=$(TOP) RESULTS=$(abspath $(TOP_DIR)) SDC=$(abspath $(TOP_SDC)) \
+               BLOCK_LEF=$(abspath $(SLICE_LEF)) BLOCK_LIB=$(abspath $(SLICE_LIB))
+IMAGE_ENV    = QT_QPA_PLATFORM=offscreen KIT=$(abspath $(KIT))
+
+FLOW_COMMON  = flow/load.tcl flow/settings.tcl $(KIT)
+FLOORPLAN_COMMON = flow/pins.tcl flow/pin_order.csv flow/scan_swap.tcl
+
+.PHONY: synth floorplan place views flow-defs flow-images flow-ci
+.PHONY: synth-slice floorplan-slice place-slice views-slice
+.PHONY: synth-top floorplan-top place-top
+
+synth:     synth-slice synth-top
+floorplan: floorplan-slice floorplan-top
+place:     place-slice place-top
+views:     views-slice
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage depends on the stamp of its inputs, which is rewritten only when
+# their content changes. A fresh checkout or a touched file of equal content
+# then reruns nothing.
+define stamp
+	@mkdir -p $(@D)
+	@(sha256sum $(filter-out FORCE,$^); echo '$(STAMP_EXTRA)') > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+$(KIT): flow/kit.tcl
+	tclsh flow/kit.tcl $(PLATFORM_DIR) $@
+
+# ----------------------------------------------------------------------------
+# Slice
+# ----------------------------------------------------------------------------
+
+synth-slice:     $(SLICE_NETLIST)
+floorplan-slice: $(SLICE_DIR)/floorplan.odb
+place-slice:     $(SLICE_DIR)/place.odb $(SLICE_DIR)/place.png
+views-slice:     $(SLICE_LEF)
+
+$(SLICE_DIR)/synth.sum: STAMP_EXTRA = $(SLICE_PARAMS)
+$(SLICE_DIR)/synth.sum: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl $(KIT) FORCE
+	$(stamp)
+
+$(SLICE_NETLIST): $(SLICE_DIR)/synth.sum
+	mkdir -p $(@D)
+	$(SYNTHESIZE) top=$(SLICE) kit=$(KIT) sdc=$(SLICE_SDC) out=$(@D) $(SLICE_PARAMS) \
+	    $(SLICE_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	cat $(@D)/results.txt
+
+$(SLICE_DIR)/floorplan.sum: $(SLICE_NETLIST) flow/floorplan_slice.tcl flow/pdn_slice.tcl \
+                            $(FLOORPLAN_COMMON) $(FLOW_COMMON)
+	$(stamp)
+
+$(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/floorplan.sum
+	$(SLICE_ENV) NETLIST=$(abspath $(SLICE_NETLIST)) $(PLACE_ROUTE) flow/floorplan_slice.tcl \
+	    > $(SLICE_DIR)/floorplan.log 2>&1 || (tail -20 $(SLICE_DIR)/floorplan.log; exit 1)
+
+$(SLICE_DIR)/place.sum: $(SLICE_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+	$(stamp)
+
+$(SLICE_DIR)/place.odb $(SLICE_DIR)/place.def &: $(SLICE_DIR)/place.sum
+	$(SLICE_ENV) $(PLACE_ROUTE) flow/place.tcl > $(SLICE_DIR)/place.log 2>&1 \
+	    || (tail -20 $(SLICE_DIR)/place.log; exit 1)
+	cat $(SLICE_DIR)/reports/place_clocks.csv
+
+$(SLICE_DIR)/place.png: $(SLICE_DIR)/place.def flow/image.tcl
+	$(IMAGE_ENV) IMAGE_WIDTH=1600 DEF=$(abspath $<) IMAGE=$(abspath $@) \
+	    openroad -exit flow/image.tcl > $(SLICE_DIR)/image.log 2>&1
+
+$(SLICE_DIR)/views.sum: $(SLICE_DIR)/place.odb flow/views.tcl $(SLICE_SDC) $(FLOW_COMMON)
+	$(stamp)
+
+$(SLICE_LEF) $(SLICE_LIBS) &: $(SLICE_DIR)/views.sum
+	for corner in slow typical fast; do \
+	    $(SLICE_ENV) CORNER=$$corner $(PLACE_ROUTE) flow/views.tcl > $(SLICE_DIR)/views_$$corner.log 2>&1 \
+	        || { tail -20 $(SLICE_DIR)/views_$$corner.log; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+# The slice is a black box to synthesis, timed by its slow view.
+synth-top:     $(TOP_NETLIST)
+floorplan-top: $(TOP_DIR)/floorplan.odb
+place-top:     $(TOP_DIR)/place.odb $(TOP_DIR)/place.png
+
+$(TOP_DIR)/synth.sum: $(TOP_RTL) $(TOP_SDC) $(SLICE_LIB) tools/synth.tcl $(KIT) FORCE
+	$(stamp)
+
+$(TOP_NETLIST): $(TOP_DIR)/synth.sum
+	mkdir -p $(@D)
+	$(SYNTHESIZE) top=$(TOP) kit=$(KIT) sdc=$(TOP_SDC) out=$(@D) blackbox=$(SLICE) block_lib=$(SLICE_LIB) \
+	    $(TOP_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	cat $(@D)/results.txt
+
+$(TOP_DIR)/floorplan.sum: $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB) flow/floorplan_top.tcl flow/pdn_top.tcl \
+                          $(FLOORPLAN_COMMON) $(FLOW_COMMON)
+	$(stamp)
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sum
+	$(TOP_ENV) NETLIST=$(abspath $(TOP_NETLIST)) $(PLACE_ROUTE) flow/floorplan_top.tcl \
+	    > $(TOP_DIR)/floorplan.log 2>&1 || (tail -20 $(TOP_DIR)/floorplan.log; exit 1)
+
+$(TOP_DIR)/place.sum: $(TOP_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+	$(stamp)
+
+$(TOP_DIR)/place.odb $(TOP_DIR)/place.def &: $(TOP_DIR)/place.sum
+	$(TOP_ENV) $(PLACE_ROUTE) flow/place.tcl > $(TOP_DIR)/place.log 2>&1 \
+	    || (tail -20 $(TOP_DIR)/place.log; exit 1)
+	cat $(TOP_DIR)/reports/place_clocks.csv
+
+$(TOP_DIR)/place.png: $(TOP_DIR)/place.def flow/image.tcl
+	$(IMAGE_ENV) IMAGE_WIDTH=3000 BLOCK_LEF=$(abspath $(SLICE_LEF)) DEF=$(abspath $<) IMAGE=$(abspath $@) \
+	    openroad -exit flow/image.tcl > $(TOP_DIR)/image.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Hand-off to the early checks, and CI
+# ----------------------------------------------------------------------------
+
+flow-defs:   $(SLICE_DIR)/place.def $(TOP_DIR)/place.def
+flow-images: $(SLICE_DIR)/place.png $(TOP_DIR)/place.png
+
+# Runs both levels at full size as far as they go; the first stage that
+# fails stops it.
+flow-ci: flow-defs flow-images views-slice
+
+.PHONY: FORCE
+FORCE:

@@ -1,0 +1,16 @@
+run,utc,level,stage,rtl,synth_cells,clk_mem_wns_ps,clk_mem_tns_ps,clk_shd_wns_ps,clk_shd_tns_ps,hold_wns_ps,overflow_tracks,drc,area_um2,utilization_pct,slvt_pct,record
+r01a,2026-12-23 22:05,kyanite_vaf_slice,place,early (cache part partial),19020,-83.4,-10394.5,met,0.0,,,,,,,r01_slice_first_placement.rst
+r01b,2026-12-23 22:12,kyanite_vaf_slice,place,early (cache part partial),19020,-18.3,-1586.2,met,0.0,,0,,,,17.6,r01_slice_first_placement.rst
+r01c,2026-12-23 22:25,kyanite_vaf_slice,place,early (cache part partial),19092,-10.1,-285.8,60.9,0.0,-8.1,0,,5668,65,23.5,r01_slice_first_placement.rst
+r02,2026-12-23 22:20,kyanite_vaf,place,early (first compiling top),109151,-335.2,-458258.2,met,0.0,-0.7,congested (38% of die over capacity),,93207,85,15.4,r02_top_first_placement.rst
+r03,2026-12-23 22:36,kyanite_vaf_slice,place,early (clock gates inferred),16093,-18.7,-3247.8,54.1,0.0,-8.1,0,,5426,65,23.7,r03_clock_gating.rst
+r04a,2026-12-23 22:55,kyanite_vaf_slice,place,22:48 RTL,16660,-4.3,-15.4,72.2,0.0,-8.1,0,,5483,65,22.5,r05_band_height.rst
+r04b,2026-12-23 23:08,kyanite_vaf,place,22:48 RTL,96275,-422.3,-984841.9,172.0,0.0,0.3,388578,,91463,86,22.3,r05_band_height.rst
+r05a,2026-12-23 23:14,kyanite_vaf_slice,place,22:48 RTL (band 80 um),16660,-13.0,-484.9,74.6,0.0,-8.0,14,,5479,65,21.5,r05_band_height.rst
+r05b,2026-12-23 23:17,kyanite_vaf,place,22:48 RTL (band 80 um),96275,-311.8,-797068.9,150.0,0.0,10.4,4689,,92719,74,22.3,r05_band_height.rst
+r06a,2026-12-24 00:10,kyanite_vaf_slice,place,complete RTL,16847,35.1,0.0,78.2,0.0,,,,,,,r06_complete_rtl.rst
+r06a,2026-12-24 00:10,kyanite_vaf,place,complete RTL,64968,-39.5,-1452.5,220.9,0.0,,990,,,,,r06_complete_rtl.rst
+r06b,2026-12-24 00:13,kyanite_vaf_slice,place,complete RTL (output buffers),16847,35.9,0.0,36.0,0.0,-8.1,2,,5516,65,7.9,r06_complete_rtl.rst
+r06b,2026-12-24 00:13,kyanite_vaf,place,complete RTL (output buffers),64546,-108.6,-10149.3,269.5,0.0,-7.1,748,,87958,70,22.1,r06_complete_rtl.rst
+r07a,2026-12-24 00:29,kyanite_vaf,place,final RTL (clean build),58201,-18.8,-201.0,240.4,0.0,,,,,,,r07_top_pipelined_rtl.rst
+r07b,2026-12-24 00:36,kyanite_vaf,place,final RTL,58847,-26.3,-60.4,261.3,0.0,-8.0,759,,87617,69,16.5,r07_top_pipelined_rtl.rst
