@@ -31,6 +31,7 @@
     "rtl/vaf_top_reset.sv",
     "rtl/vaf_top_varying_walker.sv",
     "rtl/vaf_top_varying_generator.sv",
+    "rtl/vaf_top_lookup_queue.sv",
     "rtl/kyanite_vaf.sv",
     "sim/ICGx1_ASAP7_75t_L.sv"
   ],

@@ -61,6 +61,7 @@
       "rtl/vaf_top_reset.sv",
       "rtl/vaf_top_varying_walker.sv",
       "rtl/vaf_top_varying_generator.sv",
+      "rtl/vaf_top_lookup_queue.sv",
       "rtl/kyanite_vaf.sv",
       "tb/vaf_tb_l2_model.sv",
       "tb/vaf_tb_link_checker.sv",

@@ -105,9 +105,8 @@ module kyanite_vaf (
 
     logic [1:0]        beat_count;
     logic [3:0][31:0]  beat_index;
-    logic [3:0][1:0]   beat_rank;
+    logic [3:0][7:0]   beat_lane_slice;
     logic              binning_beat_valid;
-    logic [7:0][2:0]   beat_slice_count;
     logic              binning_room;
     logic              deferred_beat_valid;
     logic              deferred_room;
@@ -116,16 +115,12 @@ module kyanite_vaf (
     logic [15:0][3:0]  binning_next_attribute;
     logic [15:0]       binning_last_attribute;
     logic [3:0]        binning_first_attribute;
-    logic [61:0]       binning_first_descriptor;
-    logic              binning_first_last;
     logic [4:0]        binning_enabled_count;
 
     logic [15:0][61:0] deferred_descriptor;
     logic [15:0][3:0]  deferred_next_attribute;
     logic [15:0]       deferred_last_attribute;
     logic [3:0]        deferred_first_attribute;
-    logic [61:0]       deferred_first_descriptor;
-    logic              deferred_first_last;
 
     logic              binning_walker_idle;
     logic              binning_pipeline_empty;
@@ -133,6 +128,7 @@ module kyanite_vaf (
     logic              deferred_pipeline_empty;
     logic              dispatch_empty;
     logic [7:0]        slice_req_idle;
+    logic [7:0]        slice_idle_q;
     logic              memory_idle;
     logic              inval_issue;
 
@@ -149,8 +145,7 @@ module kyanite_vaf (
         .idx_data                  (idx_data),
         .beat_count                (beat_count),
         .beat_index                (beat_index),
-        .beat_rank                 (beat_rank),
-        .beat_slice_count          (beat_slice_count),
+        .beat_lane_slice           (beat_lane_slice),
         .binning_beat_valid        (binning_beat_valid),
         .binning_room              (binning_room),
         .deferred_beat_valid       (deferred_beat_valid),
@@ -159,21 +154,18 @@ module kyanite_vaf (
         .binning_next_attribute    (binning_next_attribute),
         .binning_last_attribute    (binning_last_attribute),
         .binning_first_attribute   (binning_first_attribute),
-        .binning_first_descriptor  (binning_first_descriptor),
-        .binning_first_last        (binning_first_last),
         .binning_enabled_count     (binning_enabled_count),
         .deferred_descriptor       (deferred_descriptor),
         .deferred_next_attribute   (deferred_next_attribute),
         .deferred_last_attribute   (deferred_last_attribute),
         .deferred_first_attribute  (deferred_first_attribute),
-        .deferred_first_descriptor (deferred_first_descriptor),
-        .deferred_first_last       (deferred_first_last),
         .binning_walker_idle       (binning_walker_idle),
         .deferred_walker_idle      (deferred_walker_idle),
         .pipeline_empty            (binning_pipeline_empty && deferred_pipeline_empty && dispatch_empty),
-        .slices_idle               (&slice_req_idle),
+        .slices_idle               (&slice_idle_q),
         .memory_idle               (memory_idle),
         .deferred_reset            (deferred_reset),
+        .deferred_hold             (deferred_hold),
         .inval_issue               (inval_issue)
     );
 
@@ -189,7 +181,13 @@ module kyanite_vaf (
     logic [7:0]        binning_grant;
     logic [7:0]        binning_place;
 
-    vaf_top_position_generator u_position_generator (
+    // Result places of each slice in the position merger, which also bound
+    // the rounds of the position generator
+    localparam int RESULT_DEPTH = 3;
+
+    vaf_top_position_generator #(
+        .RESULT_DEPTH (RESULT_DEPTH)
+    ) u_position_generator (
         .clk              (clk_mem),
         .rst_n            (control_rst_n),
         .beat_valid       (binning_beat_valid),
@@ -200,8 +198,6 @@ module kyanite_vaf (
         .next_attribute   (binning_next_attribute),
         .last_attribute   (binning_last_attribute),
         .first_attribute  (binning_first_attribute),
-        .first_descriptor (binning_first_descriptor),
-        .first_last       (binning_first_last),
         .enabled_count    (binning_enabled_count),
         .record_ready     (record_ready),
         .record_push      (record_push),
@@ -227,17 +223,13 @@ module kyanite_vaf (
         .clear            (deferred_reset),
         .hold             (deferred_hold),
         .beat_valid       (deferred_beat_valid),
-        .beat_count       (beat_count),
         .beat_index       (beat_index),
-        .beat_rank        (beat_rank),
-        .beat_slice_count (beat_slice_count),
+        .beat_lane_slice  (beat_lane_slice),
         .beat_room        (deferred_room),
         .descriptor       (deferred_descriptor),
         .next_attribute   (deferred_next_attribute),
         .last_attribute   (deferred_last_attribute),
         .first_attribute  (deferred_first_attribute),
-        .first_descriptor (deferred_first_descriptor),
-        .first_last       (deferred_first_last),
         .lookup_valid     (deferred_valid),
         .lookup_data      (deferred_data),
         .lookup_grant     (deferred_grant),
@@ -292,6 +284,11 @@ module kyanite_vaf (
         end
     end
 
+    // Landing register of the slices' idle flags
+    always_ff @(posedge clk_mem) begin
+        slice_idle_q <= slice_req_idle;
+    end
+
     // ------------------------------------------------------------------------
     // Position merger
     // ------------------------------------------------------------------------
@@ -299,7 +296,9 @@ module kyanite_vaf (
     logic [7:0]        res_valid;
     logic [7:0][127:0] res_data;
 
-    vaf_top_position_merger u_position_merger (
+    vaf_top_position_merger #(
+        .RESULT_DEPTH (RESULT_DEPTH)
+    ) u_position_merger (
         .clk           (clk_mem),
         .rst_n         (merger_rst_n),
         .rst_port_n    (rst_mem_n),

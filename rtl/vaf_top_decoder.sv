@@ -19,8 +19,7 @@ module vaf_top_decoder (
     // Index beat to both generators
     output logic [1:0]            beat_count,
     output logic [3:0][31:0]      beat_index,
-    output logic [3:0][1:0]       beat_rank,
-    output logic [7:0][2:0]       beat_slice_count,
+    output logic [3:0][7:0]       beat_lane_slice,
     output logic                  binning_beat_valid,
     input  logic                  binning_room,
     output logic                  deferred_beat_valid,
@@ -31,8 +30,6 @@ module vaf_top_decoder (
     output logic [15:0][3:0]      binning_next_attribute,
     output logic [15:0]           binning_last_attribute,
     output logic [3:0]            binning_first_attribute,
-    output logic [61:0]           binning_first_descriptor,
-    output logic                  binning_first_last,
     output logic [4:0]            binning_enabled_count,
 
     // Deferred table
@@ -40,8 +37,6 @@ module vaf_top_decoder (
     output logic [15:0][3:0]      deferred_next_attribute,
     output logic [15:0]           deferred_last_attribute,
     output logic [3:0]            deferred_first_attribute,
-    output logic [61:0]           deferred_first_descriptor,
-    output logic                  deferred_first_last,
 
     // Pipeline state
     input  logic                  binning_walker_idle,
@@ -50,6 +45,7 @@ module vaf_top_decoder (
     input  logic                  slices_idle,
     input  logic                  memory_idle,
     input  logic                  deferred_reset,
+    input  logic                  deferred_hold,
     output logic                  inval_issue
 );
 
@@ -66,25 +62,16 @@ module vaf_top_decoder (
     localparam logic [1:0] COMMAND_TILE_START = 2'd1;
 
     // ------------------------------------------------------------------------
-    // Lane ranks and slice counts of the arriving beat
+    // Slice of each valid lane, one-hot
     // ------------------------------------------------------------------------
 
-    // A lane's rank counts the earlier lanes bound for the same slice
-    logic [3:0][1:0] port_rank;
-    logic [7:0][2:0] port_slice_count;
+    // Decoded before the input register, so the varying walkers find the
+    // vertex of their slice without a compare in front of the multiplier.
+    logic [3:0][7:0] port_lane_slice;
 
     always_comb begin
-        port_slice_count = '0;
         for (int l = 0; l < 4; l++) begin
-            port_rank[l] = '0;
-            for (int j = 0; j < l; j++) begin
-                if (idx_data[32*j +: 3] == idx_data[32*l +: 3]) begin
-                    port_rank[l] = port_rank[l] + 2'd1;
-                end
-            end
-            if (2'(l) <= idx_count) begin
-                port_slice_count[idx_data[32*l +: 3]] = port_slice_count[idx_data[32*l +: 3]] + 3'd1;
-            end
+            port_lane_slice[l] = (2'(l) <= idx_count) ? (8'd1 << idx_data[32*l +: 3]) : 8'd0;
         end
     end
 
@@ -95,7 +82,7 @@ module vaf_top_decoder (
     // idx_ready is a flop, so a packet can arrive in the cycle in which the
     // input register turns out to be held. The skid register takes it and
     // the port closes until the skid register has moved on.
-    localparam int PACKET_WIDTH = 2 + 2 + 128 + 8 + 24;
+    localparam int PACKET_WIDTH = 2 + 2 + 128 + 32;
 
     logic                    accept;
     logic                    ready_q;
@@ -107,10 +94,11 @@ module vaf_top_decoder (
     logic                    leaving;
     logic                    input_stays;
     logic                    skid_valid_next;
+    logic                    inval_waiting_next;
 
     assign accept      = idx_valid && ready_q;
     assign idx_ready   = ready_q;
-    assign port_packet = {port_slice_count, port_rank, idx_data, idx_count, idx_kind};
+    assign port_packet = {port_lane_slice, idx_data, idx_count, idx_kind};
     assign input_stays = input_valid_q && !leaving;
 
     always_comb begin
@@ -144,20 +132,18 @@ module vaf_top_decoder (
         if (!rst_port_n) begin
             ready_q <= 1'b0;
         end else begin
-            ready_q <= port_open && !skid_valid_next;
+            ready_q <= port_open && !skid_valid_next && !inval_waiting_next;
         end
     end
 
     logic [1:0]      input_kind;
     logic [1:0]      input_count;
     logic [127:0]    input_data;
-    logic [3:0][1:0] input_rank;
 
     assign input_kind        = input_q[1:0];
     assign input_count       = input_q[3:2];
     assign input_data        = input_q[131:4];
-    assign input_rank        = input_q[139:132];
-    assign beat_slice_count  = input_q[163:140];
+    assign beat_lane_slice   = input_q[163:132];
 
     // ------------------------------------------------------------------------
     // Packet decode
@@ -173,7 +159,7 @@ module vaf_top_decoder (
     logic       all_idle;
     logic       config_write;
     logic       discard_q;
-    logic       settle_q;
+    logic [1:0] settle_q;
     logic       beat_go;
     logic [2:0] quiet_q;
     logic [4:0] deferred_enabled_count;
@@ -190,32 +176,47 @@ module vaf_top_decoder (
     assign config_write    = is_config && generators_idle;
     assign inval_issue     = is_invalidate && all_idle && (quiet_q == 3'(QUIET_CYCLES));
 
-    // The walk order of a table is registered, so an index beat waits one
-    // cycle after a configuration write.
-    assign beat_go = !settle_q;
+    // A table takes three cycles to show a write in its walk order, and the
+    // generators load the first descriptor one cycle later, so an index beat
+    // waits three cycles after a configuration write.
+    assign beat_go = (settle_q == 2'd0);
 
     assign leaving = input_valid_q &&
                      !(is_binning && !(binning_room && beat_go)) &&
                      !(is_deferred && !(beat_go && (deferred_drop || deferred_room))) &&
+                     !((is_deferred || is_tile_start) && deferred_hold) &&
                      !(is_config && !config_write) &&
                      !(is_invalidate && !inval_issue);
 
+    // The port stays closed from the acceptance of an invalidate until it is
+    // issued, so no later packet is taken before the slices have cleared.
+    logic port_invalidate;
+    logic skid_invalidate;
+
+    assign port_invalidate = accept && (idx_kind == KIND_CONTROL) && (idx_data[1:0] == COMMAND_INVALIDATE);
+    assign skid_invalidate = skid_valid_q && (skid_q[1:0] == KIND_CONTROL) && (skid_q[5:4] == COMMAND_INVALIDATE);
+
+    assign inval_waiting_next = port_invalidate || skid_invalidate || (is_invalidate && !inval_issue);
+
     assign beat_count          = input_count;
     assign beat_index          = input_data;
-    assign beat_rank           = input_rank;
     assign binning_beat_valid  = is_binning && binning_room && beat_go;
-    assign deferred_beat_valid = is_deferred && !deferred_drop && deferred_room && beat_go;
+    assign deferred_beat_valid = is_deferred && !deferred_drop && deferred_room && beat_go && !deferred_hold;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             discard_q <= 1'b1;
-            settle_q  <= 1'b0;
+            settle_q  <= '0;
             quiet_q   <= '0;
         end else begin
-            settle_q <= config_write;
+            if (config_write) begin
+                settle_q <= 2'd3;
+            end else if (settle_q != 2'd0) begin
+                settle_q <= settle_q - 2'd1;
+            end
             if (deferred_reset) begin
                 discard_q <= 1'b1;
-            end else if (is_tile_start) begin
+            end else if (is_tile_start && !deferred_hold) begin
                 discard_q <= 1'b0;
             end
             if (is_invalidate && all_idle) begin
@@ -249,8 +250,6 @@ module vaf_top_decoder (
         .next_attribute   (binning_next_attribute),
         .last_attribute   (binning_last_attribute),
         .first_attribute  (binning_first_attribute),
-        .first_descriptor (binning_first_descriptor),
-        .first_last       (binning_first_last),
         .enabled_count    (binning_enabled_count)
     );
 
@@ -271,8 +270,6 @@ module vaf_top_decoder (
         .next_attribute   (deferred_next_attribute),
         .last_attribute   (deferred_last_attribute),
         .first_attribute  (deferred_first_attribute),
-        .first_descriptor (deferred_first_descriptor),
-        .first_last       (deferred_first_last),
         .enabled_count    (deferred_enabled_count)
     );
 

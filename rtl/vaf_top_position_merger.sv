@@ -6,7 +6,7 @@
 // 13:12, enabled attributes minus one 17:14. A beat's elements follow lane by
 // lane, each lane in ascending attribute order.
 module vaf_top_position_merger #(
-    parameter int RESULT_DEPTH = 4,
+    parameter int RESULT_DEPTH = 3,
     parameter int RECORD_DEPTH = 16
 ) (
     input  logic                  clk,
@@ -22,7 +22,7 @@ module vaf_top_position_merger #(
     input  logic [7:0]            binning_grant,
     output logic [7:0]            binning_place,
 
-    // Slice results (edge 9)
+    // Slice results (edge 9), landing at edge 10
     input  logic [7:0]            res_valid,
     input  logic [7:0][127:0]     res_data,
 
@@ -34,41 +34,85 @@ module vaf_top_position_merger #(
 );
 
     localparam int RECORD_POINTER = $clog2(RECORD_DEPTH);
-    localparam int RESERVE_WIDTH  = $clog2(RESULT_DEPTH) + 1;
+    localparam int RESERVE_WIDTH  = $clog2(RESULT_DEPTH + 1);
 
     // ------------------------------------------------------------------------
     // Order record
     // ------------------------------------------------------------------------
 
+    // The next two records are kept in the head and after registers, so the
+    // element order logic starts from registers and not from a queue read.
     logic [RECORD_DEPTH-1:0][17:0] record_q;
     logic [RECORD_POINTER-1:0]     record_read_q;
     logic [RECORD_POINTER-1:0]     record_write_q;
     logic [RECORD_POINTER:0]       record_count_q;
     logic [1:0]                    record_pop;
+    logic [1:0]                    window_count_q;
     logic [17:0]                   head;
-    // verilator lint_off UNUSEDSIGNAL
     logic [17:0]                   after;
-    // verilator lint_on UNUSEDSIGNAL
+    logic [1:0]                    window_remain;
+    logic [1:0]                    window_fill;
+    logic [17:0]                   stored_first;
+    logic [17:0]                   stored_second;
 
-    assign head         = record_q[record_read_q];
-    assign after        = record_q[record_read_q + 1'b1];
-    assign record_ready = (record_count_q != (RECORD_POINTER+1)'(RECORD_DEPTH));
+    // A record lands in a register first, since record_push comes late from
+    // the issue logic of the position generator. The record in it counts
+    // against the room.
+    logic        landing_valid_q;
+    logic [17:0] landing_q;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            landing_valid_q <= 1'b0;
+        end else begin
+            landing_valid_q <= record_push;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (record_push) begin
+            landing_q <= record_data;
+        end
+    end
+
+    assign stored_first  = record_q[record_read_q];
+    assign stored_second = record_q[record_read_q + 1'b1];
+    assign window_remain = window_count_q - record_pop;
+    assign record_ready  = (record_count_q + (RECORD_POINTER+1)'(landing_valid_q)) < (RECORD_POINTER+1)'(RECORD_DEPTH);
+
+    always_comb begin
+        window_fill = 2'd2 - window_remain;
+        if (record_count_q < (RECORD_POINTER+1)'(window_fill)) begin
+            window_fill = 2'(record_count_q);
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             record_read_q  <= '0;
             record_write_q <= '0;
             record_count_q <= '0;
+            window_count_q <= '0;
         end else begin
-            record_read_q  <= record_read_q + RECORD_POINTER'(record_pop);
-            record_write_q <= record_write_q + RECORD_POINTER'(record_push);
-            record_count_q <= record_count_q + (RECORD_POINTER+1)'(record_push) - (RECORD_POINTER+1)'(record_pop);
+            record_read_q  <= record_read_q + RECORD_POINTER'(window_fill);
+            record_write_q <= record_write_q + RECORD_POINTER'(landing_valid_q);
+            record_count_q <= record_count_q + (RECORD_POINTER+1)'(landing_valid_q) - (RECORD_POINTER+1)'(window_fill);
+            window_count_q <= window_remain + window_fill;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (record_push) begin
-            record_q[record_write_q] <= record_data;
+        if (landing_valid_q) begin
+            record_q[record_write_q] <= landing_q;
+        end
+        if (window_remain == 2'd0) begin
+            head  <= stored_first;
+            after <= stored_second;
+        end else if (window_remain == 2'd1) begin
+            if (record_pop != 2'd0) begin
+                head <= after;
+            end
+            after <= stored_first;
         end
     end
 
@@ -124,7 +168,7 @@ module vaf_top_position_merger #(
     logic [3:0] second_attribute;
     logic       second_last;
 
-    assign element_exists = (record_count_q != '0);
+    assign element_exists = (window_count_q != 2'd0);
     assign element_slice  = head[3*lane_q +: 3];
     assign element_last   = (attribute_q == head_attributes) && (lane_q == head_lanes);
 
@@ -146,7 +190,7 @@ module vaf_top_position_merger #(
             second_in_after  = 1'b1;
             second_lane      = 2'd0;
             second_attribute = 4'd0;
-            second_exists    = (record_count_q > (RECORD_POINTER+1)'(1));
+            second_exists    = (window_count_q == 2'd2);
             second_slice     = after[2:0];
             second_last      = (after_attributes == 4'd0) && (after_lanes == 2'd0);
         end
@@ -156,16 +200,15 @@ module vaf_top_position_merger #(
     // Take and advance
     // ------------------------------------------------------------------------
 
-    logic premerge_valid_q;
-    logic skid_valid_q;
-    logic premerge_load;
+    logic pos_valid_q;
+    logic output_free;
     logic take_first;
     logic take_second;
     logic second_same_slice;
 
-    assign premerge_load     = !premerge_valid_q || !skid_valid_q;
+    assign output_free       = !pos_valid_q || pos_ready;
     assign second_same_slice = (second_slice == element_slice);
-    assign take_first        = element_exists && first_valid[element_slice] && premerge_load;
+    assign take_first        = element_exists && first_valid[element_slice] && output_free;
     assign take_second       = take_first && second_exists &&
                                (second_same_slice ? second_valid[second_slice] : first_valid[second_slice]);
 
@@ -241,15 +284,17 @@ module vaf_top_position_merger #(
     end
 
     // ------------------------------------------------------------------------
-    // Pre-merge for each half (edge 10)
+    // Merge and binner port register (edge 11)
     // ------------------------------------------------------------------------
 
     // West slices are 0, 1, 4, 5 and east slices 2, 3, 6, 7, so bit 1 of the
-    // slice number names the half.
+    // slice number names the half. Each half is reduced on its own before
+    // the final choice, to keep the wires from the far half short.
     logic [1:0][127:0] west_slot;
     logic [1:0][127:0] east_slot;
     logic [1:0][2:0]   slot_slice;
     logic [1:0]        slot_second;
+    logic [255:0]      merged_data;
 
     assign slot_slice[0]  = element_slice;
     assign slot_slice[1]  = second_slice;
@@ -270,81 +315,25 @@ module vaf_top_position_merger #(
                 end
             end
         end
+        merged_data[127:0]   = element_slice[1] ? east_slot[0] : west_slot[0];
+        merged_data[255:128] = second_slice[1] ? east_slot[1] : west_slot[1];
     end
 
-    logic [1:0][127:0] west_q;
-    logic [1:0][127:0] east_q;
-    logic [1:0]        east_side_q;
-    logic              premerge_two_q;
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            premerge_valid_q <= 1'b0;
-        end else if (premerge_load) begin
-            premerge_valid_q <= take_first;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (premerge_load && take_first) begin
-            west_q         <= west_slot;
-            east_q         <= east_slot;
-            east_side_q[0] <= element_slice[1];
-            east_side_q[1] <= second_slice[1];
-            premerge_two_q <= take_second;
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Final merge and binner port register (edge 11)
-    // ------------------------------------------------------------------------
-
-    // A skid register behind the port register keeps pos_ready off every
-    // path into the pre-merge and the result buffers.
-    logic [255:0] merged_data;
-    logic [1:0]   merged_mask;
-    logic         merged_take;
-    logic         output_free;
-
-    assign merged_data[127:0]   = east_side_q[0] ? east_q[0] : west_q[0];
-    assign merged_data[255:128] = east_side_q[1] ? east_q[1] : west_q[1];
-    assign merged_mask          = {premerge_two_q, 1'b1};
-    assign merged_take          = premerge_valid_q && !skid_valid_q;
-
-    logic         pos_valid_q;
     logic [1:0]   pos_mask_q;
     logic [255:0] pos_data_q;
-    logic [1:0]   skid_mask_q;
-    logic [255:0] skid_data_q;
-
-    assign output_free = !pos_valid_q || pos_ready;
 
     always_ff @(posedge clk) begin
         if (!rst_port_n) begin
             pos_valid_q <= 1'b0;
         end else if (output_free) begin
-            pos_valid_q <= skid_valid_q || merged_take;
+            pos_valid_q <= take_first;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            skid_valid_q <= 1'b0;
-        end else if (output_free) begin
-            skid_valid_q <= 1'b0;
-        end else if (merged_take) begin
-            skid_valid_q <= 1'b1;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (output_free) begin
-            pos_mask_q <= skid_valid_q ? skid_mask_q : merged_mask;
-            pos_data_q <= skid_valid_q ? skid_data_q : merged_data;
-        end
-        if (!output_free && merged_take) begin
-            skid_mask_q <= merged_mask;
-            skid_data_q <= merged_data;
+        if (take_first) begin
+            pos_mask_q <= {take_second, 1'b1};
+            pos_data_q <= merged_data;
         end
     end
 

@@ -1,12 +1,16 @@
 // ============================================================================
-// vaf_top_result_fifo.sv    Binning results of one slice, two read ports
+// vaf_top_result_fifo.sv    Landing buffer of one slice's binning results
 // ============================================================================
 
-// Every entry is reserved when its lookup is granted, so the slice never
-// pushes into a full buffer. The newest result bypasses the storage when the
-// reader takes it at once.
+// res_data goes straight into an entry, so the wire from the slice ends at a
+// register with no logic in front of it. The free entry under the write
+// pointer takes res_data in every cycle and the pointer moves on a push, so
+// the clock gate of an entry sees only registered enables and not the late
+// res_valid. Every entry is reserved when its lookup is granted, so the
+// slice never pushes into a full buffer. The read pointer is one-hot to keep
+// both read ports one gate deep.
 module vaf_top_result_fifo #(
-    parameter int DEPTH = 4
+    parameter int DEPTH = 3
 ) (
     input  logic         clk,
     input  logic         rst_n,
@@ -21,44 +25,56 @@ module vaf_top_result_fifo #(
     input  logic [1:0]   pop_count
 );
 
-    localparam int POINTER_WIDTH = $clog2(DEPTH);
+    localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
-    logic [DEPTH-1:0][127:0]  entry_q;
-    logic [POINTER_WIDTH-1:0] read_q;
-    logic [POINTER_WIDTH-1:0] write_q;
-    logic [POINTER_WIDTH:0]   count_q;
-    logic [POINTER_WIDTH-1:0] read_second;
-    logic                     bypass;
-    logic                     store;
-    logic [1:0]               take;
+    logic [DEPTH-1:0][127:0] entry_q;
+    logic [DEPTH-1:0]        write_q;
+    logic [DEPTH-1:0]        read_q;
+    logic [DEPTH-1:0]        read_second;
+    logic [COUNT_WIDTH-1:0]  count_q;
+    logic                    full_q;
+    logic [COUNT_WIDTH-1:0]  count_next;
 
-    assign read_second = read_q + 1'b1;
+    assign read_second = {read_q[DEPTH-2:0], read_q[DEPTH-1]};
 
-    assign first_valid  = (count_q != '0) || push_valid;
-    assign first_data   = (count_q == '0) ? push_data : entry_q[read_q];
-    assign second_valid = (count_q > (POINTER_WIDTH+1)'(1)) || ((count_q == (POINTER_WIDTH+1)'(1)) && push_valid);
-    assign second_data  = (count_q == (POINTER_WIDTH+1)'(1)) ? push_data : entry_q[read_second];
-
-    // The push is taken straight from the port when every stored entry goes too
-    assign bypass = push_valid && (((count_q == '0) && (pop_count != 2'd0)) || ((count_q == (POINTER_WIDTH+1)'(1)) && (pop_count == 2'd2)));
-    assign store  = push_valid && !bypass;
-    assign take   = pop_count - 2'(bypass);
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            read_q  <= '0;
-            write_q <= '0;
-            count_q <= '0;
-        end else begin
-            read_q  <= read_q + POINTER_WIDTH'(take);
-            write_q <= write_q + POINTER_WIDTH'(store);
-            count_q <= count_q + (POINTER_WIDTH+1)'(push_valid) - (POINTER_WIDTH+1)'(pop_count);
+    always_comb begin
+        first_data  = '0;
+        second_data = '0;
+        for (int e = 0; e < DEPTH; e++) begin
+            first_data  = first_data | ({128{read_q[e]}} & entry_q[e]);
+            second_data = second_data | ({128{read_second[e]}} & entry_q[e]);
         end
     end
 
+    assign count_next   = count_q + COUNT_WIDTH'(push_valid) - COUNT_WIDTH'(pop_count);
+    assign first_valid  = (count_q != '0);
+    assign second_valid = (count_q > COUNT_WIDTH'(1));
+
     always_ff @(posedge clk) begin
-        if (store) begin
-            entry_q[write_q] <= push_data;
+        if (!rst_n) begin
+            write_q <= DEPTH'(1);
+            read_q  <= DEPTH'(1);
+            count_q <= '0;
+            full_q  <= 1'b0;
+        end else begin
+            if (push_valid) begin
+                write_q <= {write_q[DEPTH-2:0], write_q[DEPTH-1]};
+            end
+            if (pop_count == 2'd1) begin
+                read_q <= read_second;
+            end else if (pop_count == 2'd2) begin
+                read_q <= {read_second[DEPTH-2:0], read_second[DEPTH-1]};
+            end
+            count_q <= count_next;
+            full_q  <= (count_next == COUNT_WIDTH'(DEPTH));
+        end
+    end
+
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+        always_ff @(posedge clk) begin
+            if (write_q[e] && !full_q) begin
+                entry_q[e] <= push_data;
+            end
         end
     end
 

@@ -1,31 +1,38 @@
 // ============================================================================
-// vaf_top_varying_walker.sv    Vertex queue and attribute walker of one slice
+// vaf_top_varying_walker.sv    Vertex queue and address lane of one slice
 // ============================================================================
 
 module vaf_top_varying_walker #(
     parameter int SLICE        = 0,
-    parameter int VERTEX_DEPTH = 8,
-    parameter int LOOKUP_DEPTH = 4
+    parameter int VERTEX_DEPTH = 4,
+    parameter int LOOKUP_DEPTH = 3
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
     input  logic                  clear,
-    input  logic                  hold,
 
     // Deferred beat from the decoder
     input  logic                  beat_valid,
-    input  logic [1:0]            beat_count,
     input  logic [3:0][31:0]      beat_index,
-    input  logic [3:0][1:0]       beat_rank,
-    input  logic [2:0]            beat_slice_count,
+    input  logic [3:0]            beat_lane_slice,
+    output logic                  beat_room,
 
-    // Deferred descriptor table
-    input  logic [15:0][61:0]     descriptor,
-    input  logic [15:0][3:0]      next_attribute,
-    input  logic [15:0]           last_attribute,
-    input  logic [3:0]            first_attribute,
-    input  logic [61:0]           first_descriptor,
-    input  logic                  first_last,
+    // Wave control shared by every slice
+    output logic                  candidate,
+    output logic                  credit,
+    output logic                  member,
+    output logic                  behind,
+    output logic [3:0]            resume_attribute,
+    input  logic                  wave_go,
+    input  logic                  wave_start,
+    input  logic                  wave_resume,
+    input  logic                  emit,
+    input  logic [3:0]            attribute,
+    input  logic                  attribute_last,
+    input  logic [11:0]           stride,
+    input  logic [39:0]           base_offset,
+    input  logic [4:0]            size,
+    input  logic [4:0]            lookup_tag,
 
     // Lookups to the arbiter
     output logic                  lookup_valid,
@@ -33,7 +40,6 @@ module vaf_top_varying_walker #(
     input  logic                  lookup_grant,
 
     // Status
-    output logic                  beat_room,
     output logic                  walker_idle,
     output logic                  pipeline_empty
 );
@@ -44,101 +50,92 @@ module vaf_top_varying_walker #(
     // Vertices of this slice in the beat
     // ------------------------------------------------------------------------
 
-    logic [3:0] lane_select;
-    logic [3:0] lane_first;
-    logic [2:0] lane_total;
+    // A lane's rank counts the earlier lanes of the beat bound for this slice
+    logic [3:0]      lane_ours;
+    logic [3:0][1:0] lane_rank;
+    logic [3:0]      lane_select;
+    logic [3:0]      lane_first;
+    logic [2:0]      slice_count;
+    logic [2:0]      lane_total;
 
     // The direct index is selected without beat_valid to keep the room check
     // off the multiplier operand.
-    logic [3:0]  lane_ours;
     logic [28:0] direct_index;
 
     always_comb begin
         direct_index = '0;
+        slice_count  = '0;
         for (int l = 0; l < 4; l++) begin
-            lane_ours[l]   = (2'(l) <= beat_count) && (beat_index[l][2:0] == 3'(SLICE));
+            lane_ours[l]   = beat_lane_slice[l];
+            lane_rank[l]   = slice_count[1:0];
             lane_select[l] = beat_valid && lane_ours[l];
-            lane_first[l]  = lane_select[l] && (beat_rank[l] == 2'd0);
-            if (lane_ours[l] && (beat_rank[l] == 2'd0)) begin
-                direct_index = direct_index | beat_index[l][31:3];
+            lane_first[l]  = lane_select[l] && (slice_count == 3'd0);
+            if (lane_ours[l] && (slice_count == 3'd0)) begin
+                direct_index = beat_index[l][31:3];
             end
+            slice_count = slice_count + 3'(lane_ours[l]);
         end
-        lane_total = beat_valid ? beat_slice_count : 3'd0;
+        lane_total = beat_valid ? slice_count : 3'd0;
     end
-
-    // ------------------------------------------------------------------------
-    // Walker state
-    // ------------------------------------------------------------------------
-
-    logic [VERTEX_DEPTH-1:0][28:0] vertex_q;
-    logic [POINTER_WIDTH:0]        count_q;
-    logic                          queue_empty_q;
-
-    logic        current_valid_q;
-    logic [28:0] current_index_q;
-    logic [3:0]  current_attribute_q;
-    logic [61:0] current_descriptor_q;
-    logic        current_last_q;
-
-    logic [2:0]  pending_q;
 
     // ------------------------------------------------------------------------
     // Candidate and issue
     // ------------------------------------------------------------------------
 
-    logic        queue_empty;
-    logic        candidate_valid;
+    logic [VERTEX_DEPTH-1:0][28:0] vertex_q;
+    logic [POINTER_WIDTH:0]        count_q;
+    logic                          queue_empty_q;
+    logic                          member_q;
+    logic                          behind_q;
+    logic [3:0]                    resume_q;
+    logic [28:0]                   index_q;
+    logic [2:0]                    pending_q;
 
-    // Empty flag kept in a register, because it selects the multiplier operand
-    assign queue_empty = queue_empty_q;
-    logic [28:0] candidate_index;
-    logic [3:0]  attribute;
-    logic [61:0] attribute_descriptor;
-    logic        attribute_last;
-    logic        emit;
     logic        start_queue;
     logic        start_direct;
+    logic [28:0] issue_index;
 
+    assign credit           = (pending_q != 3'(LOOKUP_DEPTH));
+    assign candidate        = (!queue_empty_q || (|lane_first)) && credit && !behind_q;
+    assign member           = member_q;
+    assign behind           = behind_q;
+    assign resume_attribute = resume_q;
 
     always_comb begin
-        if (current_valid_q) begin
-            candidate_valid = 1'b1;
-            candidate_index = current_index_q;
-        end else if (!queue_empty) begin
-            candidate_valid = 1'b1;
-            candidate_index = vertex_q[0];
+        if (!wave_start) begin
+            issue_index = index_q;
+        end else if (!queue_empty_q) begin
+            issue_index = vertex_q[0];
         end else begin
-            candidate_valid = |lane_first;
-            candidate_index = direct_index;
+            issue_index = direct_index;
         end
     end
 
-    assign attribute            = current_valid_q ? current_attribute_q : first_attribute;
-    assign attribute_descriptor = current_valid_q ? current_descriptor_q : first_descriptor;
-    assign attribute_last       = current_valid_q ? current_last_q : first_last;
+    assign start_queue  = emit && wave_start && !queue_empty_q;
+    assign start_direct = emit && wave_start && queue_empty_q;
 
-    assign emit         = candidate_valid && (pending_q != 3'(LOOKUP_DEPTH)) && !hold && !clear;
-    assign start_queue  = emit && !current_valid_q && !queue_empty;
-    assign start_direct = emit && !current_valid_q && queue_empty;
-
-    logic [3:0] following;
-
-    assign following = next_attribute[attribute];
-
+    // A member without a credit when the wave moves on leaves it and resumes
+    // its vertex later at the attribute it missed.
     always_ff @(posedge clk) begin
         if (!rst_n || clear) begin
-            current_valid_q <= 1'b0;
-        end else if (emit) begin
-            current_valid_q <= !attribute_last;
+            member_q <= 1'b0;
+            behind_q <= 1'b0;
+        end else if (wave_go) begin
+            member_q <= emit && !attribute_last;
+            if (member_q && !emit) begin
+                behind_q <= 1'b1;
+            end else if (wave_resume && emit) begin
+                behind_q <= 1'b0;
+            end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (emit && !attribute_last) begin
-            current_index_q      <= candidate_index;
-            current_attribute_q  <= following;
-            current_descriptor_q <= descriptor[following];
-            current_last_q       <= last_attribute[following];
+        if (wave_go && member_q && !emit) begin
+            resume_q <= attribute;
+        end
+        if (emit && wave_start) begin
+            index_q <= issue_index;
         end
     end
 
@@ -148,15 +145,28 @@ module vaf_top_varying_walker #(
 
     // The queue shifts towards entry 0, so its head needs no read
     // multiplexer in front of the address multiply. The first vertex of the
-    // beat skips the queue when the walker takes it directly, and the later
-    // ones move up by one place.
-    logic [2:0]             push_total;
-    logic [POINTER_WIDTH:0] count_next;
-    logic [POINTER_WIDTH:0] write_base;
+    // beat skips the queue when a wave takes it directly, and the later ones
+    // move up by one place.
+    // The place of each lane is compared for both outcomes of the issue, and
+    // the late issue decision only picks between the two compares.
+    logic [2:0]                          push_total;
+    logic [POINTER_WIDTH:0]              count_next;
+    logic                                taken;
+    logic [3:0][VERTEX_DEPTH-1:0]        place_kept;
+    logic [3:0][VERTEX_DEPTH-1:0]        place_moved;
 
+    assign taken      = emit && wave_start;
     assign push_total = lane_total - 3'(start_direct);
     assign count_next = count_q + (POINTER_WIDTH+1)'(push_total) - (POINTER_WIDTH+1)'(start_queue);
-    assign write_base = count_q - (POINTER_WIDTH+1)'(start_queue) - (POINTER_WIDTH+1)'(start_direct);
+
+    always_comb begin
+        for (int l = 0; l < 4; l++) begin
+            for (int e = 0; e < VERTEX_DEPTH; e++) begin
+                place_kept[l][e]  = ((count_q + (POINTER_WIDTH+1)'(lane_rank[l])) == (POINTER_WIDTH+1)'(e));
+                place_moved[l][e] = ((count_q + (POINTER_WIDTH+1)'(lane_rank[l])) == (POINTER_WIDTH+1)'(e + 1));
+            end
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n || clear) begin
@@ -175,14 +185,14 @@ module vaf_top_varying_walker #(
             end
             for (int l = 0; l < 4; l++) begin
                 if (lane_select[l] && !(start_direct && lane_first[l]) &&
-                    ((write_base + (POINTER_WIDTH+1)'(beat_rank[l])) == (POINTER_WIDTH+1)'(e))) begin
+                    (taken ? place_moved[l][e] : place_kept[l][e])) begin
                     vertex_q[e] <= beat_index[l][31:3];
                 end
             end
         end
     end
 
-    assign beat_room = ((count_q + (POINTER_WIDTH+1)'(beat_slice_count)) <= (POINTER_WIDTH+1)'(VERTEX_DEPTH));
+    assign beat_room = ((count_q + (POINTER_WIDTH+1)'(slice_count)) <= (POINTER_WIDTH+1)'(VERTEX_DEPTH));
 
     // ------------------------------------------------------------------------
     // Lookup credits
@@ -197,33 +207,35 @@ module vaf_top_varying_walker #(
     end
 
     // ------------------------------------------------------------------------
-    // Address datapath (edges 1 and 2)
+    // Address lane (edges 1 and 2) and lookup queue (edge 2)
     // ------------------------------------------------------------------------
 
     logic        address_valid;
     logic [35:0] address_line;
     logic [3:0]  address_byte;
     logic        address_cross;
-    logic [4:0]  address_tag;
 
     vaf_top_address_unit #(
-        .TAG_WIDTH (5)
+        .TAG_WIDTH       (1),
+        .OUTPUT_REGISTER (1'b0)
     ) u_address (
-        .clk              (clk),
-        .rst_n            (rst_n),
-        .clear            (clear),
-        .issue_valid      (emit),
-        .issue_index      ({candidate_index, 3'(SLICE)}),
-        .issue_descriptor (attribute_descriptor),
-        .issue_tag        (attribute_descriptor[61:57]),
-        .lookup_valid     (address_valid),
-        .lookup_line      (address_line),
-        .lookup_byte      (address_byte),
-        .lookup_cross     (address_cross),
-        .lookup_tag       (address_tag)
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .clear             (clear),
+        .issue_valid       (emit),
+        .issue_index       ({issue_index, 3'(SLICE)}),
+        .issue_stride      (stride),
+        .issue_base_offset (base_offset),
+        .issue_tag         (1'b0),
+        .size              (size),
+        .lookup_valid      (address_valid),
+        .lookup_line       (address_line),
+        .lookup_byte       (address_byte),
+        .lookup_cross      (address_cross),
+        .lookup_tag        ()
     );
 
-    vaf_top_queue #(
+    vaf_top_lookup_queue #(
         .WIDTH (46),
         .DEPTH (LOOKUP_DEPTH)
     ) u_lookup_queue (
@@ -231,20 +243,17 @@ module vaf_top_varying_walker #(
         .rst_n      (rst_n),
         .clear      (clear),
         .push_valid (address_valid),
-        .push_data  ({address_tag, address_cross, address_byte, address_line}),
+        .push_data  ({lookup_tag, address_cross, address_byte, address_line}),
         .head_valid (lookup_valid),
         .head_data  (lookup_data),
-        .pop        (lookup_grant),
-        .empty      (),
-        .full       (),
-        .count_next ()
+        .pop        (lookup_grant)
     );
 
     // ------------------------------------------------------------------------
     // Status
     // ------------------------------------------------------------------------
 
-    assign walker_idle    = !current_valid_q && queue_empty;
+    assign walker_idle    = !member_q && !behind_q && queue_empty_q;
     assign pipeline_empty = walker_idle && (pending_q == 3'd0);
 
 endmodule
