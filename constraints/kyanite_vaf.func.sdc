@@ -44,8 +44,6 @@ set_timing_derate -late  1.05 -net_delay
 # synchronizer (Gray pointers of the staging buffers, reset synchronizers).
 # Bound each path to one clk_mem period so that no Gray bit lags its neighbours
 # by a whole cycle, and drop the hold check, which has no meaning across them.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_mem] -to [get_clocks clk_shd]
-set_false_path -hold                    -from [get_clocks clk_mem] -to [get_clocks clk_shd]
 
 # The same bound from clk_shd into clk_mem.
 set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_shd] -to [get_clocks clk_mem]

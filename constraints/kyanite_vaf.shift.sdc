@@ -43,8 +43,6 @@ set_timing_derate -late  1.05 -net_delay
 # The clocks stay asynchronous in shift mode, and the chains never mix them.
 # Paths between the clocks end on the synchronizers as in functional mode, so
 # they keep the functional bound of one clk_mem period and no hold check.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_mem] -to [get_clocks clk_shd]
-set_false_path -hold                    -from [get_clocks clk_mem] -to [get_clocks clk_shd]
 
 # The same bound from clk_shd into clk_mem.
 set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_shd] -to [get_clocks clk_mem]

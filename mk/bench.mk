@@ -31,7 +31,7 @@ $(BENCH_DIR)/sources.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BENCH_PROGRAM): $(BENCH_DIR)/sources.sum
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
+	$(SIMULATOR_BUILD) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
 	    --x-initial unique --x-assign unique --top-module kyanite_vaf_tb -j $(THREADS) \
 	    --Mdir $(BENCH_DIR)/obj -o kyanite_vaf_tb $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	    || { grep -m 10 '%Error' $(BENCH_DIR)/build.log; exit 1; }
