@@ -131,3 +131,36 @@ The cases of the second review are listed below.
      - high
      - Deferred grants stay held after a clk_shd reset until every slice has dropped the older requests.
      - ``reset_epoch`` (two clk_shd resets while a deferred read is held 300 cycles)
+
+4. Results of the Covering Runs
+===============================
+
+The figures below were printed by the testbench runs on the RTL of commit
+728fc5f (``make bench``); every run passed. They are simulation figures of
+the RTL with the macro models, not of a layout.
+
+=========================================  ============  ==============  ========
+Figure (run)                               Measured      Bound           Finding
+=========================================  ============  ==============  ========
+varyings per clk_shd (workload)            8.000         at least 7.8    7
+positions per clk_mem (workload)           2.000         at least 1.95   8
+hit latency, cycles (workload)             13            at most 13      8
+deferred latency, clk_mem (workload)       16.25         at most 16.48   9
+power-of-two stride hit rate (layouts)     0.922         none            6
+crossing varyings per clk_shd (layouts)    5.224         none            7
+miss bytes per clk_mem (streaming)         14.22         32              10
+=========================================  ============  ==============  ========
+
+The miss bandwidth of finding 10 is not met. With one new block for every
+vertex and a fixed L2 round trip of 32 cycles, the block moves 14.22 bytes
+per cycle. Each slice has four miss registers, and each is held for the round
+trip plus about ten cycles of the block's own miss and fill latency, while
+the replay queue keeps results in order behind a waiting request. The
+32-entry fetch queue is therefore never the limit, and full rate would need
+more miss registers per slice than the plan's four. This stays open.
+
+The hit latency of 13 cycles is the worst of 84 measured elements, which
+include line-crossing positions and the last index of a beat, and leaves no
+cycle in reserve. The spare register after the macros that the plan kept for
+the data-read path is therefore not available, and that path must close by
+floorplan; it meets timing at placement in the slice.

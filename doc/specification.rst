@@ -128,8 +128,8 @@ Unit                   Function
 Command decoder        Splits the index stream into binning beats, deferred beats, configuration
                        and control packets; holds the two descriptor tables of 16 attributes.
 Position generator     Four lanes, so every index of a binning beat gets its address in one cycle.
-Varying generator      One attribute walker and address datapath for each slice, so each slice
-                       can get one deferred lookup per cycle.
+Varying generator      One descriptor read per cycle, shared by the eight slices' walkers, which
+                       step through the enabled attributes of one vertex each.
 Dual-pass arbiter      Grants each slice one lookup per cycle, position or varying, alternating
                        when both wait, and only with the result's place reserved.
 Deferred fetch queue   32 entries of 32-byte blocks; merges misses from any slice; one AXI read
@@ -147,19 +147,39 @@ and 7.
 ----------------------
 
 The address of an attribute of vertex ``i`` is
-``base + i * stride + offset`` modulo 2^40. The index fields of a beat are at
-fixed places, so the 32 by 12 bit multiply starts from the input register
-while the packet kind is decoded beside it. The add and the split into the
-16-byte line, the first byte and the crossing flag follow in the next cycle.
-An attribute crosses a line when its first byte plus its size exceeds 16. It
-never spans more than two lines, since the largest attribute is 16 bytes.
+``base + i * stride + offset`` modulo 2^40. The descriptor of the attribute
+about to be walked is read from its table a cycle ahead into registers, so
+the multiply starts from registers when the index arrives. The index fields
+of a beat are at fixed places, so the 32 by 12 bit product is formed from the
+input register while the packet kind is decoded beside it. Edge 1 registers
+the product in carry-save form, with radix-4 Booth digits of the stride and
+``base + offset`` as one more row of the compressor tree. Edge 2 adds the two
+vectors in a parallel-prefix adder and splits the sum into the 16-byte line,
+the first byte and the crossing flag. An attribute crosses a line when its
+first byte plus its size exceeds 16. It never spans more than two lines,
+since the largest attribute is 16 bytes.
+
+The position generator takes the indices of a binning beat in rounds of
+contiguous lanes that go to different slices, and walks the enabled binning
+attributes of a round together. A round holds a single lane when more than
+six binning attributes are enabled, so that the results of a round always
+fit the merger's places. The varying generator splits each deferred beat
+into per-slice vertex queues of four places. Its walkers advance together
+over the attribute list of the deferred table, one attribute per cycle, so a
+single descriptor read serves all eight slices. A walker whose slice cannot
+take a lookup holds the others for at most four cycles, then drops out and
+resumes later at the attribute that it missed, so a link without credit
+never stops the other links.
+
+A configuration packet is followed by three cycles in which no index beat
+leaves the decoder, so that the walk registers hold the new descriptors.
 
 3.2 Arbitration and Result Reservation
 --------------------------------------
 
 Every lookup is granted only after the place of its result has been reserved:
-a position merger entry for a binning lookup and a staging buffer entry for a
-deferred lookup. The shared pipeline of a slice therefore never waits for a
+a position merger place for a binning lookup (three for each slice) and a
+staging buffer entry for a deferred lookup. The shared pipeline of a slice therefore never waits for a
 consumer, and a stalled binner or link never blocks the other pass. A slice's
 ``req_ready`` carries its deferred reservation and its replay-queue room; the
 top holds the position merger's reservation itself.
@@ -183,9 +203,12 @@ cycles. The 32 miss registers of the slices bound the reads in flight more
 tightly, because each is held for the round trip plus the block's own miss
 and fill latency (five cycles from a slice's miss pulse to ``axi_arvalid``,
 two from the R handshake to the slice's fill input, and the slice's own
-write). The full rate therefore holds only for a shorter round trip, about 32 cycles
-less that latency when every read serves one miss register. The testbench's
-``streaming`` run measures the rate of the whole block against this bound.
+write). The full rate therefore holds only for a shorter round trip. The testbench's
+``streaming`` run, with one new block for every vertex and a fixed round trip
+of 32 cycles, measures 14.22 bytes per cycle on the RTL of commit 728fc5f,
+against the 32 bytes that the plan set for that round trip. The miss
+bandwidth is an open item of the design (Kyanite-VAF Design Review,
+Section 4).
 
 4. Slice
 ========

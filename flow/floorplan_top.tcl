@@ -52,9 +52,17 @@ set die_height [expr {double([$die dy]) / $dbu}]
 # tracks of the slice pins meet the top's; rows snap to 2.16 um.
 set column_step 0.432
 set row_step    2.16
+# Both snaps round towards the neighbouring slice, so no channel ends up wider
+# than its setting.
 set north_y [snap_down [expr {$die_height - $edge - $slice_height}] $row_step]
-set south_y [snap_down [expr {$north_y - $channel - $slice_height}] $row_step]
+set south_y [expr {ceil(($north_y - $channel - $slice_height) / $row_step - 1e-6) * $row_step}]
 set band_height $south_y
+
+set column_x [list [snap $edge $column_step]]
+for {set column 1} {$column < 4} {incr column} {
+    set west_x [lindex $column_x end]
+    lappend column_x [snap_down [expr {$west_x + $slice_width + $channel}] $column_step]
+}
 
 set slices {}
 foreach inst [$block getInsts] {
@@ -72,7 +80,7 @@ if {[dict size $slices] != 8} {
 dict for {index inst} $slices {
     set column [expr {$index % 4}]
     set y [expr {$index < 4 ? $south_y : $north_y}]
-    set x [snap [expr {$edge + $column * ($slice_width + $channel)}] $column_step]
+    set x [lindex $column_x $column]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
 }
 puts [format "floorplan: die %.2f x %.2f um, slices %.2f x %.2f um, band %.2f um" \
@@ -86,8 +94,9 @@ puts [format "floorplan: die %.2f x %.2f um, slices %.2f x %.2f um, band %.2f um
 # flops and clock buffers may still go into the channels.
 set blocked {}
 for {set column 0} {$column < 3} {incr column} {
-    set x0 [expr {$edge + $column * ($slice_width + $channel) + $slice_width}]
-    lappend blocked [list $x0 $south_y [expr {$x0 + $channel}] $die_height]
+    set x0 [expr {[lindex $column_x $column] + $slice_width}]
+    set x1 [lindex $column_x [expr {$column + 1}]]
+    lappend blocked [list $x0 $south_y $x1 $die_height]
 }
 lappend blocked [list 0 [expr {$south_y + $slice_height}] $die_width $north_y]
 lappend blocked [list 0 [expr {$die_height - $edge}] $die_width $die_height]
