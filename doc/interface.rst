@@ -111,9 +111,10 @@ scan_out              out    4       both       chain outputs
 
 The top sends at most one request per cycle. A request of pass ``p`` may be
 sent in any cycle in which the ``req_ready[p]`` that the top samples is high.
-Because ``req_ready`` is registered in the slice and the request is
-registered in the top and again in the slice, up to two requests can be in
-flight when ``req_ready`` falls. The slice keeps room for them, so it never
+Because ``req_ready`` is registered in the slice and lands in a register of
+the top before the arbiter reads it, and the request is registered in the
+top and again in the slice, up to three requests can be in flight when
+``req_ready`` falls. The slice keeps room for them, so it never
 loses a request and never needs a ready on the lookup itself.
 
 ``req_ready[1]`` is high only while the staging buffer has a free entry for

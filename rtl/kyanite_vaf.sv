@@ -242,6 +242,7 @@ module kyanite_vaf (
     // ------------------------------------------------------------------------
 
     logic [7:0][1:0]   req_ready;
+    logic [7:0][1:0]   req_ready_q;
     logic [7:0]        req_valid;
     logic [7:0]        req_pass;
     logic [7:0]        req_epoch;
@@ -265,7 +266,7 @@ module kyanite_vaf (
         .deferred_epoch (deferred_epoch),
         .deferred_grant (deferred_grant),
         .inval_issue    (inval_issue),
-        .req_ready      (req_ready),
+        .req_ready      (req_ready_q),
         .req_valid      (req_valid),
         .req_pass       (req_pass),
         .req_epoch      (req_epoch),
@@ -278,9 +279,18 @@ module kyanite_vaf (
         .dispatch_empty (dispatch_empty)
     );
 
+    // Landing register of the slices' ready flags. The north row is about
+    // 300 um from the grant logic, so the wire gets a cycle of its own and
+    // the slices keep room for one more request in flight (three in all).
+    // It has no reset, to keep logic off the long wire, and takes the
+    // slices' reset value in the cycle after their branch asserts.
+    always_ff @(posedge clk_mem) begin
+        req_ready_q <= req_ready;
+    end
+
     always_comb begin
         for (int s = 0; s < 8; s++) begin
-            deferred_ready[s] = req_ready[s][1];
+            deferred_ready[s] = req_ready_q[s][1];
         end
     end
 

@@ -63,9 +63,10 @@ module vaf_slice_cache #(
     localparam int FIELD_FORMAT = 2;
     localparam int FIELD_COUNT  = 0;
 
-    // Entries kept free while req_ready is high: the two requests that can
-    // still arrive after it falls and the one granted on its last high cycle.
-    localparam int READY_RESERVE = 3;
+    // Entries kept free while req_ready is high: the three requests that can
+    // still arrive after it falls (the top lands req_ready in a register of
+    // its own before the grant) and the one granted on its last high cycle.
+    localparam int READY_RESERVE = 4;
 
     localparam logic [1:0] STATE_READY     = 2'd1;
     localparam logic [1:0] STATE_WAIT_MISS = 2'd2;

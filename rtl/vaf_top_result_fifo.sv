@@ -2,13 +2,14 @@
 // vaf_top_result_fifo.sv    Landing buffer of one slice's binning results
 // ============================================================================
 
-// res_data goes straight into an entry, so the wire from the slice ends at a
-// register with no logic in front of it. The free entry under the write
-// pointer takes res_data in every cycle and the pointer moves on a push, so
-// the clock gate of an entry sees only registered enables and not the late
-// res_valid. Every entry is reserved when its lookup is granted, so the
-// slice never pushes into a full buffer. The read pointer is one-hot to keep
-// both read ports one gate deep.
+// res_data goes straight into an entry and res_valid into a landing
+// register, so both wires from the slice end at a register with no logic in
+// front of it. The free entry at the write position takes res_data in every
+// cycle, and the landed flag counts that entry as valid in the next cycle,
+// so a result can still be taken in the cycle after it lands. The count and
+// the pointers absorb the flag one cycle later. Every entry is reserved when
+// its lookup is granted, so the slice never pushes into a full buffer. The
+// read pointer is one-hot to keep both read ports one gate deep.
 module vaf_top_result_fifo #(
     parameter int DEPTH = 3
 ) (
@@ -32,8 +33,9 @@ module vaf_top_result_fifo #(
     logic [DEPTH-1:0]        read_q;
     logic [DEPTH-1:0]        read_second;
     logic [COUNT_WIDTH-1:0]  count_q;
-    logic                    full_q;
-    logic [COUNT_WIDTH-1:0]  count_next;
+    logic                    landed_q;
+    logic [DEPTH-1:0]        write_position;
+    logic                    full;
 
     assign read_second = {read_q[DEPTH-2:0], read_q[DEPTH-1]};
 
@@ -46,33 +48,39 @@ module vaf_top_result_fifo #(
         end
     end
 
-    assign count_next   = count_q + COUNT_WIDTH'(push_valid) - COUNT_WIDTH'(pop_count);
-    assign first_valid  = (count_q != '0);
-    assign second_valid = (count_q > COUNT_WIDTH'(1));
+    // Landing register
+    // It has no reset, to keep logic off the long wire. The slice branch
+    // asserts in the same cycle as this one and clears res_valid, so the
+    // flag is low long before the buffer leaves reset.
+    always_ff @(posedge clk) begin
+        landed_q <= push_valid;
+    end
+
+    // Valid entries: count_q from read_q on, then the landed one at write_q
+    assign first_valid    = (count_q != '0) || landed_q;
+    assign second_valid   = (count_q > COUNT_WIDTH'(1)) || ((count_q == COUNT_WIDTH'(1)) && landed_q);
+    assign write_position = landed_q ? {write_q[DEPTH-2:0], write_q[DEPTH-1]} : write_q;
+    assign full           = ((count_q + COUNT_WIDTH'(landed_q)) == COUNT_WIDTH'(DEPTH));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_q <= DEPTH'(1);
             read_q  <= DEPTH'(1);
             count_q <= '0;
-            full_q  <= 1'b0;
         end else begin
-            if (push_valid) begin
-                write_q <= {write_q[DEPTH-2:0], write_q[DEPTH-1]};
-            end
+            write_q <= write_position;
             if (pop_count == 2'd1) begin
                 read_q <= read_second;
             end else if (pop_count == 2'd2) begin
                 read_q <= {read_second[DEPTH-2:0], read_second[DEPTH-1]};
             end
-            count_q <= count_next;
-            full_q  <= (count_next == COUNT_WIDTH'(DEPTH));
+            count_q <= count_q + COUNT_WIDTH'(landed_q) - COUNT_WIDTH'(pop_count);
         end
     end
 
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
         always_ff @(posedge clk) begin
-            if (write_q[e] && !full_q) begin
+            if (write_position[e] && !full) begin
                 entry_q[e] <= push_data;
             end
         end
