@@ -582,8 +582,11 @@ foreach clock $chain_clocks($level) bit [lsearch -all $chain_clocks($level) *] {
         set sinks [chain_sinks $net]
         set steps [concat [lsearch -all -inline -index 0 $sinks flop] [lsearch -all -inline -index 0 $sinks block]]
         set ports [lsearch -all -inline -index 0 $sinks port]
-        if {[llength $steps] == 0 && [llength $ports] == 1} {
-            set end [lindex $ports 0 1]
+        # The last flop of a chain may also drive a functional output port,
+        # so the chain ends where its own scan_out is among the ports reached.
+        set scan_ports [lsearch -all -inline -glob -index 1 $ports "scan_out*"]
+        if {[llength $steps] == 0 && [llength $scan_ports] == 1} {
+            set end [lindex $scan_ports 0 1]
             break
         }
         if {[llength $steps] != 1} {
