@@ -14,3 +14,6 @@ r06b,2026-12-24 00:13,kyanite_vaf_slice,place,complete RTL (output buffers),1684
 r06b,2026-12-24 00:13,kyanite_vaf,place,complete RTL (output buffers),64546,-108.6,-10149.3,269.5,0.0,-7.1,748,,87958,70,22.1,r06_complete_rtl.rst
 r07a,2026-12-24 00:29,kyanite_vaf,place,final RTL (clean build),58201,-18.8,-201.0,240.4,0.0,,,,,,,r07_top_pipelined_rtl.rst
 r07b,2026-12-24 00:36,kyanite_vaf,place,final RTL,58847,-26.3,-60.4,261.3,0.0,-8.0,759,,87617,69,16.5,r07_top_pipelined_rtl.rst
+r08,2026-12-24 00:45,kyanite_vaf,place,8499d40 (channels at 12 um),58847,-90.4,-441.6,258.3,0.0,,,,,,,r08_landing_registers.rst
+r09,2026-12-24 00:58,kyanite_vaf_slice,place,8ab811f (reserve of four),16726,33.3,0.0,67.6,0.0,-8.1,5,,5522,65,5.9,r08_landing_registers.rst
+r09,2026-12-24 00:58,kyanite_vaf,place,8ab811f (landing registers),57776,-4.3,-5.7,254.9,0.0,-7.4,15055,,87430,69,16.6,r08_landing_registers.rst
