@@ -35,6 +35,9 @@ check_placement -verbose
 # Results
 # ----------------------------------------------------------------------------
 
+# Repair buffers and stitching changes need their supplies too
+global_connect
+
 write_db $results/place.odb
 write_def $results/place.def
 write_verilog $results/place.v

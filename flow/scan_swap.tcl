@@ -76,3 +76,6 @@ puts "scan: $swapped flops swapped to scan twins, $left plain flops left"
 if {$left > 0} {
     error "scan: $left flops have no scan twin"
 }
+
+# A swapped master comes without its supply connections
+global_connect

@@ -72,3 +72,16 @@ just under the south row (y about 79 um). This is design review finding 11;
 it is judged at the top's real global route in the next milestone, before
 detailed routing. Hold at placement is -7.4 ps at the top and -8.1 ps in the
 slice, with ideal clocks and before any hold repair; it is not judged here.
+
+5. Checks Added After r09
+=========================
+
+The floorplan check gained two targets: every macro inside the core, on the
+manufacturing grid, fixed and overlapping no other, and every supply pin of
+every instance on its supply net. On the r09 slice the supply target failed
+at once, with 9,008 pins (the VDD and VSS pins of all 4,504 flops) off their
+nets, because the scan swap replaced the flops' masters after the power grid
+had connected them. The swap and the placement stage now end with a global
+connect; the same placement, rebuilt, passes both targets at both levels with
+unchanged timing. The macro target was seen to fail on a copy of the slice DEF
+with one data RAM moved onto its neighbour.

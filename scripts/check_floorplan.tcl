@@ -131,6 +131,54 @@ foreach inst [concat $cells $macros] {
 judge [expr {$unplaced == 0 && [llength $cells] > 0}] placed \
     "[llength $cells] cells and [llength $macros] macros, $unplaced not placed"
 
+# Macros inside the core, on the placement grid and apart from each other
+set illegal {}
+set grid [$tech getManufacturingGrid]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend illegal "[$inst getName] outside the core"
+    }
+    if {$grid > 0 && ([$box xMin] % $grid || [$box yMin] % $grid)} {
+        lappend illegal "[$inst getName] off the manufacturing grid"
+    }
+    if {![string match FIRM [$inst getPlacementStatus]] && ![string match LOCKED [$inst getPlacementStatus]]} {
+        lappend illegal "[$inst getName] is [$inst getPlacementStatus], not fixed"
+    }
+}
+foreach first $macros {
+    foreach second $macros {
+        if {[$first getName] >= [$second getName]} {
+            continue
+        }
+        set a [$first getBBox]
+        set b [$second getBBox]
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+            lappend illegal "[$first getName] overlaps [$second getName]"
+        }
+    }
+}
+judge [expr {[llength $illegal] == 0 && [llength $macros] > 0}] macro_legal \
+    "[llength $macros] macros, [llength $illegal] illegal [lrange $illegal 0 2]"
+
+# Every supply pin of every instance on its supply net
+set unconnected {}
+foreach inst [concat $cells $macros] {
+    foreach iterm [$inst getITerms] {
+        set kind [[$iterm getMTerm] getSigType]
+        if {$kind ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $kind} {
+            lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+judge [expr {[llength $unconnected] == 0}] supply_pins \
+    "[llength $unconnected] supply pins off their supply net [lrange $unconnected 0 2]"
+
 if {$level eq "kyanite_vaf_slice"} {
     set area 0.0
     foreach inst [concat $cells $macros] {
