@@ -6,6 +6,7 @@ SHELL         := /bin/bash
 .DEFAULT_GOAL := help
 BUILD         ?= build
 THREADS       ?= 4
+MUTANT_JOBS   ?= 8
 
 include tools/tools.mk
 include mk/bench.mk
@@ -38,10 +39,14 @@ ci-function:
 	$(SIGNOFF) $(SLICE_CONFIG) -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/function_slice
 	$(SIGNOFF) $(TOP_CONFIG) -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/function_top
 
+# The mutant draw covers every module of both levels, so it runs at the top.
+ci-mutants:
+	$(SIGNOFF) $(TOP_CONFIG) -j $(MUTANT_JOBS) --only mutants --out $(CI_DIR)/mutants_top
+
 ci-early: flow-ci
 	$(SIGNOFF) $(SLICE_CONFIG) -j $(THREADS) --early $(SLICE_DIR)/place.def --out $(CI_DIR)/early_slice
 	$(SIGNOFF) $(TOP_CONFIG) -j $(THREADS) --early $(TOP_DIR)/place.def --out $(CI_DIR)/early_top
 
-ci: ci-reference check-config ci-function flow-ci ci-early check-withdrawn-macro check-floorplan
+ci: ci-reference check-config ci-function ci-mutants flow-ci ci-early check-withdrawn-macro check-floorplan
 
-.PHONY: help ci ci-reference ci-function ci-early
+.PHONY: help ci ci-reference ci-function ci-mutants ci-early
