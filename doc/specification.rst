@@ -353,6 +353,17 @@ west to east is ``vry0``, ``vry4``, ``vry1``, ``vry5``, ``idx``, ``pos``,
 ``axi_ar``, ``axi_r``, ``vry2``, ``vry6``, ``vry3``, ``vry7``. Signals of the
 north row cross over the south row on M7, which the slice leaves free.
 
+The sizes follow from the first synthesis. A slice synthesizes to about
+16,700 cells, half of the plan's estimate at every lane count, and its
+outline at 63% utilization is a core of 112.37 by 75.60 um, macros included.
+The band height of a 2:1 top with four columns, two rows, 12 um channels and
+6 um edges is twice the amount by which the slice's width exceeds its height,
+plus a few um, so a wide and low slice gives a tall band. The top's shared
+units synthesize to about 58,000 cells, so the band is set to 80 um instead
+of the plan's 45 um, which gives a top of 506.14 by 252.99 um. The channels
+measure 11.61 um between columns and 10.80 um between rows after the slices
+are snapped to the cell sites and rows.
+
 Inside a slice the five cache macros form a cluster around a vertical spine
 that holds the input register, the tag compare and the way and bank
 multiplexer. Every fakeram signal pin is on one edge, so the macros west of
