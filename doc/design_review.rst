@@ -40,7 +40,7 @@ The findings of the first review are listed below.
      - A miss merges into an entry in the cycle its R beat is accepted; the merge lands in a freed or reallocated entry and the slice is never filled.
      - high
      - No merge from the cycle the beat is accepted; no reallocation until the cycle after the free; a lost match allocates a new entry.
-     - message model; ``misses`` (stride-12 positions shared between slices, delayed and reordered responses)
+     - message model (rules M1, M2); ``misses`` (stride-12 positions shared between slices, delayed and reordered responses); ``protocol`` (L2 delay swept over the merge-write cycle)
    * - 3
      - A miss finds one way pending and the other locked; stalling the slice blocks the replays that would free them.
      - high
@@ -115,12 +115,12 @@ The cases of the second review are listed below.
      - One kept line for both passes is replaced by a lookup of the other pass between two attributes of a vertex, so the second is built from the wrong line.
      - high
      - One kept line for each pass, updated only when a request of that pass completes in order.
-     - slice pipeline model; ``formats`` (crossing attributes with both passes interleaved)
+     - slice pipeline model; ``config_inval`` (varying A in bytes 0-11 of a line, B crossing into the next, a position lookup of another line between them)
    * - 15
      - Reads in flight across a cache invalidate put old data back into the cache.
      - high
      - The invalidate waits until every earlier lookup, miss register and queue entry has finished, then clears valid bits and kept lines.
-     - message model; ``config_inval`` (memory rewritten and invalidated while old reads are in flight)
+     - message model (rule M3); ``config_inval`` (memory rewritten and invalidated while old reads are in flight); ``protocol`` (a miss right before an invalidate)
    * - 16
      - Without reserved result space the two passes can deadlock through the shared slice pipelines.
      - high
