@@ -37,13 +37,14 @@ $(BENCH_PROGRAM): $(BENCH_DIR)/sources.sum
 	    || { grep -m 10 '%Error' $(BENCH_DIR)/build.log; exit 1; }
 
 bench: $(BENCH_PROGRAM)
-	@$(foreach run,$(BENCH_RUNS),$(BENCH_PROGRAM) $(BENCH_ARGS_$(run)) +period_ns=$(BENCH_PERIOD) \
-	    > $(BENCH_DIR)/$(run).log 2>&1;)
+	@$(foreach run,$(BENCH_RUNS),start=$$(date +%s.%N); \
+	    $(BENCH_PROGRAM) $(BENCH_ARGS_$(run)) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$(run).log 2>&1; \
+	    echo "$$start $$(date +%s.%N)" | awk '{ printf "%.1f\n", $$2 - $$1 }' > $(BENCH_DIR)/$(run).seconds;)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	    log=$(BENCH_DIR)/$$run.log; \
 	    verdict=$$(grep -v -e '^- ' -e '^FIGURE ' $$log | tail -n 1); \
-	    seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log); \
+	    seconds=$$(cat $(BENCH_DIR)/$$run.seconds); \
 	    figures=$$(grep '^FIGURE ' $$log | cut -d ' ' -f 2- | tr '\n' ' '); \
 	    printf '%-13s %8s s  %s  %s\n' $$run "$$seconds" "$$verdict" "$$figures"; \
 	    [ "$$verdict" = "BENCH PASS" ] || failed=1; \

@@ -8,6 +8,7 @@ module kyanite_vaf_tb;
     localparam int  STALL_CYCLES  = 3000;
     localparam int  NO_LIMIT      = 1 << 30;
     localparam int  HIT_LATENCY   = 13;
+    localparam int  CONTENTION_LIMIT = 80;
 
     // ------------------------------------------------------------------------
     // Run settings
@@ -276,7 +277,6 @@ module kyanite_vaf_tb;
         .clk_mem          (clk_mem),
         .rst_mem_n        (rst_mem_n),
         .rst_shd_n        (rst_shd_n),
-        .seed             (seed),
         .packet_limit     (packet_limit),
         .idle_percent     (idle_percent),
         .tile_hold        (tile_hold),
@@ -300,7 +300,6 @@ module kyanite_vaf_tb;
     vaf_tb_l2_model u_l2 (
         .clk_mem          (clk_mem),
         .rst_mem_n        (rst_mem_n),
-        .seed             (seed),
         .delay_min        (delay_min),
         .delay_max        (delay_max),
         .arready_percent  (arready_percent),
@@ -331,7 +330,6 @@ module kyanite_vaf_tb;
     vaf_tb_position_checker u_positions (
         .clk_mem          (clk_mem),
         .rst_mem_n        (rst_mem_n),
-        .seed             (seed),
         .ready_percent    (ready_percent),
         .stall_period     (stall_period),
         .stall_length     (stall_length),
@@ -362,7 +360,6 @@ module kyanite_vaf_tb;
             .rst_mem_n         (rst_mem_n),
             .rst_shd_n         (rst_shd_n),
             .shd_reset_next_n  (shd_next_n),
-            .seed              (seed),
             .credit_percent    (credit_percent[link]),
             .credit_limit      (credit_limit[link]),
             .latency_enable    (latency_enable),
@@ -442,7 +439,14 @@ module kyanite_vaf_tb;
         end
     end
 
+    // Only the first verdict counts, since the caller's process goes on for the rest of the time step.
+    logic verdict_given = 1'b0;
+
     task automatic verdict(input logic failed);
+        if (verdict_given) begin
+            return;
+        end
+        verdict_given = 1'b1;
         if (failed || total_errors > 0) begin
             $display("state: packets %0d of %0d accepted, idx_valid %b idx_ready %b, %0d positions, %0d link beats, %0d reads in flight",
                      accepted, packets, idx_valid, idx_ready, delivered, link_total, outstanding);
@@ -576,8 +580,9 @@ module kyanite_vaf_tb;
         end
     endtask
 
-    // First link beat of the given link after the packet being accepted, in cycles of each clock.
-    task automatic link_delay(input int packet, input int link, output int mem_delay, output int shd_delay);
+    // The given number of link beats on one link after the packet being accepted, in cycles of each clock.
+    task automatic link_delay(input int packet, input int link, input int count, output int mem_delay,
+                              output int shd_delay);
         realtime start;
         int      previous;
         longint  start_shd;
@@ -587,7 +592,7 @@ module kyanite_vaf_tb;
         previous = link_delivered[link];
         do begin
             @(negedge clk_shd);
-        end while (link_delivered[link] == previous);
+        end while (link_delivered[link] < previous + count);
         mem_delay = int'(($realtime - start) / mem_period);
         shd_delay = int'(shd_cycle - start_shd);
     endtask
@@ -669,7 +674,7 @@ module kyanite_vaf_tb;
         $display("power-of-two layout: %0d reads for %0d lookups", reads, delivered + link_total);
         run_to("crossing_rate");
         drain();
-        measure_varyings("crossing_rate", "end", crossing_rate);
+        measure_varyings("crossing_rate", "carries", crossing_rate);
     endtask
 
     task automatic run_misses();
@@ -721,6 +726,28 @@ module kyanite_vaf_tb;
         mem_cycles(1500);
         credit_limit[2] = 63;
         credit_limit[5] = 63;
+
+        // Links 1 and 7 without credit until more beats are owed to each than its credits and staging buffer
+        // cover, so both slices must stop at a full buffer, lose no entry and send nothing without a credit.
+        packet_limit = phase_start["starve"];
+        wait_accepted(phase_start["starve"]);
+        credit_limit[1] = 0;
+        credit_limit[7] = 0;
+        ready_percent = 100;
+        stall_length = 0;
+        arready_percent = 100;
+        delay_min = 8;
+        delay_max = 24;
+        idle_percent = 0;
+        packet_limit = NO_LIMIT;
+        for (int wait_cycles = 0; wait_cycles < 1500 && (link_pending[1] < 70 || link_pending[7] < 150);
+             wait_cycles++) begin
+            mem_cycles(1);
+        end
+        $display("links 1 and 7 without credit: %0d and %0d beats owed", link_pending[1], link_pending[7]);
+        mem_cycles(300);
+        credit_limit[1] = 63;
+        credit_limit[7] = 4;
     endtask
 
     // Memory-side reset swept over the cycles around the staging write and link beat of one vertex.
@@ -729,7 +756,7 @@ module kyanite_vaf_tb;
         int shd_delay;
         int target;
         target = phase_start["target0"];
-        link_delay(target, 3, mem_delay, shd_delay);
+        link_delay(target, 3, 1, mem_delay, shd_delay);
         $display("reset sweep: link 3 beat %0d clk_mem cycles after its index", mem_delay);
         for (int offset = (mem_delay > 16 ? mem_delay - 16 : 0); offset <= mem_delay + 2; offset++) begin
             wait_accepted(target + 1);
@@ -746,7 +773,7 @@ module kyanite_vaf_tb;
         run_to("block1");
         drain();
         packet_limit = phase_start["block2"];
-        link_delay(phase_start["target1"], 5, mem_delay, shd_delay);
+        link_delay(phase_start["target1"], 5, 1, mem_delay, shd_delay);
         $display("reset sweep: link 5 beat %0d clk_shd cycles after its index", shd_delay);
         wait_accepted(phase_start["block2"]);
         drain();
@@ -782,7 +809,21 @@ module kyanite_vaf_tb;
 
     // Merges against returning reads, one vertex at a time, then invalidates right behind missing lookups.
     task automatic run_protocol();
+        int mem_delay;
+        int shd_delay;
         single_packets(phase_start["merge"], phase_start["invalidate"]);
+
+        // Binning lookups of slice 7 may delay each lookup of a deferred vertex of slice 7 by one cycle at most.
+        run_to("contention");
+        drain();
+        packet_limit = NO_LIMIT;
+        link_delay(phase_start["contention"] + 8, 7, 16, mem_delay, shd_delay);
+        $display("contention: last link 7 beat of the vertex %0d clk_mem cycles after its index", mem_delay);
+        if (mem_delay > CONTENTION_LIMIT) begin
+            $display("ERROR contention: last link 7 beat of the vertex %0d clk_mem cycles after its index, over %0d",
+                     mem_delay, CONTENTION_LIMIT);
+            verdict(1);
+        end
     endtask
 
     task automatic finish_run();
@@ -801,8 +842,8 @@ module kyanite_vaf_tb;
             $display("ERROR end: output arrived after the expected streams had completed");
             verdict(1);
         end
-        $display("%s: %0d packets, %0d positions, %0d link beats, %0d reads, %0d clk_mem resets, %0d clk_shd resets, %0d clk_mem cycles",
-                 test_name, packets, delivered, link_total, reads, mem_resets, shd_resets, cycle);
+        $display("%s, seed %0d: %0d packets, %0d positions, %0d link beats, %0d reads, %0d clk_mem resets, %0d clk_shd resets, %0d clk_mem cycles",
+                 test_name, seed, packets, delivered, link_total, reads, mem_resets, shd_resets, cycle);
         figures();
         if (deferred_latency_ns > deferred_bound_ns()) begin
             $display("ERROR deferred latency of %.2f clk_mem cycles is over the bound of %.2f",

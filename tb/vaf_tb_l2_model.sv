@@ -5,7 +5,6 @@
 module vaf_tb_l2_model (
     input  logic          clk_mem,
     input  logic          rst_mem_n,
-    input  int            seed,
     input  int            delay_min,
     input  int            delay_max,
     input  int            arready_percent,
@@ -55,6 +54,13 @@ module vaf_tb_l2_model (
     logic         waiting_q = 1'b0;
     logic [39:0]  address_q = 40'd0;
     logic [4:0]   id_q = 5'd0;
+    int           seed = 1;
+
+    // working counts, handed to the ports by <= after each edge
+    int           read_count = 0;
+    int           beat_count = 0;
+    int           in_flight = 0;
+    int           failures = 0;
     logic [63:0]  random_state = 64'h0;
     logic         trace = 1'b0;
 
@@ -77,6 +83,7 @@ module vaf_tb_l2_model (
             failed[id] = 1'b0;
             block_of[id] = 35'd0;
         end
+        void'($value$plusargs("seed=%d", seed));
         random_state = 64'hD1B54A32D192ED03 ^ (64'(seed) << 24) ^ 64'h12;
         load_memory();
     end
@@ -114,7 +121,8 @@ module vaf_tb_l2_model (
         file = $fopen(path, "r");
         if (file == 0) begin
             $display("ERROR l2: cannot read %s", path);
-            errors = errors + 1;
+            failures = failures + 1;
+            errors = failures;
             return;
         end
         while ($fgets(line, file) > 0) begin
@@ -157,8 +165,8 @@ module vaf_tb_l2_model (
     endfunction
 
     task automatic fail(input string text);
-        errors = errors + 1;
-        if (errors <= 20) begin
+        failures = failures + 1;
+        if (failures <= 20) begin
             $display("ERROR l2 at %0t, cycle %0d: %s", $realtime, cycle, text);
         end
     endtask
@@ -213,7 +221,7 @@ module vaf_tb_l2_model (
             for (int id = 0; id < 32; id++) begin
                 busy[id] = 1'b0;
             end
-            outstanding = 0;
+            in_flight = 0;
             axi_rvalid <= 1'b0;
             waiting_q = 1'b0;
         end else if (armed) begin
@@ -224,8 +232,8 @@ module vaf_tb_l2_model (
             // data handshake
             if (axi_rvalid && axi_rready) begin
                 busy[axi_rid] = 1'b0;
-                beats = beats + 1;
-                outstanding = outstanding - 1;
+                beat_count = beat_count + 1;
+                in_flight = in_flight - 1;
             end
 
             // address handshake
@@ -260,8 +268,8 @@ module vaf_tb_l2_model (
                     failed[axi_arid] = read_error(axi_araddr[39:5]);
                     block_of[axi_arid] = axi_araddr[39:5];
                     sequence_number = sequence_number + 1;
-                    reads = reads + 1;
-                    outstanding = outstanding + 1;
+                    read_count = read_count + 1;
+                    in_flight = in_flight + 1;
                 end
             end
             waiting_q = axi_arvalid && !axi_arready;
@@ -319,6 +327,10 @@ module vaf_tb_l2_model (
         end
 
         reset_q = !rst_mem_n;
+        reads <= read_count;
+        beats <= beat_count;
+        outstanding <= in_flight;
+        errors <= failures;
         axi_arready <= draw(100) < arready_percent;
     end
 

@@ -10,7 +10,6 @@ module vaf_tb_link_checker #(
     input  logic          rst_mem_n,
     input  logic          rst_shd_n,
     input  logic          shd_reset_next_n,
-    input  int            seed,
     input  int            credit_percent,
     input  int            credit_limit,
     input  logic          latency_enable,
@@ -61,6 +60,7 @@ module vaf_tb_link_checker #(
     int           resync_tile = 0;
     int           resync_ring = 0;
     logic         mem_armed = 1'b0;
+    int           mem_failures = 0;
     int           mem_errors = 0;
 
     // clk_shd side
@@ -77,7 +77,17 @@ module vaf_tb_link_checker #(
     logic         shd_reset_q = 1'b0;
     realtime      last_edge = 0.0;
     longint       shd_cycle = 0;
+    int           received = 0;
+    int           latency_taken = 0;
+    int           latency_worst_ps = 0;
+    int           shd_failures = 0;
     int           shd_errors = 0;
+
+    // receiver state as the other processes see it, updated after each clk_shd edge
+    logic         receiver_synced = 1'b0;
+    int           receiver_read = 0;
+    int           receiver_taken = 0;
+    int           seed = 1;
     logic [63:0]  random_state = 64'h0;
 
     initial begin
@@ -86,6 +96,7 @@ module vaf_tb_link_checker #(
         delivered = 0;
         latency_max_ps = 0;
         latency_count = 0;
+        void'($value$plusargs("seed=%d", seed));
         random_state = 64'hE7037ED1A0B428DB ^ (64'(seed) << 12) ^ 64'(LINK + 3);
         load_expected();
     end
@@ -93,10 +104,10 @@ module vaf_tb_link_checker #(
     assign errors = mem_errors + shd_errors;
 
     always_comb begin
-        if (state != SYNCED || ring_read == ring_write) begin
+        if (!receiver_synced || receiver_read == ring_write) begin
             pending = 0;
         end else begin
-            pending = owed_total - ring_start[ring_read % RING] - taken_in_entry;
+            pending = owed_total - ring_start[receiver_read % RING] - receiver_taken;
         end
     end
 
@@ -135,7 +146,7 @@ module vaf_tb_link_checker #(
         file = $fopen(path, "r");
         if (file == 0) begin
             $display("ERROR link %0d: cannot read %s", LINK, path);
-            mem_errors = mem_errors + 1;
+            mem_failures = mem_failures + 1;
             return;
         end
         while ($fgets(line, file) > 0) begin
@@ -148,7 +159,7 @@ module vaf_tb_link_checker #(
                 fields = $sscanf(line, "%s %d", word, tile);
                 if (tile != marker_item.size()) begin
                     $display("ERROR link %0d: tile marker %0d out of order in %s", LINK, tile, path);
-                    mem_errors = mem_errors + 1;
+                    mem_failures = mem_failures + 1;
                 end
                 marker_item.push_back(expected.size());
                 expected.push_back(128'd0);
@@ -162,9 +173,15 @@ module vaf_tb_link_checker #(
         $fclose(file);
     endtask
 
-    // Index stream on clk_mem: tiles, descriptors and the vertices of this link
+    // Index stream on clk_mem: tiles, descriptors and the vertices of this link. Whatever the clk_shd side
+    // reads is stored by <= from working copies, so no process on an edge sees it half updated.
     always @(posedge clk_mem) begin
         int count;
+        int place;
+        int owed;
+
+        place = ring_write;
+        owed = owed_total;
 
         if (!rst_mem_n) begin
             mem_armed = 1'b1;
@@ -183,13 +200,13 @@ module vaf_tb_link_checker #(
                 end
                 if (idx_kind == 2'd3 && idx_data[1:0] == 2'd1) begin
                     if (!rst_shd_n) begin
-                        mem_errors = mem_errors + 1;
+                        mem_failures = mem_failures + 1;
                         $display("ERROR link %0d at %0t: the bench sent a tile start in a clk_shd reset", LINK,
                                  $realtime);
                     end else if (aborted) begin
-                        resync_tile = tiles;
-                        resync_ring = ring_write;
-                        resync_count = resync_count + 1;
+                        resync_tile <= tiles;
+                        resync_ring <= place;
+                        resync_count <= resync_count + 1;
                         aborted = 1'b0;
                     end
                     running = 1'b1;
@@ -199,22 +216,25 @@ module vaf_tb_link_checker #(
                     count = $countones(enabled);
                     for (int lane = 0; lane <= int'(idx_count); lane++) begin
                         if (idx_data[32 * lane +: 3] == 3'(LINK) && count > 0) begin
-                            ring_time[ring_write % RING] = $realtime;
-                            ring_beats[ring_write % RING] = count;
-                            ring_measure[ring_write % RING] = latency_enable;
-                            ring_start[ring_write % RING] = owed_total;
-                            owed_total = owed_total + count;
-                            ring_write = ring_write + 1;
+                            ring_time[place % RING] <= $realtime;
+                            ring_beats[place % RING] <= count;
+                            ring_measure[place % RING] <= latency_enable;
+                            ring_start[place % RING] <= owed;
+                            owed = owed + count;
+                            place = place + 1;
                         end
                     end
                 end
             end
         end
+        ring_write <= place;
+        owed_total <= owed;
+        mem_errors <= mem_failures;
     end
 
     task automatic fail(input string text);
-        shd_errors = shd_errors + 1;
-        if (shd_errors <= 20) begin
+        shd_failures = shd_failures + 1;
+        if (shd_failures <= 20) begin
             $display("ERROR link %0d at %0t, clk_shd cycle %0d: %s", LINK, $realtime, shd_cycle, text);
         end
     endtask
@@ -271,7 +291,7 @@ module vaf_tb_link_checker #(
                     fail("beat sent without a credit");
                 end
                 beats = beats + 1;
-                delivered = delivered + 1;
+                received = received + 1;
                 item = item_after_markers(item);
                 if (state == WAITING) begin
                     fail($sformatf("beat %h while no tile is running", vry_data));
@@ -294,9 +314,9 @@ module vaf_tb_link_checker #(
                 end else if (state == SYNCED && ring_read != ring_write) begin
                     if (taken_in_entry == 0 && ring_measure[ring_read % RING]) begin
                         latency = int'((last_edge - ring_time[ring_read % RING]) * 1000.0);
-                        latency_count = latency_count + 1;
-                        if (latency > latency_max_ps) begin
-                            latency_max_ps = latency;
+                        latency_taken = latency_taken + 1;
+                        if (latency > latency_worst_ps) begin
+                            latency_worst_ps = latency;
                         end
                     end
                     taken_in_entry = taken_in_entry + 1;
@@ -313,6 +333,13 @@ module vaf_tb_link_checker #(
         shd_reset_q = !rst_shd_n;
         last_edge = $realtime;
         complete <= state != SYNCED || item_after_markers(item) >= expected.size();
+        receiver_synced <= state == SYNCED;
+        receiver_read <= ring_read;
+        receiver_taken <= taken_in_entry;
+        delivered <= received;
+        latency_count <= latency_taken;
+        latency_max_ps <= latency_worst_ps;
+        shd_errors <= shd_failures;
 
         // credits for the next cycle, the first one as soon as the reset ends
         outstanding = credits - beats;

@@ -5,7 +5,6 @@
 module vaf_tb_position_checker (
     input  logic          clk_mem,
     input  logic          rst_mem_n,
-    input  int            seed,
     input  int            ready_percent,
     input  int            stall_period,
     input  int            stall_length,
@@ -42,6 +41,14 @@ module vaf_tb_position_checker (
     logic         waiting_q = 1'b0;
     logic [1:0]   mask_q = 2'd0;
     logic [255:0] data_q = 256'd0;
+    int           seed = 1;
+
+    // working counts, handed to the ports by <= after each edge
+    int           taken = 0;
+    int           owed = 0;
+    int           latency_worst = 0;
+    int           latency_taken = 0;
+    int           failures = 0;
     logic [63:0]  random_state = 64'h0;
 
     initial begin
@@ -51,6 +58,7 @@ module vaf_tb_position_checker (
         latency_max = 0;
         latency_count = 0;
         errors = 0;
+        void'($value$plusargs("seed=%d", seed));
         random_state = 64'hA0761D6478BD642F ^ (64'(seed) << 16) ^ 64'h2;
         load_expected();
     end
@@ -82,7 +90,8 @@ module vaf_tb_position_checker (
         file = $fopen(path, "r");
         if (file == 0) begin
             $display("ERROR positions: cannot read %s", path);
-            errors = errors + 1;
+            failures = failures + 1;
+            errors = failures;
             return;
         end
         while ($fgets(line, file) > 0) begin
@@ -98,8 +107,8 @@ module vaf_tb_position_checker (
     endtask
 
     task automatic fail(input string text);
-        errors = errors + 1;
-        if (errors <= 20) begin
+        failures = failures + 1;
+        if (failures <= 20) begin
             $display("ERROR positions at %0t, cycle %0d: %s", $realtime, cycle, text);
         end
     endtask
@@ -108,29 +117,29 @@ module vaf_tb_position_checker (
         int latency;
 
         if (owed_elements.size() == 0) begin
-            fail($sformatf("element %0d %h arrived with no binning index owing it", delivered, element));
+            fail($sformatf("element %0d %h arrived with no binning index owing it", taken, element));
         end else begin
             if (owed_measure[0]) begin
                 latency = int'(first_seen - 1 - owed_cycle[0]);
-                latency_count = latency_count + 1;
-                if (latency > latency_max) begin
-                    latency_max = latency;
+                latency_taken = latency_taken + 1;
+                if (latency > latency_worst) begin
+                    latency_worst = latency;
                 end
             end
             owed_elements[0] = owed_elements[0] - 1;
-            pending = pending - 1;
+            owed = owed - 1;
             if (owed_elements[0] == 0) begin
                 void'(owed_cycle.pop_front());
                 void'(owed_elements.pop_front());
                 void'(owed_measure.pop_front());
             end
         end
-        if (delivered >= expected.size()) begin
+        if (taken >= expected.size()) begin
             fail($sformatf("element %h beyond the %0d expected", element, expected.size()));
-        end else if (element !== expected[delivered]) begin
-            fail($sformatf("element %0d is %h, expected %h", delivered, element, expected[delivered]));
+        end else if (element !== expected[taken]) begin
+            fail($sformatf("element %0d is %h, expected %h", taken, element, expected[taken]));
         end
-        delivered = delivered + 1;
+        taken = taken + 1;
     endtask
 
     always @(posedge clk_mem) begin
@@ -149,8 +158,8 @@ module vaf_tb_position_checker (
         if (!rst_mem_n) begin
             // the stream starts over after the reset
             armed = 1'b1;
-            delivered = 0;
-            pending = 0;
+            taken = 0;
+            owed = 0;
             enabled = 16'd0;
             owed_cycle.delete();
             owed_elements.delete();
@@ -168,7 +177,7 @@ module vaf_tb_position_checker (
                         owed_cycle.push_back(cycle);
                         owed_elements.push_back(elements);
                         owed_measure.push_back(latency_enable);
-                        pending = pending + elements;
+                        owed = owed + elements;
                     end
                 end
             end
@@ -199,6 +208,11 @@ module vaf_tb_position_checker (
             data_q = pos_data;
         end
         reset_q = !rst_mem_n;
+        delivered <= taken;
+        pending <= owed;
+        latency_count <= latency_taken;
+        latency_max <= latency_worst;
+        errors <= failures;
 
         // binner back-pressure
         random_state = advance(random_state);

@@ -6,7 +6,6 @@ module vaf_tb_stream_driver (
     input  logic          clk_mem,
     input  logic          rst_mem_n,
     input  logic          rst_shd_n,
-    input  int            seed,
     input  int            packet_limit,
     input  int            idle_percent,
     input  logic          tile_hold,
@@ -45,6 +44,11 @@ module vaf_tb_stream_driver (
     int           next_item = 0;
     logic         armed = 1'b0;
     logic         reset_q = 1'b0;
+    int           seed = 1;
+
+    // working counts, handed to the ports by <= after each edge
+    int           accepted_count = 0;
+    int           failures = 0;
     logic [63:0]  random_state = 64'h0;
 
     initial begin
@@ -60,6 +64,8 @@ module vaf_tb_stream_driver (
         packets = 0;
         errors = 0;
         load_stream();
+        finished = item_write.size() == 0;
+        void'($value$plusargs("seed=%d", seed));
         random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) << 20) ^ 64'h5EED0001;
     end
 
@@ -98,7 +104,8 @@ module vaf_tb_stream_driver (
         file = $fopen(path, "r");
         if (file == 0) begin
             $display("ERROR stream: cannot read %s", path);
-            errors = errors + 1;
+            failures = failures + 1;
+            errors = failures;
             return;
         end
         while ($fgets(line, file) > 0) begin
@@ -129,7 +136,8 @@ module vaf_tb_stream_driver (
                 item_error.push_back(flag == "E");
             end else begin
                 $display("ERROR stream: unknown line in %s: %s", path, line);
-                errors = errors + 1;
+                failures = failures + 1;
+                errors = failures;
             end
         end
         $fclose(file);
@@ -148,8 +156,8 @@ module vaf_tb_stream_driver (
     endtask
 
     task automatic fail(input string text);
-        errors = errors + 1;
-        if (errors <= 20) begin
+        failures = failures + 1;
+        if (failures <= 20) begin
             $display("ERROR stream at %0t: %s", $realtime, text);
         end
     endtask
@@ -158,13 +166,13 @@ module vaf_tb_stream_driver (
         return !item_write[item] && item_kind[item] == 2'd3 && item_data[item][1:0] == 2'd1;
     endfunction
 
-    assign finished = next_item >= item_write.size();
     assign presenting_tile = idx_valid && idx_kind == 2'd3 && idx_data[1:0] == 2'd1;
 
     // Packet order and pacing
     always @(posedge clk_mem) begin
         logic held;
         logic allowed;
+        logic took;
 
         // idx_ready is low from the first reset edge on
         if (armed && reset_q && idx_ready !== 1'b0) begin
@@ -178,10 +186,11 @@ module vaf_tb_stream_driver (
 
         write_valid <= 1'b0;
         held = 1'b0;
+        took = 1'b0;
 
         if (!rst_mem_n) begin
             next_item = 0;
-            accepted = 0;
+            accepted_count = 0;
             writes_waiting.delete();
             flush_armed = 1'b0;
             writes_released = 1'b0;
@@ -194,8 +203,9 @@ module vaf_tb_stream_driver (
                 if (idx_kind == 2'd3 && idx_data[1:0] == 2'd0 && writes_waiting.size() > 0) begin
                     flush_armed = 1'b1;
                 end
-                accepted = accepted + 1;
+                accepted_count = accepted_count + 1;
                 next_item = next_item + 1;
+                took = 1'b1;
             end else if (idx_valid) begin
                 held = 1'b1;
             end
@@ -213,7 +223,7 @@ module vaf_tb_stream_driver (
                 write_data <= item_block_data[writes_waiting[0]];
                 write_error <= item_error[writes_waiting[0]];
                 void'(writes_waiting.pop_front());
-            end else if (!held && next_item < item_write.size() && item_write[next_item] && quiet) begin
+            end else if (!held && !took && next_item < item_write.size() && item_write[next_item] && quiet) begin
                 write_valid <= 1'b1;
                 write_block <= item_block[next_item];
                 write_data <= item_block_data[next_item];
@@ -226,7 +236,7 @@ module vaf_tb_stream_driver (
         end
 
         if (!held) begin
-            allowed = next_item < item_write.size() && !item_write[next_item] && accepted < packet_limit
+            allowed = next_item < item_write.size() && !item_write[next_item] && accepted_count < packet_limit
                       && !writes_released;
             if (allowed && is_tile(next_item) && (tile_hold || !rst_shd_n)) begin
                 allowed = 1'b0;
@@ -247,6 +257,10 @@ module vaf_tb_stream_driver (
                 idx_data <= {random_state, ~random_state};
             end
         end
+
+        accepted <= accepted_count;
+        finished <= next_item >= item_write.size();
+        errors <= failures;
     end
 
 endmodule

@@ -285,6 +285,23 @@ def layouts():
     for _ in range(3):
         case.beats(DEFERRED, grouped_order(case.random, crossing))
     case.note("window crossing_rate 256 1280")
+
+    # addresses whose sum carries from the low bits into bit k, for every k of the address and every slice
+    case.phase("carries")
+    for round_number, first in enumerate((0, 0xFFFFFFF8)):
+        vertices = [first + lane for lane in range(8)]
+        for table in (BINNING, DEFERRED):
+            for attribute in range(16):
+                stride = case.random.choice([4, 12, 20, 36, 100, 4095])
+                offset = case.random.randrange(8)
+                lane = (attribute + table) % 8
+                boundary = 1 << (8 + 16 * round_number + attribute)
+                base = (boundary + case.random.randrange(8) - (first + lane) * stride - offset) & ADDRESS_MASK
+                case.config(table, attribute, base, stride, offset, FP32, 3)
+                case.touch_vertices([(base, stride, offset, 16)], vertices)
+        case.tile()
+        case.beats(BINNING, vertices)
+        case.beats(DEFERRED, vertices)
     case.phase("end")
     case.write()
 
@@ -511,6 +528,14 @@ def backpressure():
         for start in range(0, 512, 8):
             case.beat(BINNING, order[start:start + 4])
             case.beat(DEFERRED, order[start + 4:start + 8])
+
+    # deferred traffic for every link while two links have no credit
+    case.phase("starve")
+    order = grouped_order(case.random, 512)
+    for start in range(0, 512, 4):
+        case.beat(DEFERRED, order[start:start + 4])
+        if start % 64 == 0:
+            case.beat(BINNING, order[start:start + 4])
     case.phase("end")
     case.write()
 
@@ -608,6 +633,52 @@ def protocol():
         case.control(2)
         case.beat(BINNING, [vertex])
         case.beat(DEFERRED, [vertex])
+
+    # Four regions whose lines share their sets, read back in turns of random vertices, so the sets differ in
+    # what they hold. Every refill then rewrites a tag row whose other way holds a live line of another region.
+    case.phase("regions")
+    regions = [0x0072_0000_0000 + number * 0x4_0000 for number in range(4)]
+    vertices = list(range(128))
+    case.touch_vertices([(region, 16, 0, 16) for region in regions], vertices)
+    for turn in range(16):
+        case.config(BINNING, 0, regions[turn % 4 if turn < 4 else case.random.randrange(4)], 16, 0, FP32, 3)
+        case.beats(BINNING, case.random.sample(vertices, 48))
+
+    # Attributes that cross from a line that misses into one that a shorter attribute has just read
+    case.phase("first_miss")
+    block = (0x0074_0000_0000, 64, 0, 64)
+    vertices = list(range(64))
+    case.touch_vertices([block], vertices)
+    for table in (BINNING, DEFERRED):
+        for attribute in range(1, 16):
+            case.disable(table, attribute)
+    case.config(BINNING, 0, block[0], 64, 16, FP32, 0)
+    case.config(DEFERRED, 0, block[0] + 32, 64, 16, UNORM8, 3)
+    case.tile()
+    case.beats(BINNING, vertices)
+    case.beats(DEFERRED, vertices)
+    case.config(BINNING, 0, block[0], 64, 8, FP32, 3)
+    case.config(DEFERRED, 0, block[0] + 32, 64, 12, FP16, 3)
+    case.beats(BINNING, vertices)
+    case.beats(DEFERRED, vertices)
+
+    # A deferred vertex of sixteen attributes in slice 7 amid binning indices that all go to slice 7, all hits.
+    # The arbiter alternates when both passes wait, so the vertex may not wait for the binning indices.
+    lines = (0x0073_0000_0000, 16, 0, 16)
+    flood = [7 + 8 * number for number in range(16)]
+    case.touch_vertices([lines, (lines[0] + 0x1000, 16, 0, 16)], flood)
+    case.config(BINNING, 0, lines[0], 16, 0, FP32, 3)
+    for attribute in range(16):
+        case.config(DEFERRED, attribute, lines[0] + 0x1000, 16, 0, attribute % 8, attribute % 4)
+    case.tile()
+    case.beats(BINNING, flood)
+    case.beat(DEFERRED, [7, 15])
+    case.phase("contention")
+    for number in range(8):
+        case.beat(BINNING, flood[4 * (number % 4):4 * (number % 4) + 4])
+    case.beat(DEFERRED, [15])
+    for number in range(64):
+        case.beat(BINNING, flood[4 * (number % 4):4 * (number % 4) + 4])
     case.phase("end")
     case.write()
 
