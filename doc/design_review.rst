@@ -135,8 +135,8 @@ The cases of the second review are listed below.
 4. Results of the Covering Runs
 ===============================
 
-The figures below were printed by the testbench runs on the RTL of commit
-728fc5f (``make bench``); every run passed. They are simulation figures of
+The figures below were printed by the testbench runs of commit 1bf688c
+(``make bench``); every run passed. They are simulation figures of
 the RTL with the macro models, not of a layout.
 
 =========================================  ============  ==============  ========
@@ -145,9 +145,9 @@ Figure (run)                               Measured      Bound           Finding
 varyings per clk_shd (workload)            8.000         at least 7.8    7
 positions per clk_mem (workload)           2.000         at least 1.95   8
 hit latency, cycles (workload)             13            at most 13      8
-deferred latency, clk_mem (workload)       16.25         at most 16.48   9
+deferred latency, clk_mem (workload)       16.11         at most 16.48   9
 power-of-two stride hit rate (layouts)     0.922         none            6
-crossing varyings per clk_shd (layouts)    5.224         none            7
+crossing varyings per clk_shd (layouts)    5.168         none            7
 miss bytes per clk_mem (streaming)         14.22         32              10
 =========================================  ============  ==============  ========
 

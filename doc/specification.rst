@@ -205,7 +205,7 @@ and fill latency (five cycles from a slice's miss pulse to ``axi_arvalid``,
 two from the R handshake to the slice's fill input, and the slice's own
 write). The full rate therefore holds only for a shorter round trip. The testbench's
 ``streaming`` run, with one new block for every vertex and a fixed round trip
-of 32 cycles, measures 14.22 bytes per cycle on the RTL of commit 728fc5f,
+of 32 cycles, measures 14.22 bytes per cycle at commit 1bf688c,
 against the 32 bytes that the plan set for that round trip. The miss
 bandwidth is an open item of the design (Kyanite-VAF Design Review,
 Section 4).
