@@ -164,3 +164,19 @@ include line-crossing positions and the last index of a beat, and leaves no
 cycle in reserve. The spare register after the macros that the plan kept for
 the data-read path is therefore not available, and that path must close by
 floorplan; it meets timing at placement in the slice.
+
+5. Mutants
+==========
+
+The sign-off command's mutant check on the RTL and testbench of commit
+1bf688c caught 29 of the 30 mutants drawn over all modules (bar 85%) and 11 of
+the 20 drawn in control logic (bar 70%), so the control draw is open. Its
+survivors show where the testbench sees too little. Three change only the
+squash and replay of the slice cache's lookup pipeline and two the miss
+registers' copy of the other way's tag and their allocation compare; the
+testbench sees no wrong data from them, although the slice pipeline model
+shows that losing the tag snoop can put an old tag back on a valid way, so a
+directed test of that case is still missing. One survivor stops the arbiter
+alternating for one slice, one shortens a slice's view of the clk_shd reset
+by a cycle, and one sits on a register whose every use is gated by the
+register loaded before it.
