@@ -37,7 +37,9 @@ set site [kit_site]
 set site_width  [expr {double([$site getWidth]) / $dbu}]
 set row_height  [expr {double([$site getHeight]) / $dbu}]
 
-set core_area   [expr {($cell_area + $macro_area) / $slice(utilization)}]
+# The utilization is that of the finished layout, so the synthesized area
+# is scaled by the growth that the clock tree, repair and taps bring.
+set core_area   [expr {($cell_area * $slice(cell_growth) + $macro_area) / $slice(utilization)}]
 set excess      $slice(width_excess)
 set core_width  [expr {($excess + sqrt($excess * $excess + 4.0 * $core_area)) / 2.0}]
 set core_height [expr {$core_area / $core_width}]
@@ -96,9 +98,8 @@ set spine_x     [expr {($core_x0 + $core_x1) / 2.0}]
 set west_x      [snap [expr {$spine_x - $slice(spine_width) / 2.0 - $ram_width}] $site_width]
 set east_x      [snap [expr {$spine_x + $slice(spine_width) / 2.0}] $site_width]
 set tag_y       [snap_down [expr {$core_y1 - $slice(cluster_top_gap) - $ram_height}] $macro_step]
-set bank0_y     [expr {$tag_y - $ram_height}]
-set bank0_y     [snap_down $bank0_y $macro_step]
-set bank1_y     [snap_down [expr {$bank0_y - $ram_height}] $macro_step]
+set bank0_y     [snap_down [expr {$tag_y - $slice(macro_gap) - $ram_height}] $macro_step]
+set bank1_y     [snap_down [expr {$bank0_y - $slice(macro_gap) - $ram_height}] $macro_step]
 
 # RAM 2w+b holds bank b of way w.
 set cluster [list \

@@ -90,8 +90,8 @@ puts [format "floorplan: die %.2f x %.2f um, slices %.2f x %.2f um, band %.2f um
 # Channels
 # ----------------------------------------------------------------------------
 
-# Soft blockages keep the shared logic in the band; repeaters, pipeline
-# flops and clock buffers may still go into the channels.
+# Soft blockages keep the shared logic in the band. The channel between the
+# rows may still take repeaters, pipeline flops and clock buffers.
 set blocked {}
 for {set column 0} {$column < 3} {incr column} {
     set x0 [expr {[lindex $column_x $column] + $slice_width}]
@@ -110,12 +110,20 @@ foreach box $blocked {
     $blockage setSoft
 }
 
+# The column channels and the die edges beside the slices lose their rows,
+# so they take no cells at all. Signals of the north row cross the south row
+# on M7, straight over the slices, and a repeater that repair puts into a
+# column channel pulls those routes into its 12 um instead (run r10).
+cut_rows -halo_width_x [lindex $taps(halo) 0] -halo_width_y [lindex $taps(halo) 1] \
+    -row_min_width $top(min_row_width)
+
 # ----------------------------------------------------------------------------
 # Taps, pins and power grid
 # ----------------------------------------------------------------------------
 
 tapcell -distance $taps(distance) -tapcell_master $kit(tap_cell) -endcap_master $kit(tap_cell) \
-    -halo_width_x [lindex $taps(halo) 0] -halo_width_y [lindex $taps(halo) 1]
+    -halo_width_x [lindex $taps(halo) 0] -halo_width_y [lindex $taps(halo) 1] \
+    -row_min_width $top(min_row_width)
 
 source $flow_dir/pins.tcl
 source $flow_dir/pdn_top.tcl

@@ -89,7 +89,13 @@ set kit(site)         asap7sc7p5t
 set kit(tap_cell)     TAPCELL_ASAP7_75t_L
 set kit(tie_high)     {TIEHIx1_ASAP7_75t_L H}
 set kit(tie_low)      {TIELOx1_ASAP7_75t_L L}
-set kit(fill_cells)   {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Fillers of both flavours, since a gap between SLVT cells takes an SLVT one
+set kit(fill_cells)   {}
+foreach vt {L SL} {
+    foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend kit(fill_cells) ${fill}_ASAP7_75t_$vt
+    }
+}
 set kit(wire_rc)      $platform/setRC.tcl
 set kit(rcx_rules)    $platform/rcx_patterns.rules
 set kit(tracks)       $platform/openRoad/make_tracks.tcl

@@ -15,6 +15,9 @@ set results $::env(RESULTS)
 file mkdir $results
 set_thread_count $::env(THREADS)
 
+# Options that the tool in use adds to a stage's commands; its hooks set them.
+array set tool_options {cts {} global_route {} detailed_route {}}
+
 proc run_hook {name} {
     if {[info exists ::env(FLOW_HOOKS)]} {
         set file $::env(FLOW_HOOKS)/$name.tcl
@@ -46,19 +49,37 @@ foreach lef [block_views BLOCK_LEF] {
     read_lef $lef
 }
 
-# One corner a session: slow unless CORNER names typical or fast.
+# Corners of the session: slow alone unless CORNER names typical or fast.
+# The clock tree and routing stages load slow and fast together, so that
+# setup is repaired at the one and hold at the other (CORNERS="slow fast").
 set corner slow
 if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
     set corner $::env(CORNER)
 }
-foreach lib $kit(libs_$corner) {
-    read_liberty $lib
+set corners [list $corner]
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+    set corners $::env(CORNERS)
+    define_corners {*}$corners
 }
-foreach lib $kit(macro_libs) {
-    read_liberty $lib
+
+# Standard cells of each corner first, since the first library read sets
+# the units; the SRAM macros have a typical view only, which serves every
+# corner; the block's view of each corner sits beside the slow one that
+# BLOCK_LIB names.
+foreach view_corner $corners {
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+    foreach lib $kit(libs_$view_corner) {
+        read_liberty {*}$corner_option $lib
+    }
 }
-foreach lib [block_views BLOCK_LIB] {
-    read_liberty $lib
+foreach view_corner $corners {
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+    foreach lib $kit(macro_libs) {
+        read_liberty {*}$corner_option $lib
+    }
+    foreach lib [block_views BLOCK_LIB] {
+        read_liberty {*}$corner_option [string map [list _slow.lib _$view_corner.lib] $lib]
+    }
 }
 
 # ----------------------------------------------------------------------------

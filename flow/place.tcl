@@ -13,8 +13,12 @@ run_hook place
 # Global placement and scan chains
 # ----------------------------------------------------------------------------
 
+# Every port that switches meets a buffer of its own.
+buffer_ports -inputs
 if {[info exists place(output_buffer,$level)]} {
     buffer_ports -outputs -buffer_cell $place(output_buffer,$level)
+} else {
+    buffer_ports -outputs
 }
 global_placement -timing_driven -density $place(density,$level)
 

@@ -142,10 +142,17 @@ foreach entry $plan {
                 [lrange $members $half end]]
         }
 
-        # A chain must not end on a synchronizer's first stage.
-        set tail [lindex $members end]
-        if {[llength $members] > 1 && [llength $tail] == 1 && [string match *stage_first* [$tail getName]]} {
-            set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+        # A chain must not end on a synchronizer's first stage, and the
+        # stages of a wide synchronizer lie side by side, so the last member
+        # that is no first stage moves to the end.
+        for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+            set member [lindex $members $index]
+            if {[llength $member] == 2 || ![string match *stage_first* [$member getName]]} {
+                break
+            }
+        }
+        if {$index >= 0 && $index < [llength $members] - 1} {
+            set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
         }
         if {[llength $members] == 0} {
             error "scan: chain $bit on $root has no member"

@@ -13,6 +13,11 @@
 # the top's logic at 34% of the die over routing capacity (run r05); 80 um
 # brings it to 2%.
 set slice(utilization)     0.63
+# Cells, taps and macros over the core on the routed slice, as sign-off
+# measures it. Clock tree, hold and timing repair, port buffers and taps
+# grew the cell area from 2,967 um2 after synthesis to 3,626 um2 when
+# routed (run r11), a factor of 1.22.
+set slice(cell_growth)     1.22
 set slice(core_margin)     1.08
 set slice(band_height)     80.0
 set slice(channel)         12.0
@@ -22,6 +27,9 @@ set slice(width_excess)    [expr {($slice(band_height) - $slice(channel) / 2.0) 
 # facing pin edges. The top pair leaves one row pitch to the core edge.
 set slice(spine_width)     24.0
 set slice(cluster_top_gap) 2.16
+# Stacked macros keep a gap, because a pin at the corner of one abutting the
+# next cannot be reached without a spacing violation on M4.
+set slice(macro_gap)       2.16
 set slice(macro_halo)      {2.0 2.0}
 
 # Top: four slice columns and two rows, 12 um channels, 6 um at the edges.
@@ -29,6 +37,9 @@ set top(channel)           12.0
 set top(edge_margin)       6.0
 set top(core_margin)       1.08
 set top(macro_halo)        {1.0 1.0}
+# Row pieces narrower than this are dropped: every column channel (12 um
+# less the halos) and the 6 um die edges beside the slices.
+set top(min_row_width)     14.0
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -94,3 +105,35 @@ set place(max_layer,kyanite_vaf_slice) M6
 set place(max_layer,kyanite_vaf)       M7
 set place(clock_min_layer) M4
 set place(layer_adjustment) 0.25
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The kit's clock wire estimate (51 ohm/um) is that of the lowest layers; the
+# tree is routed from M4 up, and M5 has 19 ohm/um.
+set cts(wire_layer)        M5
+set cts(root_buffer)       BUFx12f_ASAP7_75t_L
+set cts(buffers)           {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts(cluster_size)      24
+set cts(cluster_diameter)  40
+
+# SRAM clock pins are left off the tree builder's sinks and each gets a
+# leaf buffer of its own beside the nearest register leaf of its clock, so
+# that macros and flops share one balanced tree instead of a separate,
+# earlier macro branch.
+set cts(macro_clock_pins)  {clk wclk rclk}
+set cts(macro_leaf_buffer) BUFx4f_ASAP7_75t_L
+
+# Repair after the tree and after global routing, in ps: setup at the slow
+# corner, hold at the fast one.
+set cts(setup_margin)      10
+set cts(hold_margin)       5
+set route(setup_margin)    5
+set route(hold_margin)     3
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route(iterations)      64

@@ -6,14 +6,15 @@
 # with several corners writes the slow clock-to-output into every view.
 source [file join [file dirname [info script]] load.tcl]
 
-load_stage place
+load_stage final
 
 # The view is written from constraints without the driving cells, which
 # would otherwise be counted into every arc of the model.
 set ::writing_timing_views 1
+set ::clock_tree_built 1
 load_constraints
 
-estimate_parasitics -placement
+read_spef $results/final_$corner.spef
 
 set views $results/views
 file mkdir $views

@@ -32,17 +32,37 @@ SLICE_ENV    = $(STAGE_ENV) LEVEL=$(SLICE) RESULTS=$(abspath $(SLICE_DIR)) SDC=$
 TOP_ENV      = $(STAGE_ENV) LEVEL=$(TOP) RESULTS=$(abspath $(TOP_DIR)) SDC=$(abspath $(TOP_SDC)) \
                BLOCK_LEF=$(abspath $(SLICE_LEF)) BLOCK_LIB=$(abspath $(SLICE_LIB))
 IMAGE_ENV    = QT_QPA_PLATFORM=offscreen KIT=$(abspath $(KIT))
+# The clock tree and routing stages repair setup at the slow corner and hold
+# at the fast one in one session.
+REPAIR_ENV   = CORNERS="slow fast"
+
+# Hooks of the tool in use, by stage
+stage_hooks  = $(wildcard $(FLOW_HOOKS)/$(1).tcl $(FLOW_HOOKS)/$(1)_*.tcl)
+
+# Streams a final DEF to GDS: $(call stream,LEVEL_DIR,LEVEL,EXTRA_LEFS,EXTRA_GDS)
+LAYOUT_VIEWER = klayout
+kit_value    = $(shell echo 'source $(KIT); puts [concat $(foreach key,$(1),$$kit($(key)))]' | tclsh)
+define stream
+	$(LAYOUT_VIEWER) -zz -r flow/gds.py -rd def=$(1)/final.def -rd out=$(1)/final.gds -rd top=$(2) \
+	    -rd lyt=$(call kit_value,lyt) -rd lefs="$(call kit_value,tech_lef cell_lefs macro_lefs) $(3)" \
+	    -rd gds="$(call kit_value,cell_gds) $(4)" -rd empty="fakeram* fakeregfile*" \
+	    > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+	tail -1 $(1)/gds.log
+endef
 
 FLOW_COMMON  = flow/load.tcl flow/settings.tcl $(KIT)
 FLOORPLAN_COMMON = flow/pins.tcl flow/pin_order.csv flow/scan_swap.tcl
 
-.PHONY: synth floorplan place views flow-defs flow-images flow-ci
-.PHONY: synth-slice floorplan-slice place-slice views-slice
-.PHONY: synth-top floorplan-top place-top
+.PHONY: synth floorplan place cts route final views flow-defs flow-images flow-ci
+.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice final-slice views-slice
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top
 
 synth:     synth-slice synth-top
 floorplan: floorplan-slice floorplan-top
 place:     place-slice place-top
+cts:       cts-slice cts-top
+route:     route-slice route-top
+final:     final-slice final-top
 views:     views-slice
 
 # ----------------------------------------------------------------------------
@@ -104,7 +124,45 @@ $(SLICE_DIR)/place.png: $(SLICE_DIR)/place.def flow/image.tcl
 	$(IMAGE_ENV) IMAGE_WIDTH=1600 DEF=$(abspath $<) IMAGE=$(abspath $@) \
 	    openroad -exit flow/image.tcl > $(SLICE_DIR)/image.log 2>&1
 
-$(SLICE_DIR)/views.sum: $(SLICE_DIR)/place.odb flow/views.tcl $(SLICE_SDC) $(FLOW_COMMON)
+$(SLICE_DIR)/cts.sum: $(SLICE_DIR)/place.odb flow/cts.tcl $(call stage_hooks,cts) $(FLOW_COMMON)
+	$(stamp)
+
+$(SLICE_DIR)/cts.odb: $(SLICE_DIR)/cts.sum
+	$(SLICE_ENV) $(REPAIR_ENV) $(PLACE_ROUTE) flow/cts.tcl > $(SLICE_DIR)/cts.log 2>&1 \
+	    || (tail -20 $(SLICE_DIR)/cts.log; exit 1)
+	cat $(SLICE_DIR)/reports/cts_clocks.csv
+
+$(SLICE_DIR)/route.sum: $(SLICE_DIR)/cts.odb flow/route.tcl $(call stage_hooks,route) $(FLOW_COMMON)
+	$(stamp)
+
+$(SLICE_DIR)/route.odb: $(SLICE_DIR)/route.sum
+	$(SLICE_ENV) $(REPAIR_ENV) $(PLACE_ROUTE) flow/route.tcl > $(SLICE_DIR)/route.log 2>&1 \
+	    || (tail -20 $(SLICE_DIR)/route.log; exit 1)
+	cat $(SLICE_DIR)/reports/groute_clocks.csv
+
+$(SLICE_DIR)/final.sum: $(SLICE_DIR)/route.odb flow/finish.tcl $(call stage_hooks,finish) $(FLOW_COMMON)
+	$(stamp)
+
+SLICE_FINAL = $(addprefix $(SLICE_DIR)/final,.odb .def .v .sdc _slow.spef _typical.spef _fast.spef)
+$(SLICE_FINAL) &: $(SLICE_DIR)/final.sum
+	$(SLICE_ENV) $(REPAIR_ENV) $(PLACE_ROUTE) flow/finish.tcl > $(SLICE_DIR)/finish.log 2>&1 \
+	    || (tail -20 $(SLICE_DIR)/finish.log; exit 1)
+	cat $(SLICE_DIR)/reports/final_clocks.csv
+
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def flow/gds.py
+	$(call stream,$(SLICE_DIR),$(SLICE),,)
+
+$(SLICE_DIR)/final.png: $(SLICE_DIR)/final.def flow/image.tcl
+	$(IMAGE_ENV) IMAGE_WIDTH=1600 DEF=$(abspath $<) IMAGE=$(abspath $@) \
+	    openroad -exit flow/image.tcl > $(SLICE_DIR)/image_final.log 2>&1
+
+cts-slice:   $(SLICE_DIR)/cts.odb
+route-slice: $(SLICE_DIR)/route.odb
+final-slice: $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.png
+
+# The views come from the routed slice and its extracted parasitics.
+$(SLICE_DIR)/views.sum: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final_slow.spef flow/views.tcl $(SLICE_SDC) \
+                        $(FLOW_COMMON)
 	$(stamp)
 
 $(SLICE_LEF) $(SLICE_LIBS) &: $(SLICE_DIR)/views.sum
@@ -150,6 +208,43 @@ $(TOP_DIR)/place.odb $(TOP_DIR)/place.def &: $(TOP_DIR)/place.sum
 $(TOP_DIR)/place.png: $(TOP_DIR)/place.def flow/image.tcl
 	$(IMAGE_ENV) IMAGE_WIDTH=3000 BLOCK_LEF=$(abspath $(SLICE_LEF)) DEF=$(abspath $<) IMAGE=$(abspath $@) \
 	    openroad -exit flow/image.tcl > $(TOP_DIR)/image.log 2>&1
+
+$(TOP_DIR)/cts.sum: $(TOP_DIR)/place.odb flow/cts.tcl $(call stage_hooks,cts) $(FLOW_COMMON)
+	$(stamp)
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sum
+	$(TOP_ENV) $(REPAIR_ENV) $(PLACE_ROUTE) flow/cts.tcl > $(TOP_DIR)/cts.log 2>&1 \
+	    || (tail -20 $(TOP_DIR)/cts.log; exit 1)
+	cat $(TOP_DIR)/reports/cts_clocks.csv
+
+$(TOP_DIR)/route.sum: $(TOP_DIR)/cts.odb flow/route.tcl $(call stage_hooks,route) $(FLOW_COMMON)
+	$(stamp)
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.sum
+	$(TOP_ENV) $(REPAIR_ENV) $(PLACE_ROUTE) flow/route.tcl > $(TOP_DIR)/route.log 2>&1 \
+	    || (tail -20 $(TOP_DIR)/route.log; exit 1)
+	cat $(TOP_DIR)/reports/groute_clocks.csv
+
+$(TOP_DIR)/final.sum: $(TOP_DIR)/route.odb flow/finish.tcl $(call stage_hooks,finish) $(FLOW_COMMON)
+	$(stamp)
+
+TOP_FINAL = $(addprefix $(TOP_DIR)/final,.odb .def .v .sdc _slow.spef _typical.spef _fast.spef)
+$(TOP_FINAL) &: $(TOP_DIR)/final.sum
+	$(TOP_ENV) $(REPAIR_ENV) $(PLACE_ROUTE) flow/finish.tcl > $(TOP_DIR)/finish.log 2>&1 \
+	    || (tail -20 $(TOP_DIR)/finish.log; exit 1)
+	cat $(TOP_DIR)/reports/final_clocks.csv
+
+# The slice's own GDS goes into the top's.
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds $(SLICE_LEF) flow/gds.py
+	$(call stream,$(TOP_DIR),$(TOP),$(abspath $(SLICE_LEF)),$(abspath $(SLICE_DIR)/final.gds))
+
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/image.tcl
+	$(IMAGE_ENV) IMAGE_WIDTH=3000 BLOCK_LEF=$(abspath $(SLICE_LEF)) DEF=$(abspath $<) IMAGE=$(abspath $@) \
+	    openroad -exit flow/image.tcl > $(TOP_DIR)/image_final.log 2>&1
+
+cts-top:   $(TOP_DIR)/cts.odb
+route-top: $(TOP_DIR)/route.odb
+final-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 
 # ----------------------------------------------------------------------------
 # Hand-off to the early checks, and CI
