@@ -9,6 +9,7 @@ THREADS       ?= 4
 MUTANT_JOBS   ?= 8
 
 include tools/tools.mk
+include tools/equiv.mk
 include mk/bench.mk
 include mk/checks.mk
 include mk/flow.mk

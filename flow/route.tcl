@@ -19,8 +19,10 @@ file mkdir $reports
 
 global_route -congestion_report_file $reports/route_congestion.rpt {*}$tool_options(global_route)
 
+# No electrical repair here: on global routes the nets over the slices ask
+# for tens of thousands of buffers that the routed wires do not need (run
+# r11). Limits are repaired after detailed routing, on extracted wires.
 estimate_parasitics -global_routing
-repair_design
 repair_timing -setup -setup_margin $route(setup_margin)
 repair_timing -hold -hold_margin $route(hold_margin)
 detailed_placement

@@ -105,14 +105,15 @@ $(SLICE_NETLIST): $(SLICE_DIR)/synth.sum
 	cat $(@D)/results.txt
 
 $(SLICE_DIR)/floorplan.sum: $(SLICE_NETLIST) flow/floorplan_slice.tcl flow/pdn_slice.tcl \
-                            $(FLOORPLAN_COMMON) $(FLOW_COMMON)
+                            $(call stage_hooks,floorplan) $(FLOORPLAN_COMMON) $(FLOW_COMMON)
 	$(stamp)
 
 $(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/floorplan.sum
 	$(SLICE_ENV) NETLIST=$(abspath $(SLICE_NETLIST)) $(PLACE_ROUTE) flow/floorplan_slice.tcl \
 	    > $(SLICE_DIR)/floorplan.log 2>&1 || (tail -20 $(SLICE_DIR)/floorplan.log; exit 1)
 
-$(SLICE_DIR)/place.sum: $(SLICE_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+$(SLICE_DIR)/place.sum: $(SLICE_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(call stage_hooks,place) \
+                        $(FLOW_COMMON)
 	$(stamp)
 
 $(SLICE_DIR)/place.odb $(SLICE_DIR)/place.def &: $(SLICE_DIR)/place.sum
@@ -190,14 +191,15 @@ $(TOP_NETLIST): $(TOP_DIR)/synth.sum
 	cat $(@D)/results.txt
 
 $(TOP_DIR)/floorplan.sum: $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB) flow/floorplan_top.tcl flow/pdn_top.tcl \
-                          $(FLOORPLAN_COMMON) $(FLOW_COMMON)
+                          $(call stage_hooks,floorplan) $(FLOORPLAN_COMMON) $(FLOW_COMMON)
 	$(stamp)
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sum
 	$(TOP_ENV) NETLIST=$(abspath $(TOP_NETLIST)) $(PLACE_ROUTE) flow/floorplan_top.tcl \
 	    > $(TOP_DIR)/floorplan.log 2>&1 || (tail -20 $(TOP_DIR)/floorplan.log; exit 1)
 
-$(TOP_DIR)/place.sum: $(TOP_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+$(TOP_DIR)/place.sum: $(TOP_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(call stage_hooks,place) \
+                      $(FLOW_COMMON)
 	$(stamp)
 
 $(TOP_DIR)/place.odb $(TOP_DIR)/place.def &: $(TOP_DIR)/place.sum
