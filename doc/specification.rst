@@ -340,35 +340,134 @@ so three lanes give the rate of two for such varyings.
 The position rate is two per ``clk_mem`` cycle, set by the 256-bit binner
 port, for vertices with one enabled binning attribute.
 
-6. Floorplan
-============
+6. Physical Design
+==================
+
+6.1 Floorplan
+-------------
 
 The top outline is a 2:1 rectangle with every pin on its south long edge. The
 slices stand in two rows of four, all in orientation R0, with their pins on
-their own south edges and 12 um channels between them. The channels hold only
-repeaters, pipeline flip-flops and clock buffers. The shared units lie in a
-band along the south edge, with the AXI, index and position pins in the middle
-of the edge and each varying link under its own slice column. The pin order
-west to east is ``vry0``, ``vry4``, ``vry1``, ``vry5``, ``idx``, ``pos``,
-``axi_ar``, ``axi_r``, ``vry2``, ``vry6``, ``vry3``, ``vry7``. Signals of the
-north row cross over the south row on M7, which the slice leaves free.
+their own south edges and 12 um channels between them. The shared units lie
+in a band along the south edge, with the AXI, index and position pins in the
+middle of the edge and each varying link under its own slice column. The pin
+order west to east is ``vry0``, ``vry4``, ``vry1``, ``vry5``, ``idx``,
+``pos``, ``axi_ar``, ``axi_r``, ``vry2``, ``vry6``, ``vry3``, ``vry7``.
+Signals of the north row cross over the south row on M7, which the slice
+leaves free.
 
-The sizes follow from the first synthesis. A slice synthesizes to about
-16,700 cells, half of the plan's estimate at every lane count, and its
-outline at 63% utilization is a core of 112.37 by 75.60 um, macros included.
-The band height of a 2:1 top with four columns, two rows, 12 um channels and
-6 um edges is twice the amount by which the slice's width exceeds its height,
-plus a few um, so a wide and low slice gives a tall band. The top's shared
-units synthesize to about 58,000 cells, so the band is set to 80 um instead
-of the plan's 45 um, which gives a top of 506.14 by 252.99 um. The channels
-measure 11.61 um between columns and 10.80 um between rows after the slices
-are snapped to the cell sites and rows.
+The channels between the columns have no placement rows, so they hold no
+cell at all. A repeater in a column channel pulls the routes of its net into
+the channel's 12 um instead of letting them cross the south row on M7, and
+the first global route of the top overflowed there. The channel between the
+rows may take repeaters, pipeline flip-flops and clock buffers.
+
+The sizes follow from synthesis. A slice synthesizes to about 16,700 cells,
+half of the plan's estimate at every lane count. Its core is sized for 63%
+utilization of the routed layout, counted as cells, taps and macros over the
+core area. The clock tree, repair buffers, port buffers and taps add about
+22% to the synthesized cell area, so the core is 117.77 by 81.00 um. The
+band height of a 2:1 top with four columns, two rows, 12 um channels and
+6 um edges is twice the amount by which the slice's width exceeds its
+height, plus a few um, so a wide and low slice gives a tall band. The top's
+shared units synthesize to about 58,000 cells, so the slice aspect is chosen
+for a band of about 80 um instead of the plan's 45 um. After the slices are
+snapped to the cell sites and rows, the top is 527.74 by 263.79 um with a
+band of 77.76 um.
 
 Inside a slice the five cache macros form a cluster around a vertical spine
 that holds the input register, the tag compare and the way and bank
 multiplexer. Every fakeram signal pin is on one edge, so the macros west of
-the spine are mirrored to face it. The unpack logic lies between the cluster
-and the south pins, and the two staging buffers lie near the link pins.
+the spine are mirrored to face it. Stacked macros keep a gap of 2.16 um,
+because a pin at the corner of a macro that abuts the next one cannot be
+reached without a spacing violation on M4. The unpack logic lies between the
+cluster and the south pins, and the two staging buffers lie near the link
+pins.
+
+6.2 Power Grid
+--------------
+
+The grids are listed below. The slice exposes its M6 straps as its supply
+pins, and the top's M7 straps land on them.
+
+=========  ==========  ============  ===========  ====================================
+Level      Layer       Width (um)    Pitch (um)   Use
+=========  ==========  ============  ===========  ====================================
+both       M1, M2      0.018         0.54         rails along the cell rows
+both       M5          0.12          5.4          vertical straps
+both       M6          0.288         5.4          horizontal straps, the slice's pins
+top        M7          0.544         10.8         vertical straps onto the slice M6
+top        M8          1.6           21.6         horizontal straps
+top        M9          1.6           21.6         vertical straps, the top's pins
+=========  ==========  ============  ===========  ====================================
+
+The top is fed from supply bumps on M9. Each supply net has a bump every
+43.2 um in both directions, on every second M9 strap of that net, and the
+VSS bumps sit half a pitch from the VDD bumps, so the array holds 72 bumps of
+each net. A bump pad of 16 um feeds its strap at three points 6 um apart.
+The static drop limit of 3% is shared as 1.0% in the slice and 2.0% at the
+top. The drop analysis uses the specification's macro power on top of the
+power that the macros' typical Liberty gives for their clock pins, so the
+drop figures are estimates.
+
+6.3 Clock Trees
+---------------
+
+Each level builds its trees from its clock pins, on buffers of the LVT
+library (BUFx4f, BUFx8 and BUFx12f, with a BUFx12f root), with clusters of
+up to 24 sinks within 40 um and wires estimated on M5. The SRAM clock pins
+are taken off the tree builder's sinks, and each gets a BUFx4f leaf buffer of
+its own beside the pin, driven by the net that drives the nearest register
+leaf of its clock. The macros then sit at the depth of the register leaves
+and no register leaf carries a 25 fF macro pin. Only buffers are followed
+toward the root, so a macro never hangs behind a clock gate.
+
+The targets at the slow corner are listed below. The slice's own insertion
+delay reaches the top through the slice's timing views
+(``max_clock_tree_path``), and the top's tree counts it when it balances the
+slice pins against its own registers. The top's tree may skew its registers
+for timing.
+
+==================================  ===============  ==========================
+Measure                             Target           Run r11 (slow corner)
+==================================  ===============  ==========================
+slice clk_mem insertion             at most 220 ps   174 to 195 ps
+slice clk_mem skew (registers)      at most 40 ps    20 ps
+slice clk_shd insertion             at most 130 ps   96 to 107 ps
+slice clk_shd skew (registers)      at most 20 ps    11 ps
+register clock slew, typical        at most 60 ps    sign-off ``clocks`` check
+==================================  ===============  ==========================
+
+6.4 Scan Chains
+---------------
+
+Flops are swapped for scan flops after the floorplan and stitched after the
+first global placement, in a snake over the rows, so that neighbours in a
+chain are neighbours on the die. ``scan_en`` reaches the flops through a tree
+of buffers that repair builds (98 buffers in the slice). A chain never ends
+on the first stage of a synchronizer. The chains are listed below. A top
+chain passes through the top's own flops in the band and, in its middle,
+through the slice chains of the same clock.
+
+=============  ======  =======  ================================================
+Level          Chain   Clock    Length (flops)
+=============  ======  =======  ================================================
+slice          0-2     clk_mem  1,444 each
+slice          3       clk_shd  172
+top            0-5     clk_mem  2,775 of the top and 4 slice chains: 8,551 each
+top            6-7     clk_shd  524 or 525 of the top and 4 slice chains: 1,212
+                                or 1,213
+=============  ======  =======  ================================================
+
+6.5 Routing
+-----------
+
+The slice routes signals on M2 to M6 and the top on M2 to M7, with M8 and M9
+for power only. Clock nets use M4 and above. The router's own repair runs on
+extracted wires after detailed routing. No electrical repair runs on the
+global routes, because there the nets over the slices asked for tens of
+thousands of buffers that the routed wires do not need. The kit's technology
+LEF holds no antenna rules, so no antenna repair runs.
 
 7. Verification
 ===============
