@@ -14,6 +14,7 @@ include mk/bench.mk
 include mk/checks.mk
 include mk/flow.mk
 include mk/model.mk
+include mk/signoff.mk
 
 SIGNOFF       = signoff run
 CI_DIR        = $(BUILD)/ci
@@ -26,6 +27,9 @@ help:
 	@echo "make model        protocol models (outside CI)"
 	@echo "make synth        synthesis of both levels"
 	@echo "make place        floorplan and placement of both levels"
+	@echo "make final        clock trees, routing, GDS and views of both levels"
+	@echo "make equiv        equivalence of the routed netlists and the RTL"
+	@echo "make signoff      both levels to GDS, the sign-off runs and the own checks"
 	@echo "make check        own checks of the layouts"
 	@echo "make ci           everything that CI runs"
 
@@ -40,14 +44,59 @@ ci-function:
 	$(SIGNOFF) $(SLICE_CONFIG) -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/function_slice
 	$(SIGNOFF) $(TOP_CONFIG) -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/function_top
 
-# The mutant draw covers every module of both levels, so it runs at the top.
+# The mutant draw and coverage take every module of both levels, so they
+# run at the top.
 ci-mutants:
 	$(SIGNOFF) $(TOP_CONFIG) -j $(MUTANT_JOBS) --only mutants --out $(CI_DIR)/mutants_top
+
+ci-coverage:
+	$(SIGNOFF) $(TOP_CONFIG) -j $(THREADS) --only coverage --out $(CI_DIR)/coverage_top
 
 ci-early: flow-ci
 	$(SIGNOFF) $(SLICE_CONFIG) -j $(THREADS) --early $(SLICE_DIR)/place.def --out $(CI_DIR)/early_slice
 	$(SIGNOFF) $(TOP_CONFIG) -j $(THREADS) --early $(TOP_DIR)/place.def --out $(CI_DIR)/early_top
 
-ci: ci-reference check-config ci-function ci-mutants flow-ci ci-early check-withdrawn-macro check-floorplan
+# Router markers, opens and shorts, and slack at every corner and mode of the
+# routed levels, each failing unless signoff/pending lists it
+ci-routed: flow-ci
+	$(SIGNOFF) $(SLICE_CONFIG) -j $(THREADS) --only routing,slack --out $(CI_DIR)/routed_slice
+	$(SIGNOFF) $(TOP_CONFIG) -j $(THREADS) --only routing,slack --out $(CI_DIR)/routed_top
 
-.PHONY: help ci ci-reference ci-function ci-mutants ci-early
+# Two chains side by side: the testbench's checks, and the layouts with what
+# judges them.
+ci-verification:
+	$(MAKE) ci-reference
+	$(MAKE) check-config
+	$(MAKE) ci-function
+	$(MAKE) ci-mutants
+	$(MAKE) ci-coverage
+
+ci-layout:
+	$(MAKE) flow-ci
+	$(MAKE) ci-early
+	$(MAKE) ci-routed
+	$(MAKE) equiv
+	$(MAKE) check-withdrawn-macro
+	$(MAKE) check-floorplan
+
+ci:
+	$(MAKE) -j 2 --output-sync=target ci-verification ci-layout
+
+.PHONY: help ci ci-verification ci-layout ci-reference ci-function ci-mutants ci-coverage ci-early ci-routed
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Rebuilds both levels to GDS, runs the sign-off command on the slice and
+# then on the top, and then the own checks. Every part runs, and the target
+# fails if any of them failed.
+signoff:
+	$(MAKE) final-slice views-slice final-top
+	status=0; \
+	$(SIGNOFF) $(SLICE_CONFIG) -j $(THREADS) || status=1; \
+	$(SIGNOFF) $(TOP_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+.PHONY: signoff

@@ -15,9 +15,9 @@
 set slice(utilization)     0.63
 # Cells, taps and macros over the core on the routed slice, as sign-off
 # measures it. Clock tree, hold and timing repair, port buffers and taps
-# grew the cell area from 2,967 um2 after synthesis to 3,626 um2 when
-# routed (run r11), a factor of 1.22.
-set slice(cell_growth)     1.22
+# grew the cell area from 2,967 um2 after synthesis to between 3,546 and
+# 3,626 um2 when routed (runs r10 and r11), the more the tighter the core.
+set slice(cell_growth)     1.21
 set slice(core_margin)     1.08
 set slice(band_height)     80.0
 set slice(channel)         12.0
@@ -117,6 +117,9 @@ set cts(root_buffer)       BUFx12f_ASAP7_75t_L
 set cts(buffers)           {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts(cluster_size)      24
 set cts(cluster_diameter)  40
+# Skew of each tree, what routing may add included; the top's tree also
+# balances its registers against the slices' own insertion delay.
+set cts(max_skew)          70
 
 # SRAM clock pins are left off the tree builder's sinks and each gets a
 # leaf buffer of its own beside the nearest register leaf of its clock, so

@@ -253,11 +253,10 @@ final-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 # ----------------------------------------------------------------------------
 
 flow-defs:   $(SLICE_DIR)/place.def $(TOP_DIR)/place.def
-flow-images: $(SLICE_DIR)/place.png $(TOP_DIR)/place.png
+flow-images: $(SLICE_DIR)/place.png $(TOP_DIR)/place.png $(SLICE_DIR)/final.png $(TOP_DIR)/final.png
 
-# Runs both levels at full size as far as they go; the first stage that
-# fails stops it.
-flow-ci: flow-defs flow-images views-slice
+# Runs both levels at full size to GDS; the first stage that fails stops it.
+flow-ci: flow-defs flow-images final-slice views-slice final-top
 
 .PHONY: FORCE
 FORCE:

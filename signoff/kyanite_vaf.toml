@@ -2,7 +2,9 @@
 # kyanite_vaf.toml    Sign-off configuration of the top level
 # =============================================================================
 
-include  = "signoff/kyanite_vaf.limits.toml"
+# The supply bumps on M9 are generated from the routed DEF by
+# scripts/bump_sources.py.
+include  = ["signoff/kyanite_vaf.limits.toml", "signoff/kyanite_vaf.bumps.toml"]
 design   = "design.json"
 
 # The top holds about 140,000 placed cells, and its early run took 25 minutes,
@@ -49,6 +51,15 @@ model = ["sim/fakeram7_128x64.sv"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rresp[0]"]
+reason = "rresp 1 (EXOKAY) is taken as OKAY and 3 (DECERR) as 2 (SLVERR), so only bit 1 of the response is read"
 
 # -----------------------------------------------------------------------------
 # Crossings
@@ -98,3 +109,26 @@ build   = "tclsh scripts/faults/plant_withdrawn_macro.tcl build/flow/kyanite_vaf
 command = "make check-withdrawn-macro"
 says    = "instances fakeram_256x128"
 needs   = ["build/flow/kyanite_vaf/synth/kyanite_vaf.v"]
+
+[[fault]]
+name    = "slice_resistance_unit"
+build   = "tclsh scripts/faults/spef_resistance_unit.tcl build/flow/kyanite_vaf_slice/final_slow.spef"
+command = "make check-flat-timing FLAT_CORNERS=slow FLAT_MODES=func"
+says    = "flat_timing FAIL"
+needs   = ["build/flow/kyanite_vaf/final.v", "build/flow/kyanite_vaf_slice/final.v",
+           "build/flow/kyanite_vaf/final_slow.spef", "build/flow/kyanite_vaf_slice/final_slow.spef"]
+
+[[fault]]
+name    = "slice_clock_delayed"
+build   = "tclsh scripts/faults/delay_slice_clock.tcl build/flow/kyanite_vaf/final.v"
+command = "make check-clock-skew FLAT_CORNERS=slow FLAT_MODES=func"
+says    = "clock_skew FAIL"
+needs   = ["build/flow/kyanite_vaf/final.v", "build/flow/kyanite_vaf_slice/final.v",
+           "build/flow/kyanite_vaf/final_slow.spef", "build/flow/kyanite_vaf_slice/final_slow.spef"]
+
+[[fault]]
+name    = "slice_channel_widened"
+build   = "tclsh scripts/faults/widen_channel.tcl build/flow/kyanite_vaf/final.def"
+command = "make check-slice-channels"
+says    = "slice_channels FAIL"
+needs   = ["build/flow/kyanite_vaf/final.def", "build/flow/kyanite_vaf_slice/views/kyanite_vaf_slice.lef"]

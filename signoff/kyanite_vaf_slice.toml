@@ -123,3 +123,31 @@ build   = "tclsh scripts/faults/plant_withdrawn_macro.tcl build/flow/kyanite_vaf
 command = "make check-withdrawn-macro"
 says    = "instances fakeram_256x128"
 needs   = ["build/flow/kyanite_vaf_slice/place.def"]
+
+[[fault]]
+name    = "scan_flop_without_enable"
+build   = "tclsh scripts/faults/cut_scan_enable.tcl build/flow/kyanite_vaf_slice/final.v"
+command = "make check-scan-shift OWN_LEVELS=kyanite_vaf_slice"
+says    = "scan_shift FAIL kyanite_vaf_slice"
+needs   = ["build/flow/kyanite_vaf_slice/final.v"]
+
+[[fault]]
+name    = "result_valid_without_reset"
+build   = "tclsh scripts/faults/unreset_output.tcl build/flow/kyanite_vaf_slice/final.v res_valid"
+command = "make check-reset-x OWN_LEVELS=kyanite_vaf_slice"
+says    = "reset_x FAIL kyanite_vaf_slice"
+needs   = ["build/flow/kyanite_vaf_slice/final.v"]
+
+[[fault]]
+name    = "slice_all_slvt"
+build   = "tclsh scripts/faults/slvt_everywhere.tcl build/flow/kyanite_vaf_slice/final.def"
+command = "make check-vt-share OWN_LEVELS=kyanite_vaf_slice"
+says    = "vt_share FAIL kyanite_vaf_slice"
+needs   = ["build/flow/kyanite_vaf_slice/final.def"]
+
+[[fault]]
+name    = "slice_rows_lost"
+build   = "tclsh scripts/faults/drop_upper_rows.tcl build/flow/kyanite_vaf_slice/final.def"
+command = "make check-slice-utilization"
+says    = "slice_utilization FAIL"
+needs   = ["build/flow/kyanite_vaf_slice/final.def"]
