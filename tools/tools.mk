@@ -26,3 +26,11 @@ SIMULATOR    = poppy
 # Builds a testbench program from Verilator's options
 SIMULATOR_BUILD = poppy verilate
 EQUIVALENCE  = eqcheck
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# Four-state gate-level run from X, with the cells' timing left out; the
+# testbench's top module follows
+FOUR_STATE_SIM = poppy sim -nospecify --threads $(THREADS) --top
