@@ -192,7 +192,9 @@ module vaf_top_varying_walker #(
         end
     end
 
-    assign beat_room = ((count_q + (POINTER_WIDTH+1)'(slice_count)) <= (POINTER_WIDTH+1)'(VERTEX_DEPTH));
+    // One bit wider than the count, since a full queue and a beat of four
+    // vertices for this slice sum to twice the depth.
+    assign beat_room = (({1'b0, count_q} + (POINTER_WIDTH+2)'(slice_count)) <= (POINTER_WIDTH+2)'(VERTEX_DEPTH));
 
     // ------------------------------------------------------------------------
     // Lookup credits
