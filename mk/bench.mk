@@ -54,4 +54,37 @@ bench: $(BENCH_PROGRAM)
 cases:
 	python3 tests/cases/make_cases.py
 
-.PHONY: bench cases FORCE
+# ----------------------------------------------------------------------------
+# Staging pointer assertions seen to fail
+# ----------------------------------------------------------------------------
+
+# A copy of the staging buffer whose write pointer clears at the first edge of
+# rst_mem_n, without waiting for the read side, must fail the memory-side reset
+# run on the write pointer assertion.
+FAULT_DIR      ?= $(BUILD)/bench_fault
+FAULT_FILES    := rtl/vaf_slice_staging.sv rtl/vaf_slice_link.sv
+FAULT_SOURCES   = $(filter-out $(FAULT_FILES),$(BENCH_SOURCES)) $(addprefix $(FAULT_DIR)/,$(notdir $(FAULT_FILES)))
+FAULT_CLEAR    := if (!rst_mem_n || read_reset_seen) begin
+FAULT_MESSAGE  := staging write pointer .* while its clk_shd synchronizer was out of reset
+
+bench-fault-staging:
+	@mkdir -p $(FAULT_DIR)
+	cp $(FAULT_FILES) $(FAULT_DIR)/
+	sed -i 's/if (read_reset_seen) begin/$(FAULT_CLEAR)/' $(FAULT_DIR)/vaf_slice_staging.sv
+	@grep -qF '$(FAULT_CLEAR)' $(FAULT_DIR)/vaf_slice_staging.sv \
+	    || { echo "bench-fault-staging: the write pointer clear was not found"; exit 1; }
+	$(SIMULATOR_BUILD) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
+	    --x-initial unique --x-assign unique --top-module kyanite_vaf_tb -j $(THREADS) \
+	    --Mdir $(FAULT_DIR)/obj -o kyanite_vaf_tb $(FAULT_SOURCES) > $(FAULT_DIR)/build.log 2>&1 \
+	    || { grep -m 10 '%Error' $(FAULT_DIR)/build.log; exit 1; }
+	$(FAULT_DIR)/obj/kyanite_vaf_tb $(BENCH_ARGS_reset_mem) +period_ns=$(BENCH_PERIOD) > $(FAULT_DIR)/reset_mem.log 2>&1 || true
+	@verdict=$$(grep -v -e '^- ' -e '^FIGURE ' $(FAULT_DIR)/reset_mem.log | tail -n 1); \
+	if [ "$$verdict" = "BENCH PASS" ]; then \
+	    echo "bench-fault-staging: FAIL, the reset_mem run passed on the damaged staging buffer"; exit 1; \
+	fi; \
+	if ! grep -m 1 -e '$(FAULT_MESSAGE)' $(FAULT_DIR)/reset_mem.log; then \
+	    echo "bench-fault-staging: FAIL, the reset_mem run failed without the write pointer assertion"; exit 1; \
+	fi; \
+	echo "bench-fault-staging: PASS, the reset_mem run fails on the damaged staging buffer"
+
+.PHONY: bench bench-fault-staging cases FORCE

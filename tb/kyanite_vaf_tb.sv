@@ -9,6 +9,12 @@ module kyanite_vaf_tb;
     localparam int  NO_LIMIT      = 1 << 30;
     localparam int  HIT_LATENCY   = 13;
     localparam int  CONTENTION_LIMIT = 80;
+    localparam real SHD_OFFSET    = 0.301;
+    localparam real SHD_PERIOD    = 0.909;
+    localparam int  POINTER_STEPS = 24;
+    localparam int  FULL_STEPS    = 12;
+    localparam int  OVERLAP_STEPS = 9;
+    localparam int  UNLOCK_DELAY  = 60;
 
     // ------------------------------------------------------------------------
     // Run settings
@@ -24,6 +30,7 @@ module kyanite_vaf_tb;
     logic [34:0] slow_last = 35'h0;
     int     slow_delay = 0;
     int     cross_link_beats = 0;
+    int     pointer_beats [8];
 
     // knobs
     int     packet_limit = NO_LIMIT;
@@ -69,12 +76,12 @@ module kyanite_vaf_tb;
 
     // clk_shd runs at 0.909 ns, offset so that its edges never meet those of a 0.714 ns clk_mem.
     initial begin
-        #0.301;
+        #(SHD_OFFSET);
         forever begin
             clk_shd = 1'b1;
             #0.455;
             clk_shd = 1'b0;
-            #0.454;
+            #(SHD_PERIOD - 0.455);
         end
     end
 
@@ -494,6 +501,57 @@ module kyanite_vaf_tb;
         mem_reset_asks = mem_reset_asks + 1;
         wait (!rst_mem_n);
         wait (rst_mem_n);
+        note_link_base();
+    endtask
+
+    // Time from the last clk_shd edge to the given time, in ps
+    function automatic int shd_phase_ps(input realtime at);
+        real periods;
+        periods = (at - SHD_OFFSET) / SHD_PERIOD;
+        return int'((periods - $floor(periods)) * SHD_PERIOD * 1000.0);
+    endfunction
+
+    // Memory-side reset asserted at the first clk_mem edge that lies in the given step of a clk_shd period.
+    task automatic reset_memory_side_at_phase(input int step, input int steps, output int phase);
+        int low;
+        int high;
+        int tries;
+        low = step * int'(SHD_PERIOD * 1000.0) / steps;
+        high = (step + 1) * int'(SHD_PERIOD * 1000.0) / steps;
+        tries = 0;
+        do begin
+            @(negedge clk_mem);
+            phase = shd_phase_ps($realtime + mem_period / 2.0);
+            tries = tries + 1;
+        end while ((phase < low || phase >= high) && tries < 2000);
+        if (tries >= 2000) begin
+            $display("ERROR reset phase: no clk_mem edge between %0d and %0d ps after a clk_shd edge", low, high);
+            verdict(1);
+        end
+        mem_reset_asks = mem_reset_asks + 1;
+        wait (!rst_mem_n);
+        wait (rst_mem_n);
+        note_link_base();
+    endtask
+
+    // Link beats at the end of the last memory-side reset, from which the staging pointers count again
+    int link_base [8];
+
+    task automatic note_link_base();
+        for (int link = 0; link < 8; link++) begin
+            link_base[link] = link_delivered[link];
+        end
+    endtask
+
+    // Every link has sent the beats that leave its staging pointers where the case put them.
+    task automatic check_pointer_beats();
+        for (int link = 0; link < 8; link++) begin
+            if (link_delivered[link] - link_base[link] != pointer_beats[link]) begin
+                $display("ERROR pointer sweep: link %0d sent %0d beats since the last reset, the case plans %0d",
+                         link, link_delivered[link] - link_base[link], pointer_beats[link]);
+                verdict(1);
+            end
+        end
     endtask
 
     // Tile starts are held over a clk_shd reset, so that the first one sent after it is where the links resume.
@@ -506,6 +564,26 @@ module kyanite_vaf_tb;
         wait (!rst_shd_n);
         wait (rst_shd_n);
         tile_hold = 1'b0;
+    endtask
+
+    // The shader-side reset is asked once the memory-side reset has been low for the given number of clk_shd
+    // edges. It then falls two clk_shd edges later, and the memory-side reset rises after its sixteenth.
+    task automatic reset_memory_then_shader(input int shd_edges);
+        tile_hold = 1'b1;
+        do begin
+            @(negedge clk_mem);
+        end while (presenting_tile);
+        mem_reset_asks = mem_reset_asks + 1;
+        wait (!rst_mem_n);
+        do begin
+            @(negedge clk_shd);
+        end while (mem_low_on_shd - mem_low_on_shd_base < shd_edges);
+        @(posedge clk_shd);
+        shd_reset_asks = shd_reset_asks + 1;
+        wait (!rst_shd_n);
+        wait (rst_mem_n && rst_shd_n);
+        tile_hold = 1'b0;
+        note_link_base();
     endtask
 
     task automatic reset_both_sides();
@@ -637,11 +715,19 @@ module kyanite_vaf_tb;
                 slow_first = block_first;
                 slow_last = block_last;
                 slow_delay = value;
-            end else if (word == "delay") begin
+            end else if (word == "delay" || word == "reads") begin
                 // read by the L2 model
             end else if (word == "cross_link") begin
                 fields = $sscanf(line, "%s %d", word, value);
                 cross_link_beats = value;
+            end else if (word == "pointers") begin
+                fields = $sscanf(line, "%s %d %d %d %d %d %d %d %d", word, pointer_beats[0], pointer_beats[1],
+                                 pointer_beats[2], pointer_beats[3], pointer_beats[4], pointer_beats[5],
+                                 pointer_beats[6], pointer_beats[7]);
+                if (fields != 9) begin
+                    $display("ERROR settings: %s needs eight beat counts: %s", path, line);
+                    verdict(1);
+                end
             end else begin
                 $display("ERROR settings: unknown line in %s: %s", path, line);
                 verdict(1);
@@ -750,11 +836,13 @@ module kyanite_vaf_tb;
         credit_limit[7] = 4;
     endtask
 
-    // Memory-side reset swept over the cycles around the staging write and link beat of one vertex.
+    // Memory-side reset swept over the cycles around the staging write and link beat of one vertex, then
+    // asserted at every phase of clk_shd with every staging pointer away from zero.
     task automatic run_reset_mem();
         int mem_delay;
         int shd_delay;
         int target;
+        int phase;
         target = phase_start["target0"];
         link_delay(target, 3, 1, mem_delay, shd_delay);
         $display("reset sweep: link 3 beat %0d clk_mem cycles after its index", mem_delay);
@@ -763,6 +851,33 @@ module kyanite_vaf_tb;
             mem_cycles(offset);
             reset_memory_side();
         end
+
+        // Buffers drained and credits left over, so no link may send anything until the stream restarts.
+        for (int step = 0; step < POINTER_STEPS; step++) begin
+            packet_limit = phase_start["drained"];
+            wait_accepted(phase_start["drained"]);
+            drain();
+            check_pointer_beats();
+            reset_memory_side_at_phase(step, POINTER_STEPS, phase);
+            $display("pointer sweep, buffers drained: rst_mem_n asserted %0d ps after a clk_shd edge", phase);
+        end
+
+        // Beats still in the buffers. Link 5 spends its credits and then holds the rest of its beats, while
+        // the other links go on sending.
+        for (int step = 0; step < FULL_STEPS; step++) begin
+            credit_limit[5] = 0;
+            wait_accepted(phase_start["drained"]);
+            while (link_pending[7] > 60) begin
+                mem_cycles(1);
+            end
+            $display("pointer sweep, buffers in use: %0d %0d %0d %0d %0d %0d %0d %0d beats owed", link_pending[0],
+                     link_pending[1], link_pending[2], link_pending[3], link_pending[4], link_pending[5],
+                     link_pending[6], link_pending[7]);
+            reset_memory_side_at_phase(step, FULL_STEPS, phase);
+            $display("pointer sweep, buffers in use: rst_mem_n asserted %0d ps after a clk_shd edge", phase);
+            credit_limit[5] = 63;
+        end
+        packet_limit = NO_LIMIT;
     endtask
 
     // Shader-side reset swept over the cycles of one vertex crossing to its link, a block at a time.
@@ -795,6 +910,14 @@ module kyanite_vaf_tb;
         wait_accepted(phase_start["target2"] + 1);
         mem_cycles(12);
         reset_both_sides();
+
+        // rst_shd_n asserted in the last clk_shd cycles of a memory-side reset and just after its release, each
+        // time after every link has delivered its tile
+        for (int step = 0; step < OVERLAP_STEPS; step++) begin
+            wait_accepted(phase_start["end"]);
+            drain();
+            reset_memory_then_shader(13 + step % 3);
+        end
     endtask
 
     // Two clk_shd resets while the deferred read of the first tile is held at the L2.
@@ -807,11 +930,30 @@ module kyanite_vaf_tb;
         reset_shader_side();
     endtask
 
-    // Merges against returning reads, one vertex at a time, then invalidates right behind missing lookups.
+    // Merges against returning reads and tag rows of sets that several lines use, one packet at a time, then
+    // invalidates right behind missing lookups.
     task automatic run_protocol();
         int mem_delay;
         int shd_delay;
-        single_packets(phase_start["merge"], phase_start["invalidate"]);
+        int first;
+        single_packets(phase_start["merge"], phase_start["pending_hits"]);
+        latency_enable = 1'b1;
+        single_packets(phase_start["pending_hits"], phase_start["unlock_warm"]);
+        latency_enable = 1'b0;
+        single_packets(phase_start["unlock_warm"], phase_start["unlock_first0"]);
+
+        // The new line of each step follows its crossing attribute by a fixed time
+        for (int step = 0; phase_start.exists($sformatf("unlock_first%0d", step)); step++) begin
+            first = phase_start[$sformatf("unlock_first%0d", step)];
+            if (step > 0) begin
+                single_packets(first - 2, first);
+            end
+            packet_limit = phase_start[$sformatf("unlock_new%0d", step)];
+            wait_accepted(first + 1);
+            mem_cycles(UNLOCK_DELAY);
+            single_packets(packet_limit, packet_limit + 1);
+        end
+        single_packets(phase_start["restore"], phase_start["invalidate"]);
 
         // Binning lookups of slice 7 may delay each lookup of a deferred vertex of slice 7 by one cycle at most.
         run_to("contention");
@@ -859,7 +1001,7 @@ module kyanite_vaf_tb;
 
     // Edge 9 plus one clk_mem cycle, five clk_shd cycles and 80 ps for the crossing to the link port
     function automatic real deferred_bound_ns();
-        return 10.0 * mem_period + 5.0 * 0.909 + 0.080;
+        return 10.0 * mem_period + 5.0 * SHD_PERIOD + 0.080;
     endfunction
 
     task automatic figures();
@@ -954,6 +1096,7 @@ module kyanite_vaf_tb;
                 credit_limit[0] = 0;
             end
             "reset_mem": begin
+                cycle_limit = 60000;
                 delay_min = 12;
                 delay_max = 12;
                 any_order = 1'b0;

@@ -46,6 +46,8 @@ module vaf_tb_l2_model (
     logic         failed [32];
     logic [34:0]  block_of [32];
     int           block_delay [logic [34:0]];
+    int           block_reads_most [logic [34:0]];
+    int           block_reads [logic [34:0]];
 
     longint       cycle = 0;
     longint       sequence_number = 0;
@@ -150,6 +152,10 @@ module vaf_tb_l2_model (
                 if (word == "delay") begin
                     fields = $sscanf(line, "%s %h %d", word, block, delay);
                     block_delay[block] = delay;
+                end else if (word == "reads") begin
+                    fields = $sscanf(line, "%s %h %d", word, block, delay);
+                    block_reads_most[block] = delay;
+                    block_reads[block] = 0;
                 end
             end
             $fclose(file);
@@ -217,6 +223,9 @@ module vaf_tb_l2_model (
             if (!reset_q) begin
                 memory = initial_memory;
                 poisoned = initial_poisoned;
+                foreach (block_reads[block]) begin
+                    block_reads[block] = 0;
+                end
             end
             for (int id = 0; id < 32; id++) begin
                 busy[id] = 1'b0;
@@ -260,6 +269,13 @@ module vaf_tb_l2_model (
                     if (trace && axi_araddr[39:5] >= slow_first && axi_araddr[39:5] <= slow_last) begin
                         $display("trace %0t: read %0d of block %h at clk_mem cycle %0d", $realtime, axi_arid,
                                  axi_araddr[39:5], cycle);
+                    end
+                    if (block_reads_most.exists(axi_araddr[39:5])) begin
+                        block_reads[axi_araddr[39:5]] = block_reads[axi_araddr[39:5]] + 1;
+                        if (block_reads[axi_araddr[39:5]] > block_reads_most[axi_araddr[39:5]]) begin
+                            fail($sformatf("block %h read %0d times, the case allows %0d", axi_araddr[39:5],
+                                           block_reads[axi_araddr[39:5]], block_reads_most[axi_araddr[39:5]]));
+                        end
                     end
                     busy[axi_arid] = 1'b1;
                     due[axi_arid] = cycle + longint'(delay);

@@ -60,6 +60,7 @@ module vaf_tb_link_checker #(
     int           resync_tile = 0;
     int           resync_ring = 0;
     logic         mem_armed = 1'b0;
+    logic         mem_reset_taken = 1'b0;
     int           mem_failures = 0;
     int           mem_errors = 0;
 
@@ -229,6 +230,7 @@ module vaf_tb_link_checker #(
         end
         ring_write <= place;
         owed_total <= owed;
+        mem_reset_taken <= !rst_mem_n;
         mem_errors <= mem_failures;
     end
 
@@ -243,6 +245,7 @@ module vaf_tb_link_checker #(
     always @(posedge clk_shd) begin
         int outstanding;
         int latency;
+        int owed;
 
         shd_cycle = shd_cycle + 1;
         if (shd_armed) begin
@@ -262,15 +265,6 @@ module vaf_tb_link_checker #(
             beats = 0;
             mem_reset_seen = 1'b0;
         end else if (shd_armed) begin
-            // A clk_mem reset alone still lets a few beats that were read before it through, each the next
-            // one expected from before the reset.
-            if (!rst_mem_n && !mem_reset_seen) begin
-                tail_left = TAIL_BEATS;
-                if (state == SYNCED) begin
-                    state = TAIL;
-                end
-            end
-            mem_reset_seen = !rst_mem_n;
             if (resync_seen != resync_count) begin
                 resync_seen = resync_count;
                 ring_read = resync_ring;
@@ -294,7 +288,10 @@ module vaf_tb_link_checker #(
                 received = received + 1;
                 item = item_after_markers(item);
                 if (state == WAITING) begin
-                    fail($sformatf("beat %h while no tile is running", vry_data));
+                    fail($sformatf("beat %h while no tile is running, which the reference model does not expect",
+                                   vry_data));
+                end else if (state == SYNCED && ring_read == ring_write) begin
+                    fail($sformatf("beat %h that no accepted index owes", vry_data));
                 end else if (item >= expected.size()) begin
                     fail($sformatf("beat %h beyond the %0d expected items", vry_data, expected.size()));
                 end else begin
@@ -326,6 +323,22 @@ module vaf_tb_link_checker #(
                     end
                 end
             end
+
+            // A clk_mem reset alone still lets a few beats that were read before it through, each the next
+            // one expected from before the reset, and never more than the accepted indices still owe. The
+            // reset counts as asserted at the first clk_mem edge that samples it, and the beat taken at the
+            // first clk_shd edge after that left the block before it.
+            if (mem_reset_taken && !mem_reset_seen) begin
+                owed = 0;
+                if (ring_read != ring_write) begin
+                    owed = owed_total - ring_start[ring_read % RING] - taken_in_entry;
+                end
+                tail_left = owed < TAIL_BEATS ? owed : TAIL_BEATS;
+                if (state == SYNCED || state == TAIL) begin
+                    state = tail_left > 0 ? TAIL : WAITING;
+                end
+            end
+            mem_reset_seen = mem_reset_taken;
             if (vry_credit) begin
                 credits = credits + 1;
             end

@@ -8,6 +8,7 @@
 Usage: make_cases.py [NAME ...]     (all cases when no name is given)
 """
 
+import contextlib
 import random
 import subprocess
 import sys
@@ -136,6 +137,16 @@ class Case:
     def rewrite(self, block, error=False):
         data = self.block_data()
         self.items.append(f"W {block:09x} {data:064x}" + (" E" if error else ""))
+
+    @contextlib.contextmanager
+    def own_random(self, seed):
+        """A generator of its own for the phases inside, so that the phases after them do not depend on them."""
+        kept = self.random
+        self.random = random.Random(seed)
+        try:
+            yield
+        finally:
+            self.random = kept
 
     # bench settings
     def phase(self, name):
@@ -536,6 +547,14 @@ def backpressure():
         case.beat(DEFERRED, order[start:start + 4])
         if start % 64 == 0:
             case.beat(BINNING, order[start:start + 4])
+
+    # Beats of four indices of one slice right behind a vertex that starts a walk, so the first fills the vertex
+    # queue of that slice and the next arrives at a full queue.
+    case.phase("one_slice")
+    for slice_number in (2, 6):
+        case.beat(DEFERRED, [slice_number + 8 * 40])
+        for group in range(3):
+            case.beat(DEFERRED, [slice_number + 8 * (41 + 4 * group + lane) for lane in range(4)])
     case.phase("end")
     case.write()
 
@@ -557,24 +576,67 @@ def reset_stream(case, blocks, deferred_link):
         for start in range(0, 64, 8):
             case.beat(DEFERRED, order[start:start + 4])
             case.beat(BINNING, order[start + 4:start + 8])
-    case.phase("end")
+
+
+def link_beats(case):
+    """Beats owed to each link by the deferred beats so far, every one of them inside a tile."""
+    beats = [0] * 8
+    for indices, table, descriptors in read_tables(case):
+        if table == DEFERRED:
+            for index in indices:
+                beats[index & 7] += len(descriptors)
+    return beats
 
 
 def reset_mem():
     case = Case("reset_mem", 18)
     reset_stream(case, 2, 3)
+
+    # Deferred traffic that leaves the staging pointers of every link at its own value of many changing Gray bits
+    # before the buffers drain, for memory-side resets at every phase of clk_shd. Each link cycles through five
+    # vertices, so the lookups hit and an entry never holds the data of the entry 128 places before it.
+    case.phase("pointers")
+    varyings = (0x0044_0100_0000, 32, 0, 32)
+    targets = [84, 42, 170, 50, 212, 106, 22, 234]
+    beats = link_beats(case)
+    queues = []
+    for link in range(8):
+        assert (targets[link] - beats[link]) % 2 == 0 and targets[link] > beats[link]
+        queues.append([link + 8 * (number % 5) for number in range((targets[link] - beats[link]) // 2)])
+    case.touch_vertices([varyings], sum(queues, []))
+    # beats of at most two indices of one link, starting at each link in turn
+    start = 0
+    while any(queues):
+        beat = []
+        for link in range(start, start + 8):
+            queue = queues[link % 8]
+            while queue and len(beat) < 4 and sum(index & 7 == link % 8 for index in beat) < 2:
+                beat.append(queue.pop(0))
+        case.beat(DEFERRED, beat)
+        start += 1
+    assert link_beats(case) == targets
+    case.note("pointers " + " ".join(str(target) for target in targets))
+    case.phase("drained")
+    case.phase("end")
     case.write()
 
 
 def reset_shd():
     case = Case("reset_shd", 19)
     reset_stream(case, 18, 5)
+    case.phase("end")
     case.write()
 
 
 def reset_both():
     case = Case("reset_both", 20)
     reset_stream(case, 3, 6)
+
+    # a tile with two vertices for every link, so that every slice shows that its epoch follows the top's
+    case.phase("all_links")
+    case.tile()
+    case.beats(DEFERRED, grouped_order(case.random, 16, 128))
+    case.phase("end")
     case.write()
 
 
@@ -618,6 +680,80 @@ def protocol():
         case.touch_vertices(halves, [vertex, vertex + 1])
         case.note(f"delay {(base + 16 * vertex) >> 5:09x} {delay}")
         case.beat(BINNING, [vertex, vertex + 1])
+
+    # The three phases below draw from a generator of their own, so the later phases do not depend on them.
+    with case.own_random(23):
+        # Two lines of one set in every slice, then two more lines of that set missed with a lookup of one of the
+        # first two between them. The second miss returns first, so the miss register of the first writes its
+        # tag row last and must carry the tag that the other one wrote, or the lookup between them finds its old
+        # line valid.
+        case.phase("snoop")
+        regions = [0x0075_0000_0000 + number * 0x4_0000 for number in range(4)]
+        vertices = [800 + lane for lane in range(8)]
+        case.touch_vertices([(region, 16, 0, 16) for region in regions], vertices)
+        for vertex in vertices:
+            case.note(f"delay {(regions[2] + 16 * vertex) >> 5:09x} 60")
+            case.note(f"delay {(regions[3] + 16 * vertex) >> 5:09x} 4")
+        for order in ((0, 1), (2, 1, 3), (1, 0)):
+            for attribute in range(3):
+                if attribute < len(order):
+                    case.config(BINNING, attribute, regions[order[attribute]], 16, 0, FP32, 3)
+                else:
+                    case.disable(BINNING, attribute)
+            case.beats(BINNING, vertices)
+
+        # A line missed by two vertices of one slice, with a line of another set between them, while the other
+        # way of its set holds a live line. The second lookup must wait for the first miss and leave that line in
+        # place, so reading it again is a hit.
+        case.phase("pending")
+        kept = 0x0076_0000_0640
+        case.touch(kept, 16)
+        case.touch(kept + 0x4_0000, 16)
+        case.touch(kept + 0x100, 16)
+        case.config(BINNING, 0, kept, 0, 0, FP32, 3)
+        case.disable(BINNING, 1)
+        case.beats(BINNING, list(range(8)))
+        case.config(BINNING, 0, kept + 0x4_0000, 0, 0, FP32, 3)
+        case.config(BINNING, 1, kept + 0x100, 0, 0, FP32, 3)
+        for lane in range(8):
+            case.beat(BINNING, [lane, lane + 8])
+        case.config(BINNING, 0, kept, 0, 0, FP32, 3)
+        case.disable(BINNING, 1)
+        case.phase("pending_hits")
+        for lane in range(8):
+            case.beat(BINNING, [lane])
+
+        # A binning attribute that crosses from a line that misses into one that hits, then a lookup that hits
+        # the other way of the missing line's set and a new line of that set, a fixed time later, while the L2
+        # returns the missing line at times that step over the arrival of the new line. The missing line stays
+        # locked until its request has replayed, so the new line never evicts it and its block is read once.
+        crossing = 0x0078_0000_0000
+        steps = 12
+        groups = [[8 * (100 + 16 * step) + lane for lane in range(4 * half, 4 * half + 4)]
+                  for step in range(steps) for half in range(2)]
+        every = sum(groups, [])
+        case.phase("unlock_warm")
+        case.touch_vertices([(crossing + number * 0x4_0000, 64, 0, 64) for number in range(3)], every)
+        for number, group in enumerate(groups):
+            for vertex in group:
+                case.note(f"delay {(crossing + 64 * vertex) >> 5:09x} {40 + number // 2}")
+                case.note(f"reads {(crossing + 64 * vertex) >> 5:09x} 1")
+        case.config(BINNING, 0, crossing, 64, 32, FP32, 3)
+        case.config(BINNING, 1, crossing + 0x4_0000, 64, 16, FP32, 3)
+        case.beats(BINNING, every)
+        for number, group in enumerate(groups):
+            case.config(BINNING, 0, crossing, 64, 24, FP32, 3)
+            case.disable(BINNING, 1)
+            case.phase(f"unlock_first{number}")
+            case.beat(BINNING, group)
+            case.config(BINNING, 0, crossing + 0x4_0000, 64, 16, FP32, 3)
+            case.config(BINNING, 1, crossing + 0x8_0000, 64, 16, FP32, 3)
+            case.phase(f"unlock_new{number}")
+            case.beat(BINNING, group)
+
+    case.phase("restore")
+    case.config(BINNING, 0, base, 16, 0, FP32, 3)
+    case.config(BINNING, 1, base, 16, 16, FP32, 3)
 
     # a missing index right before a cache invalidate, then the same line rewritten
     case.phase("invalidate")
