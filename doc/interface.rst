@@ -310,8 +310,10 @@ every staging buffer on the ``clk_shd`` side. The credit counters of the
 links are kept, because the receivers were not reset. The ``clk_shd`` side
 learns of the reset through a synchronizer, so up to five beats that it had
 already read from the staging buffer (three reads and two link registers)
-are still delivered after ``rst_mem_n`` is asserted. After them, a link
-delivers only data of indices accepted after the reset.
+are still delivered, counted from the first ``clk_mem`` edge that samples
+``rst_mem_n`` low. After them, a link delivers only data of indices accepted
+after the reset. The staging write pointer returns to zero only once the
+read side is seen in reset, so no beat of an empty buffer is ever sent.
 
 A reset of ``clk_shd`` alone aborts the deferred pass. The links and their
 credits are reset with the receivers. On the memory side the varying

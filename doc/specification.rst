@@ -251,10 +251,13 @@ A miss allocates one of four miss registers, marks the victim way pending and
 sends the 32-byte block and its miss register number to the fetch queue. A
 miss that finds both ways of its set pending or locked takes no way yet. It
 leaves the pipeline into the replay queue like any other waiting request, so
-the pipeline never stalls on a full set. A line that a miss register serves
-stays locked until every request waiting on it has replayed. Requests behind a
-waiting request take no locks and repeat their lookup when they replay, and
-replays win the RAM slot over new lookups.
+the pipeline never stalls on a full set. The oldest waiting request of the
+slice locks the line that it waits for, and the lock holds until that request
+completes. Requests behind a waiting request take no lock and repeat their
+lookup when they replay, and replays win the RAM slot over new lookups. A
+line filled for one of those later requests can therefore be replaced before
+that request replays. The request then misses again and reads the line anew,
+which costs a read but never returns other data.
 
 A fill beat names the miss registers that it completes. Each takes its
 16-byte half into its own line buffer, so a fill never waits, and the line is
