@@ -16,7 +16,7 @@ file mkdir $results
 set_thread_count $::env(THREADS)
 
 # Options that the tool in use adds to a stage's commands; its hooks set them.
-array set tool_options {cts {} global_route {} detailed_route {}}
+array set tool_options {cts {} repair_design {} global_route {} detailed_route {}}
 
 proc run_hook {name} {
     if {[info exists ::env(FLOW_HOOKS)]} {

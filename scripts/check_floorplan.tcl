@@ -35,11 +35,10 @@ proc judge {passed item detail} {
 # Targets
 # ----------------------------------------------------------------------------
 
-# Utilization of the placed slice (cells, taps and macros over the core),
-# with the margin that placement repair may add or the core's row rounding
-# may take away
+# Utilization of the routed slice (cells, taps and macros over the core).
+# The placed slice lies below it by the growth still to come from the clock
+# tree and repair, and above the target less all of the planned growth.
 set utilization_target  63.0
-set utilization_margin  3.0
 
 # Top outline and channels between slices
 set top_aspect          2.0
@@ -187,9 +186,11 @@ if {$level eq "kyanite_vaf_slice"} {
     }
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
     set utilization [expr {100.0 * $area / $core_area}]
-    judge [expr {abs($utilization - $utilization_target) <= $utilization_margin}] utilization \
-        [format "%.1f%% of a %.1f um2 core, target %.0f%% within %.0f points" \
-            $utilization $core_area $utilization_target $utilization_margin]
+    set growth [$settings eval {set slice(cell_growth)}]
+    set lowest [expr {$utilization_target / $growth}]
+    judge [expr {$utilization >= $lowest && $utilization <= $utilization_target}] utilization \
+        [format "%.1f%% of a %.1f um2 core, between %.1f%% and the routed target of %.0f%%" \
+            $utilization $core_area $lowest $utilization_target]
     set planned [expr {100.0 * [$settings eval {set slice(utilization)}]}]
     judge [expr {abs($planned - $utilization_target) < 0.01}] utilization_setting \
         [format "the floorplan is sized for %.1f%%" $planned]
