@@ -114,8 +114,12 @@ Each reset must be held low for at least 16 cycles of its own clock and at
 least 16 cycles of the other clock. The longest chain that a reset must clear
 is its port branch register, the slice branch register, the two synchronizer
 stages into the other clock and that clock's branch register, which is five
-cycles of the slower clock. The minimum of 16 cycles of both clocks covers it
-with a margin for the case in which the other clock is the slower one.
+cycles of the slower clock. The staging buffer's handshake is longer: after
+the slice branch register, its write reset register, two ``clk_shd``
+synchronizer stages, the read reset register and two ``clk_mem`` stages pass
+before the write pointer clears, which is about eight cycles of the slower
+clock. The minimum of 16 cycles of both clocks covers both chains with a
+margin for the case in which the other clock is the slower one.
 
 3. Top-Level Units
 ==================
