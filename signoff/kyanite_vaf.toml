@@ -62,6 +62,17 @@ names  = ["axi_rresp[0]"]
 reason = "rresp 1 (EXOKAY) is taken as OKAY and 3 (DECERR) as 2 (SLVERR), so only bit 1 of the response is read"
 
 # -----------------------------------------------------------------------------
+# Coverage
+# -----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "vaf_slice_unpack"
+text   = ["convert_last_q && (slot / UNPACK_LANES > int'(convert_group_q))",
+          "if (convert_poison_q) begin",
+          "end else if (slot == 3) begin"]
+reason = "slots above the last lane group exist only for UNPACK_LANES of 2 or 3; at 4 lanes every attribute is one group"
+
+# -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
 
@@ -86,11 +97,13 @@ reason = "slice reset branch, synchronized into clk_mem inside the hardened slic
 # Scan
 # -----------------------------------------------------------------------------
 
+# The stitched chains pass through the slices, so the slices' scan inputs,
+# tied low in the RTL, are rewired too.
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "kyanite_vaf_slice/scan_in*"]
 stage  = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement, through the slices' own chains"
 
 # -----------------------------------------------------------------------------
 # Own checks, each seen to fail on a damaged copy

@@ -72,6 +72,17 @@ name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
 # -----------------------------------------------------------------------------
+# Coverage
+# -----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "vaf_slice_unpack"
+text   = ["convert_last_q && (slot / UNPACK_LANES > int'(convert_group_q))",
+          "if (convert_poison_q) begin",
+          "end else if (slot == 3) begin"]
+reason = "slots above the last lane group exist only for UNPACK_LANES of 2 or 3; at 4 lanes every attribute is one group"
+
+# -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
 
