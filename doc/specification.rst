@@ -373,14 +373,14 @@ The sizes follow from synthesis. A slice synthesizes to about 16,700 cells,
 half of the plan's estimate at every lane count. Its core is sized for 63%
 utilization of the routed layout, counted as cells, taps and macros over the
 core area. The clock tree, repair buffers, port buffers and taps add about
-22% to the synthesized cell area, so the core is 117.77 by 81.00 um. The
+21% to the synthesized cell area, so the core is 117.50 by 80.73 um. The
 band height of a 2:1 top with four columns, two rows, 12 um channels and
 6 um edges is twice the amount by which the slice's width exceeds its
 height, plus a few um, so a wide and low slice gives a tall band. The top's
 shared units synthesize to about 58,000 cells, so the slice aspect is chosen
 for a band of about 80 um instead of the plan's 45 um. After the slices are
-snapped to the cell sites and rows, the top is 527.74 by 263.79 um with a
-band of 77.76 um.
+snapped to the cell sites and rows, the top is 526.66 by 263.25 um with a
+band of 79.92 um.
 
 Inside a slice the five cache macros form a cluster around a vertical spine
 that holds the input register, the tag compare and the way and bank

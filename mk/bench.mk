@@ -47,7 +47,10 @@ bench: $(BENCH_PROGRAM)
 	    seconds=$$(cat $(BENCH_DIR)/$$run.seconds); \
 	    figures=$$(grep '^FIGURE ' $$log | cut -d ' ' -f 2- | tr '\n' ' '); \
 	    printf '%-13s %8s s  %s  %s\n' $$run "$$seconds" "$$verdict" "$$figures"; \
-	    [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	    if [ "$$verdict" != "BENCH PASS" ]; then \
+	        grep -m 1 -e 'Assertion failed' -e 'ERROR' $$log; \
+	        failed=1; \
+	    fi; \
 	done; \
 	exit $$failed
 

@@ -145,3 +145,9 @@ build   = "tclsh scripts/faults/widen_channel.tcl build/flow/kyanite_vaf/final.d
 command = "make check-slice-channels"
 says    = "slice_channels FAIL"
 needs   = ["build/flow/kyanite_vaf/final.def", "build/flow/kyanite_vaf_slice/views/kyanite_vaf_slice.lef"]
+
+[[fault]]
+name    = "staging_pointer_cleared_on_reset"
+build   = "sed -i 's/if (read_reset_seen) begin/if (!rst_mem_n || read_reset_seen) begin/' rtl/vaf_slice_staging.sv"
+command = "make bench"
+says    = "write_pointer_jump"
