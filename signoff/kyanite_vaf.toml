@@ -97,11 +97,12 @@ reason = "slice reset branch, synchronized into clk_mem inside the hardened slic
 # Scan
 # -----------------------------------------------------------------------------
 
-# The stitched chains pass through the slices, so the slices' scan inputs,
-# tied low in the RTL, are rewired too.
+# The stitched chains pass through the slices, whose scan inputs are tied low
+# in the RTL. With scan_en at 0 a slice ignores them, as its own equivalence
+# run shows, so they are held low here too.
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "kyanite_vaf_slice/scan_in*"]
+hold   = { scan_en = 0, "kyanite_vaf_slice/scan_in" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement, through the slices' own chains"
 
