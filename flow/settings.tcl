@@ -129,11 +129,16 @@ set cts(macro_clock_pins)  {clk wclk rclk}
 set cts(macro_leaf_buffer) BUFx4f_ASAP7_75t_L
 
 # Repair after the tree and after global routing, in ps: setup at the slow
-# corner, hold at the fast one.
-set cts(setup_margin)      10
-set cts(hold_margin)       5
-set route(setup_margin)    5
-set route(hold_margin)     3
+# corner, hold at the fast one. Sign-off takes its own mean clock arrival as
+# the reference of the port budgets, which at the fast corner lay 8.7 ps
+# earlier than the flow's, so a port's hold path met by 5.7 ps in the flow
+# missed by 1.7 ps there (run r12). Its own extraction read the top's worst
+# setup path 8.5 ps slower than the flow did (+6.5 against -2.0 ps). Both
+# margins cover that.
+set cts(setup_margin)      15
+set cts(hold_margin)       12
+set route(setup_margin)    15
+set route(hold_margin)     12
 
 # ----------------------------------------------------------------------------
 # Routing
