@@ -4,6 +4,7 @@
 
 FLOW_DIR     = $(BUILD)/flow
 KIT          = $(FLOW_DIR)/kit/kit.tcl
+FLOW_HOME   ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 SLICE        = kyanite_vaf_slice
