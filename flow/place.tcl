@@ -20,6 +20,27 @@ if {[info exists place(output_buffer,$level)]} {
 } else {
     buffer_ports -outputs
 }
+
+# Later repairs may not fold a port buffer into logic (pos_ready lost its
+# buffer to a rebuilt OR2 in run r12).
+# The scan ports are rewired by the stitching below.
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [string match scan_* [$bterm getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[regexp {^(input|output)[0-9]+$} $name]} {
+            lappend port_buffers $name
+        }
+    }
+}
+set port_buffers [lsort -unique $port_buffers]
+set_dont_touch [get_cells $port_buffers]
+puts "place: [llength $port_buffers] port buffers kept"
+
 global_placement -timing_driven -density $place(density,$level)
 
 source $flow_dir/scan_stitch.tcl
