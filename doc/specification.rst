@@ -432,18 +432,24 @@ toward the root, so a macro never hangs behind a clock gate.
 The targets at the slow corner are listed below. The slice's own insertion
 delay reaches the top through the slice's timing views
 (``max_clock_tree_path``), and the top's tree counts it when it balances the
-slice pins against its own registers. The top's tree may skew its registers
-for timing.
+slice pins against its own registers. Each tree may skew its registers for
+timing, within a limit of 70 ps that includes what routing may add.
 
 ==================================  ===============  ==========================
-Measure                             Target           Run r11 (slow corner)
+Measure                             Target           Run r12 (slow corner)
 ==================================  ===============  ==========================
-slice clk_mem insertion             at most 220 ps   174 to 195 ps
-slice clk_mem skew (registers)      at most 40 ps    20 ps
-slice clk_shd insertion             at most 130 ps   96 to 107 ps
+slice clk_mem insertion             at most 220 ps   175 to 196 ps
+slice clk_mem skew (registers)      at most 40 ps    21 ps
+slice clk_shd insertion             at most 130 ps   95 to 106 ps
 slice clk_shd skew (registers)      at most 20 ps    11 ps
+each tree's skew, routing included  at most 70 ps    tree builder's limit
+clk_mem skew, both levels flat      at most 60 ps    57.4 ps (325 to 382 ps)
+clk_shd skew, both levels flat      at most 60 ps    42.0 ps (279 to 321 ps)
 register clock slew, typical        at most 60 ps    sign-off ``clocks`` check
 ==================================  ===============  ==========================
+
+The flat figures count every register and macro clock pin of the top and
+its eight slices, as ``make own-checks`` measures them.
 
 6.4 Scan Chains
 ---------------
@@ -545,3 +551,16 @@ self-checking top-level testbench is written from this specification and the
 Kyanite-VAF Interface. Its twelve runs and what each covers are listed in the
 Kyanite-VAF Design Review, and its workload run measures the throughput and
 the hit latency.
+
+7.3 Equivalence, Coverage and RTL Freeze
+----------------------------------------
+
+Each level's routed netlist is proved equal to its RTL in CI, with
+``scan_en`` held at 0 and the scan outputs left out, and at the top with the
+slices compared at their pins. The testbench reaches every line and branch
+of the RTL but the unpack slots that exist only at two or three lanes, and
+the mutant check runs in CI at the top.
+
+The RTL is frozen at commit cd82975, the fix of the varying walker's room
+check. From then on an RTL change needs a reason from a report, a review or
+a failing test, and the reason is recorded in runs/.
