@@ -17,3 +17,9 @@ r07b,2026-12-24 00:36,kyanite_vaf,place,final RTL,58847,-26.3,-60.4,261.3,0.0,-8
 r08,2026-12-24 00:45,kyanite_vaf,place,8499d40 (channels at 12 um),58847,-90.4,-441.6,258.3,0.0,,,,,,,r08_landing_registers.rst
 r09,2026-12-24 00:58,kyanite_vaf_slice,place,8ab811f (reserve of four),16726,33.3,0.0,67.6,0.0,-8.1,5,,5522,65,5.9,r08_landing_registers.rst
 r09,2026-12-24 00:58,kyanite_vaf,place,8ab811f (landing registers),57776,-4.3,-5.7,254.9,0.0,-7.4,15055,,87430,69,16.6,r08_landing_registers.rst
+r10,2026-12-24 03:41,kyanite_vaf_slice,route,71cf869,16726,19.5,0.0,71.3,0.0,3.9,0,0,5976,70,9.3,r10_first_routing.rst
+r10,2026-12-24 04:35,kyanite_vaf,route (stopped),71cf869,57776,-278,,,,,3968,0,,,,r10_first_routing.rst
+r11,2026-12-24 04:33,kyanite_vaf_slice,route,ab9e989,16726,13.9,0.0,83.2,0.0,4.6,0,0,5914,62,16.3,r11_routed_levels.rst
+r11,2026-12-24 04:41,kyanite_vaf,route,ab9e989,57776,10.4,0.0,184.9,0.0,5.9,0,0,95404,69,19.9,r11_routed_levels.rst
+r12,2026-12-24 05:36,kyanite_vaf_slice,route,e1f3755,16726,2.6,0.0,87.2,0.0,5.7,0,0,5913,62,17.6,r12_first_full_signoff.rst
+r12,2026-12-24 05:45,kyanite_vaf,route,e1f3755 (walker fix),57849,6.5,0.0,111.5,0.0,7.5,0,0,96003,70,25.3,r12_first_full_signoff.rst
