@@ -227,6 +227,7 @@ module kyanite_vaf_tb;
     int            l2_errors;
     int            position_errors;
     int            link_errors [8];
+    int            miss_errors [8];
 
     kyanite_vaf dut (
         .clk_mem      (clk_mem),
@@ -388,6 +389,103 @@ module kyanite_vaf_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Misses of each slice
+    // ------------------------------------------------------------------------
+    // A slice misses a line only once while its fill is owed, and takes no way
+    // of a set whose two ways wait for fills. Only blocks of which the case
+    // reads the lower line alone are checked, since a miss names a block.
+    logic [34:0] single_first [$];
+    logic [34:0] single_last [$];
+
+    function automatic logic single_line(input logic [34:0] block);
+        foreach (single_first[range]) begin
+            if (block >= single_first[range] && block <= single_last[range]) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    function automatic logic [6:0] block_set(input logic [34:0] block);
+        logic [35:0] line;
+        line = {block, 1'b0};
+        return line[6:0] ^ line[13:7];
+    endfunction
+
+    for (genvar slice = 0; slice < 8; slice++) begin : g_misses
+        logic        owed [4];
+        logic [34:0] owed_block [4];
+        int          misses_checked = 0;
+
+        initial begin
+            miss_errors[slice] = 0;
+            for (int id = 0; id < 4; id++) begin
+                owed[id] = 1'b0;
+            end
+        end
+
+        always @(posedge clk_mem) begin
+            logic        miss_valid;
+            logic [34:0] miss_block;
+            logic [1:0]  miss_id;
+            logic        fill_valid;
+            logic [3:0]  fill_miss;
+            int          same_set;
+
+            miss_valid = dut.g_slice[slice].u_slice.miss_valid;
+            miss_block = dut.g_slice[slice].u_slice.miss_block;
+            miss_id    = dut.g_slice[slice].u_slice.miss_id;
+            fill_valid = dut.g_slice[slice].u_slice.fill_valid;
+            fill_miss  = dut.g_slice[slice].u_slice.fill_miss;
+
+            if (!rst_mem_n) begin
+                for (int id = 0; id < 4; id++) begin
+                    owed[id] = 1'b0;
+                end
+            end else begin
+                if (miss_valid === 1'b1 && single_line(miss_block)) begin
+                    same_set = 0;
+                    misses_checked++;
+                    for (int id = 0; id < 4; id++) begin
+                        if (owed[id] && single_line(owed_block[id])) begin
+                            if (owed_block[id] == miss_block) begin
+                                $display("ERROR misses at %t, cycle %0d: slice %0d missed block %h again while miss %0d of it is owed",
+                                         $realtime, cycle, slice, miss_block, id);
+                                miss_errors[slice]++;
+                            end
+                            if (block_set(owed_block[id]) == block_set(miss_block)) begin
+                                same_set++;
+                            end
+                        end
+                    end
+                    if (same_set >= 2) begin
+                        $display("ERROR misses at %t, cycle %0d: slice %0d missed block %h while both ways of set %h wait",
+                                 $realtime, cycle, slice, miss_block, block_set(miss_block));
+                        miss_errors[slice]++;
+                    end
+                end
+                if (fill_valid === 1'b1) begin
+                    for (int id = 0; id < 4; id++) begin
+                        if (fill_miss[id]) begin
+                            owed[id] = 1'b0;
+                        end
+                    end
+                end
+                if (miss_valid === 1'b1) begin
+                    owed[miss_id] = 1'b1;
+                    owed_block[miss_id] = miss_block;
+                end
+            end
+        end
+
+        final begin
+            if (misses_checked > 0) begin
+                $display("- slice %0d: %0d misses of single-line blocks checked", slice, misses_checked);
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Totals, watchdog and verdict
     // ------------------------------------------------------------------------
     int     total_errors;
@@ -400,6 +498,9 @@ module kyanite_vaf_tb;
 
     always_comb begin
         total_errors = driver_errors + l2_errors + position_errors;
+        for (int slice = 0; slice < 8; slice++) begin
+            total_errors = total_errors + miss_errors[slice];
+        end
         link_total = 0;
         links_pending = 0;
         links_complete = 1'b1;
@@ -715,6 +816,10 @@ module kyanite_vaf_tb;
                 slow_first = block_first;
                 slow_last = block_last;
                 slow_delay = value;
+            end else if (word == "single_line") begin
+                fields = $sscanf(line, "%s %h %h", word, block_first, block_last);
+                single_first.push_back(block_first);
+                single_last.push_back(block_last);
             end else if (word == "delay" || word == "reads") begin
                 // read by the L2 model
             end else if (word == "cross_link") begin
@@ -920,18 +1025,30 @@ module kyanite_vaf_tb;
         end
     endtask
 
-    // Two clk_shd resets while the deferred read of the first tile is held at the L2.
+    // A memory-side reset once the whole stream has drained, after which the stream starts over.
+    task automatic run_config_inval();
+        run_to("end");
+        drain();
+        reset_memory_side();
+        packet_limit = NO_LIMIT;
+    endtask
+
+    // Two clk_shd resets while the deferred reads of the first tile are held at the L2. The binning lookups
+    // ahead of them drain first, so each slice's deferred lookups take the replay queue entries that the case
+    // planned for them.
     task automatic run_reset_epoch();
+        run_to("held");
+        drain();
         packet_limit = phase_start["resume"];
-        wait_accepted(phase_start["held"] + 1);
+        wait_accepted(phase_start["held"] + 2);
         mem_cycles(40);
         reset_shader_side();
         mem_cycles(40);
         reset_shader_side();
     endtask
 
-    // Merges against returning reads and tag rows of sets that several lines use, one packet at a time, then
-    // invalidates right behind missing lookups.
+    // Merges against returning reads, tag rows of sets that several lines use and lines that differ only in
+    // address bit 35, one packet at a time, then invalidates right behind missing lookups.
     task automatic run_protocol();
         int mem_delay;
         int shd_delay;
@@ -953,7 +1070,7 @@ module kyanite_vaf_tb;
             mem_cycles(UNLOCK_DELAY);
             single_packets(packet_limit, packet_limit + 1);
         end
-        single_packets(phase_start["restore"], phase_start["invalidate"]);
+        single_packets(phase_start["alias"], phase_start["invalidate"]);
 
         // Binning lookups of slice 7 may delay each lookup of a deferred vertex of slice 7 by one cycle at most.
         run_to("contention");
@@ -1132,6 +1249,7 @@ module kyanite_vaf_tb;
             "reset_mem":    run_reset_mem();
             "reset_shd":    run_reset_shd();
             "reset_both":   run_reset_both();
+            "config_inval": run_config_inval();
             "reset_epoch":  run_reset_epoch();
             "protocol":     run_protocol();
             default: begin

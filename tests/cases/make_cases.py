@@ -449,6 +449,22 @@ def streaming():
 def config_invalidate():
     case = Case("config_inval", 16)
 
+    # Two lines in each set of the cache, read first in the stream. The end of the stream rewrites them and reads
+    # them back behind a cache invalidate, so both ways hold data that the L2 loses at the memory-side reset that
+    # follows. The stream then starts over and these lookups must miss.
+    regions = [(0x007E_0000_0000 + half * 0x800 + number * 0x4_0000, 32, 0, 16)
+               for number in range(2) for half in range(2)]
+    vertices = list(range(64))
+    way_blocks = sorted({(region[0] + 32 * vertex) >> 5 for region in regions for vertex in vertices})
+    with case.own_random(24):
+        case.phase("ways_first")
+        case.touch_vertices(regions, vertices)
+        for attribute, region in enumerate(regions):
+            case.config(BINNING, attribute, region[0], 32, 0, FP32, 3)
+        case.beats(BINNING, vertices)
+        for attribute in range(1, len(regions)):
+            case.disable(BINNING, attribute)
+
     # descriptor changes with misses in flight
     first = (0x0055_0000_0000, 16, 0, 16)
     second = (0x0055_0100_0008, 24, 4, 8)
@@ -509,6 +525,16 @@ def config_invalidate():
         for start in range(0, 128, 4):
             case.beat(DEFERRED, order[start:start + 4])
             case.beat(BINNING, order[(start + 64) % 128:(start + 64) % 128 + 4])
+
+    with case.own_random(25):
+        case.phase("ways_rewritten")
+        for block in way_blocks:
+            case.rewrite(block)
+        case.invalidate()
+        case.control(2)
+        for attribute, region in enumerate(regions):
+            case.config(BINNING, attribute, region[0], 32, 0, FP32, 3)
+        case.beats(BINNING, vertices)
     case.phase("end")
     case.write()
 
@@ -647,10 +673,19 @@ def reset_epoch():
     case.touch_vertices([positions, varyings], range(128))
     case.config(BINNING, 0, positions[0], 16, 0, FP32, 3)
     case.config(DEFERRED, 0, varyings[0], 32, 0, FP32, 3)
+    case.config(DEFERRED, 1, varyings[0], 32, 16, FP32, 3)
+    case.config(DEFERRED, 2, varyings[0], 32, 4, FP16, 1)
+    case.config(DEFERRED, 3, varyings[0], 32, 20, UNORM8, 3)
     case.tile()
+
+    # Slice s takes 2s binning lookups first, so the four held deferred lookups of the slices together sit in
+    # every replay queue entry when the epoch changes.
+    case.phase("queue_offsets")
+    offsets = [lane + 8 * number for number in range(14) for lane in range(8) if number < 2 * lane]
+    case.beats(BINNING, offsets)
     case.phase("held")
-    case.beat(DEFERRED, [2])
-    case.note(f"slow {(varyings[0] + 2 * 32) >> 5:09x} {(varyings[0] + 2 * 32) >> 5:09x} 300")
+    case.beats(DEFERRED, list(range(8)))
+    case.note(f"slow {varyings[0] >> 5:09x} {(varyings[0] + 7 * 32) >> 5:09x} 300")
     case.beats(BINNING, grouped_order(case.random, 128))
     case.phase("resume")
     case.tile()
@@ -707,6 +742,8 @@ def protocol():
         # place, so reading it again is a hit.
         case.phase("pending")
         kept = 0x0076_0000_0640
+        for line in (kept, kept + 0x4_0000, kept + 0x100):
+            case.note(f"single_line {line >> 5:09x} {line >> 5:09x}")
         case.touch(kept, 16)
         case.touch(kept + 0x4_0000, 16)
         case.touch(kept + 0x100, 16)
@@ -750,6 +787,21 @@ def protocol():
             case.config(BINNING, 1, crossing + 0x8_0000, 64, 16, FP32, 3)
             case.phase(f"unlock_new{number}")
             case.beat(BINNING, group)
+
+    # Lines that differ only in address bit 35, one packet at a time in each pass, so the second line is looked
+    # up against the kept line of the first and must miss it.
+    case.phase("alias")
+    alias = 0x087B_0000_0000
+    vertices = list(range(8))
+    for table in (BINNING, DEFERRED):
+        if table == BINNING:
+            case.disable(BINNING, 1)
+        for address in (alias, alias ^ (1 << 35)):
+            case.touch_vertices([(address, 16, 0, 16)], vertices)
+            case.config(table, 0, address, 16, 0, FP32, 3)
+            if table == DEFERRED:
+                case.tile()
+            case.beats(table, vertices)
 
     case.phase("restore")
     case.config(BINNING, 0, base, 16, 0, FP32, 3)
@@ -797,6 +849,69 @@ def protocol():
     case.config(DEFERRED, 0, block[0] + 32, 64, 12, FP16, 3)
     case.beats(BINNING, vertices)
     case.beats(DEFERRED, vertices)
+
+    # Four lines of one set and four of the set next to it in each vertex, so that over the vertices every set of
+    # the cache sees four lines in some slice. The lookups alternate between the two sets, so a line that
+    # finds both ways of its set taken by pending misses comes two cycles after the last of them and must wait.
+    # Every vertex is read twice, then every block is rewritten and read once more behind a cache invalidate,
+    # newest line of each set first, so that the first lookup in each set would find the line it held before the
+    # invalidate.
+    case.phase("set_conflict")
+    conflict = 0x0079_0000_0000
+    regions = [(conflict + half * 0x800 + number * 0x4_0000, 32, 0, 16) for number in range(4) for half in range(2)]
+    vertices = list(range(64))
+    case.touch_vertices(regions, vertices)
+    blocks = sorted({(region[0] + 32 * vertex) >> 5 for region in regions for vertex in vertices})
+    for region in regions:
+        case.note(f"single_line {region[0] >> 5:09x} {(region[0] + 32 * vertices[-1]) >> 5:09x}")
+    for attribute, region in enumerate(regions):
+        case.config(BINNING, attribute, region[0], 32, 0, FP32, 3)
+    case.beats(BINNING, vertices)
+    case.beats(BINNING, vertices)
+    for block in blocks:
+        case.rewrite(block)
+    case.invalidate()
+    case.control(2)
+    for attribute, region in enumerate(reversed(regions)):
+        case.config(BINNING, attribute, region[0], 32, 0, FP32, 3)
+    case.beats(BINNING, vertices)
+    for attribute in range(1, 8):
+        case.disable(BINNING, attribute)
+
+    # An attribute that crosses from the kept line into the next, slow in the L2, then one whose line differs from
+    # that next line only in address bit 29 and returns first. The second replays right behind the first and must
+    # not take the crossing attribute's line as its own.
+    case.phase("alias_next")
+    upper = 0x007D_2000_0000
+    lower = upper - (1 << 29)
+    vertices = list(range(16))
+    layout = [(upper, 64, 0, 16), (upper, 64, 8, 16), (lower, 64, 16, 16)]
+    case.touch_vertices(layout, vertices)
+    for vertex in vertices:
+        case.note(f"delay {(upper + 64 * vertex + 16) >> 5:09x} 60")
+        case.note(f"delay {(lower + 64 * vertex + 16) >> 5:09x} 8")
+    for attribute, (address, stride, offset, size) in enumerate(layout):
+        case.config(BINNING, attribute, address, stride, offset, FP32, 3)
+    case.beats(BINNING, vertices)
+    for attribute in range(1, 3):
+        case.disable(BINNING, attribute)
+
+    # Deferred vertices of four lines in four sets, each index sent twice in a row, so that every miss register
+    # of a slice holds a line that the repeated index looks up again while its fill is owed.
+    case.phase("pending_twice")
+    twice = [(0x007C_0000_0000 + number * 0x1_0020, 32, 0, 16) for number in range(4)]
+    vertices = list(range(128))
+    case.touch_vertices(twice, vertices)
+    for region in twice:
+        case.note(f"single_line {region[0] >> 5:09x} {(region[0] + 32 * vertices[-1]) >> 5:09x}")
+    for attribute, region in enumerate(twice):
+        case.config(DEFERRED, attribute, region[0], 32, 0, FP32, 3)
+    case.tile()
+    for start in range(0, len(vertices), 8):
+        group = vertices[start:start + 8]
+        case.beats(DEFERRED, group + group)
+    for attribute in range(1, 4):
+        case.disable(DEFERRED, attribute)
 
     # A deferred vertex of sixteen attributes in slice 7 amid binning indices that all go to slice 7, all hits.
     # The arbiter alternates when both passes wait, so the vertex may not wait for the binning indices.
