@@ -68,6 +68,7 @@ ci-verification:
 	$(MAKE) ci-reference
 	$(MAKE) check-config
 	$(MAKE) ci-function
+	$(MAKE) bench
 	$(MAKE) bench-fault-staging
 	$(MAKE) ci-mutants
 	$(MAKE) ci-coverage
