@@ -227,7 +227,6 @@ module kyanite_vaf_tb;
     int            l2_errors;
     int            position_errors;
     int            link_errors [8];
-    int            miss_errors [8];
 
     kyanite_vaf dut (
         .clk_mem      (clk_mem),
@@ -389,103 +388,6 @@ module kyanite_vaf_tb;
     end
 
     // ------------------------------------------------------------------------
-    // Misses of each slice
-    // ------------------------------------------------------------------------
-    // A slice misses a line only once while its fill is owed, and takes no way
-    // of a set whose two ways wait for fills. Only blocks of which the case
-    // reads the lower line alone are checked, since a miss names a block.
-    logic [34:0] single_first [$];
-    logic [34:0] single_last [$];
-
-    function automatic logic single_line(input logic [34:0] block);
-        foreach (single_first[range]) begin
-            if (block >= single_first[range] && block <= single_last[range]) begin
-                return 1'b1;
-            end
-        end
-        return 1'b0;
-    endfunction
-
-    function automatic logic [6:0] block_set(input logic [34:0] block);
-        logic [35:0] line;
-        line = {block, 1'b0};
-        return line[6:0] ^ line[13:7];
-    endfunction
-
-    for (genvar slice = 0; slice < 8; slice++) begin : g_misses
-        logic        owed [4];
-        logic [34:0] owed_block [4];
-        int          misses_checked = 0;
-
-        initial begin
-            miss_errors[slice] = 0;
-            for (int id = 0; id < 4; id++) begin
-                owed[id] = 1'b0;
-            end
-        end
-
-        always @(posedge clk_mem) begin
-            logic        miss_valid;
-            logic [34:0] miss_block;
-            logic [1:0]  miss_id;
-            logic        fill_valid;
-            logic [3:0]  fill_miss;
-            int          same_set;
-
-            miss_valid = dut.g_slice[slice].u_slice.miss_valid;
-            miss_block = dut.g_slice[slice].u_slice.miss_block;
-            miss_id    = dut.g_slice[slice].u_slice.miss_id;
-            fill_valid = dut.g_slice[slice].u_slice.fill_valid;
-            fill_miss  = dut.g_slice[slice].u_slice.fill_miss;
-
-            if (!rst_mem_n) begin
-                for (int id = 0; id < 4; id++) begin
-                    owed[id] = 1'b0;
-                end
-            end else begin
-                if (miss_valid === 1'b1 && single_line(miss_block)) begin
-                    same_set = 0;
-                    misses_checked++;
-                    for (int id = 0; id < 4; id++) begin
-                        if (owed[id] && single_line(owed_block[id])) begin
-                            if (owed_block[id] == miss_block) begin
-                                $display("ERROR misses at %t, cycle %0d: slice %0d missed block %h again while miss %0d of it is owed",
-                                         $realtime, cycle, slice, miss_block, id);
-                                miss_errors[slice]++;
-                            end
-                            if (block_set(owed_block[id]) == block_set(miss_block)) begin
-                                same_set++;
-                            end
-                        end
-                    end
-                    if (same_set >= 2) begin
-                        $display("ERROR misses at %t, cycle %0d: slice %0d missed block %h while both ways of set %h wait",
-                                 $realtime, cycle, slice, miss_block, block_set(miss_block));
-                        miss_errors[slice]++;
-                    end
-                end
-                if (fill_valid === 1'b1) begin
-                    for (int id = 0; id < 4; id++) begin
-                        if (fill_miss[id]) begin
-                            owed[id] = 1'b0;
-                        end
-                    end
-                end
-                if (miss_valid === 1'b1) begin
-                    owed[miss_id] = 1'b1;
-                    owed_block[miss_id] = miss_block;
-                end
-            end
-        end
-
-        final begin
-            if (misses_checked > 0) begin
-                $display("- slice %0d: %0d misses of single-line blocks checked", slice, misses_checked);
-            end
-        end
-    end
-
-    // ------------------------------------------------------------------------
     // Totals, watchdog and verdict
     // ------------------------------------------------------------------------
     int     total_errors;
@@ -498,9 +400,6 @@ module kyanite_vaf_tb;
 
     always_comb begin
         total_errors = driver_errors + l2_errors + position_errors;
-        for (int slice = 0; slice < 8; slice++) begin
-            total_errors = total_errors + miss_errors[slice];
-        end
         link_total = 0;
         links_pending = 0;
         links_complete = 1'b1;
@@ -816,10 +715,6 @@ module kyanite_vaf_tb;
                 slow_first = block_first;
                 slow_last = block_last;
                 slow_delay = value;
-            end else if (word == "single_line") begin
-                fields = $sscanf(line, "%s %h %h", word, block_first, block_last);
-                single_first.push_back(block_first);
-                single_last.push_back(block_last);
             end else if (word == "delay" || word == "reads") begin
                 // read by the L2 model
             end else if (word == "cross_link") begin

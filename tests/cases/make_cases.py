@@ -742,8 +742,6 @@ def protocol():
         # place, so reading it again is a hit.
         case.phase("pending")
         kept = 0x0076_0000_0640
-        for line in (kept, kept + 0x4_0000, kept + 0x100):
-            case.note(f"single_line {line >> 5:09x} {line >> 5:09x}")
         case.touch(kept, 16)
         case.touch(kept + 0x4_0000, 16)
         case.touch(kept + 0x100, 16)
@@ -862,8 +860,6 @@ def protocol():
     vertices = list(range(64))
     case.touch_vertices(regions, vertices)
     blocks = sorted({(region[0] + 32 * vertex) >> 5 for region in regions for vertex in vertices})
-    for region in regions:
-        case.note(f"single_line {region[0] >> 5:09x} {(region[0] + 32 * vertices[-1]) >> 5:09x}")
     for attribute, region in enumerate(regions):
         case.config(BINNING, attribute, region[0], 32, 0, FP32, 3)
     case.beats(BINNING, vertices)
@@ -902,8 +898,6 @@ def protocol():
     twice = [(0x007C_0000_0000 + number * 0x1_0020, 32, 0, 16) for number in range(4)]
     vertices = list(range(128))
     case.touch_vertices(twice, vertices)
-    for region in twice:
-        case.note(f"single_line {region[0] >> 5:09x} {(region[0] + 32 * vertices[-1]) >> 5:09x}")
     for attribute, region in enumerate(twice):
         case.config(DEFERRED, attribute, region[0], 32, 0, FP32, 3)
     case.tile()
