@@ -132,12 +132,15 @@ set cts(macro_leaf_buffer) BUFx4f_ASAP7_75t_L
 # corner, hold at the fast one. Sign-off takes its own mean clock arrival as
 # the reference of the port budgets, which at the fast corner lay 8.7 ps
 # earlier than the flow's, so a port's hold path met by 5.7 ps in the flow
-# missed by 1.7 ps there (run r12). Its own extraction read the top's worst
-# setup path 8.5 ps slower than the flow did (+6.5 against -2.0 ps). Both
-# margins cover that.
-set cts(setup_margin)      15
+# missed by 1.7 ps there (run r12); the hold margin covers that. Its own
+# extraction also read the top's worst setup path 8.5 ps slower than the
+# flow did (+6.5 against -2.0 ps), but a setup margin of 15 ps made repair
+# crowd the band, so that the top's global route overflowed three times as
+# much and its detailed route took 26 minutes and left markers (run r12,
+# section 4). The setup margins stay at 10 and 5 ps.
+set cts(setup_margin)      10
 set cts(hold_margin)       12
-set route(setup_margin)    15
+set route(setup_margin)    5
 set route(hold_margin)     12
 
 # ----------------------------------------------------------------------------
