@@ -3,11 +3,9 @@
 # ============================================================================
 
 # Setup, hold and limits on extracted parasitics, with routing after each
-# round; a round that makes timing worse is taken back. The scan enable's
-# net is repaired too, though case analysis holds it (66 pins over the
-# slew limit at the top in run r12).
+# round; a round that makes timing worse is taken back.
 repair_routed_timing -setup_margin $::route(setup_margin) -hold_margin $::route(hold_margin) \
-    -extract_args [list -ext_model_file $::kit(rcx_rules)] -design_args [list -case_ports] \
+    -extract_args [list -ext_model_file $::kit(rcx_rules)] \
     -route_args [list -bottom_routing_layer $::place(min_layer) -top_routing_layer $::place(max_layer,$::level)]
 
 # Markers left by the router, and opens by metal alone
