@@ -91,4 +91,59 @@ buffer that net too. Timing repair had folded the buffer of ``pos_ready``
 into a rebuilt OR2 although the router was told to keep port buffers, so
 the port buffers are now marked as not to be touched.
 
-The remaining checks of this run are recorded in section 4 as they end.
+The top's run also passed grid, LVS, routing, power, gate simulation of the
+routed netlist, clocks, constraints and exceptions, and failed the static
+drop by far:
+
+.. code-block:: text
+
+   ir  drop/VDD: 7.7217 % (at most 2), 54.1 mV at g_slice[7].u_slice (459.864, 212.577)
+   ir  drop/VSS: 5.6991 % (at most 2), 39.9 mV at g_slice[1].u_slice (197.208, 119.313)
+
+The block draws about 0.6 A at 0.7 V (the slices 50.9 mW each, most of it
+the macros' figures) over 0.139 mm2, about 3.5 W/mm2, from 72 bumps of each
+net at a 43.2 um pitch. The largest currents, about 14 mA, flow on the M9
+straps at the bumps, and the drop is largest at the slice pins farthest from
+a bump. The straps of 1.6 um on M8 and M9 at a 21.6 um pitch carry this
+current over too much resistance. The next grid needs about four times the
+bumps (a 21.6 um pitch) and M8 and M9 straps several times wider; both are
+free of signals, so neither costs routing. This miss stands in
+``signoff/pending``.
+
+4. After the Runs
+=================
+
+The slice's own mutant draw was run again on a testbench with new phases
+(lines that differ only in a high address bit, four lines in every set read
+back after a rewrite, deferred indices sent twice, deferred requests in every
+replay queue entry): 25 of 30 caught, control 15 of 20. That testbench also
+held a checker that read each slice's miss ports through the design's
+hierarchy, which the design check refuses, so the checker was taken out
+again.
+
+The repair margins were raised to 12 ps for hold and 15 ps for setup. At
+four threads, as CI builds it, the top's global route then overflowed by
+8,385 tracks against 2,783 at six threads with a setup margin of 5 ps, and
+the first detailed route took 26 minutes and left five markers. The setup
+margins went back to 10 and 5 ps, with the hold margin kept at 12 ps, and
+the routed repair no longer buffers the scan enable, which had kept about
+3,200 pins at their limits through every round.
+
+5. Run r13: the Layout that CI Builds
+=====================================
+
+CI builds both levels at four threads from the final settings. That build
+(commit b8fdb2b) routed the top in two minutes with no marker, the global
+route 1,617 tracks over the reserve of 25% with no gcell edge short of real
+tracks. The flow's figures are listed below.
+
+======================  ====================  ====================
+Figure (flow report)    Slice                 Top
+======================  ====================  ====================
+clk_mem setup, SS       +8.2 ps               +5.5 ps
+clk_shd setup, SS       +79.9 ps              +94.1 ps
+hold, FF                +12.0 ps              +12.3 ps
+router markers          0                     0
+area                    6,084 um2, 64%        95,827 um2, 70%
+synthesized cells       16,726                58,360
+======================  ====================  ====================

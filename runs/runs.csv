@@ -23,3 +23,5 @@ r11,2026-12-24 04:33,kyanite_vaf_slice,route,ab9e989,16726,13.9,0.0,83.2,0.0,4.6
 r11,2026-12-24 04:41,kyanite_vaf,route,ab9e989,57776,10.4,0.0,184.9,0.0,5.9,0,0,95404,69,19.9,r11_routed_levels.rst
 r12,2026-12-24 05:36,kyanite_vaf_slice,route,e1f3755,16726,2.6,0.0,87.2,0.0,5.7,0,0,5913,62,17.6,r12_first_full_signoff.rst
 r12,2026-12-24 05:45,kyanite_vaf,route,e1f3755 (walker fix),57849,6.5,0.0,111.5,0.0,7.5,0,0,96003,70,25.3,r12_first_full_signoff.rst
+r13,2026-12-24 07:45,kyanite_vaf_slice,route,b8fdb2b (four threads as CI),16726,8.2,0.0,79.9,0.0,12.0,0,0,6084,64,,r12_first_full_signoff.rst
+r13,2026-12-24 07:49,kyanite_vaf,route,b8fdb2b (four threads as CI),58360,5.5,0.0,94.1,0.0,12.3,0,0,95827,70,,r12_first_full_signoff.rst
