@@ -110,6 +110,12 @@ bumps (a 21.6 um pitch) and M8 and M9 straps several times wider; both are
 free of signals, so neither costs routing. This miss stands in
 ``signoff/pending``.
 
+The whole top run took 173 minutes and ended with 24 checks passed, DRC,
+the top's mutant draw (29 of 30) and the fault entries among them, and
+failed on equivalence and the RTL check (the inserted port list, since
+fixed and passed on its own), IR drop, setup, electrical and levels, the
+last because the slice's run did not pass.
+
 4. After the Runs
 =================
 
@@ -147,3 +153,20 @@ router markers          0                     0
 area                    6,084 um2, 64%        95,827 um2, 70%
 synthesized cells       16,726                58,360
 ======================  ====================  ====================
+
+CI's routed checks on this layout (``signoff run ... --only routing,slack``)
+passed at the slice, routing and slack alike, and at the top passed routing
+and failed setup:
+
+.. code-block:: text
+
+   slack  setup/func/SS: -0.01096 ns (at least 0), g_slice[7].u_slice/res_data[15]
+          to u_position_merger.g_result[7].u_fifo.entry_q[15]$_DFFE_PP_/D;
+          3 of 39672 endpoints miss, by 0.03093 ns in all
+
+The flow timed the same endpoint at +5.5 ps, so sign-off reads the wire
+from the north-east slice to the band about 16 ps slower than the flow's
+extraction. The miss stands in ``signoff/pending``. The next fix is a
+pipeline or landing register placement closer to slice 7 for its result
+path, or an ECO on the routed top, since more setup margin crowds the band.
+
