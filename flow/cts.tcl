@@ -139,7 +139,7 @@ set_wire_rc -clock -layer $cts(wire_layer)
 run_hook cts_repair
 
 estimate_parasitics -placement
-repair_design {*}$tool_options(repair_design)
+repair_design -slew_margin $place(slew_margin,$level) {*}$tool_options(repair_design)
 repair_timing -setup -setup_margin $cts(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)
 detailed_placement

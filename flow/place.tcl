@@ -50,7 +50,7 @@ source $flow_dir/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design {*}$tool_options(repair_design)
+repair_design -slew_margin $place(slew_margin,$level) {*}$tool_options(repair_design)
 repair_timing -setup
 detailed_placement
 improve_placement

@@ -55,6 +55,10 @@ set pins(length)           0.384
 
 # Rails on M1 and M2; M5 and M6 straps in the slice, which exposes its M6
 # straps as pins; the top adds M7 straps over the slices, M8 and M9.
+# M8 and M9 may be at most 2 um wide, so the top's drop is held by many
+# straps close together: 1.6 um straps at 5.6 um per net cover 57% of each
+# layer. At 21.6 um they left the top's grid alone at 1.6% against the
+# 2.0% share (run r14).
 set grid(rail_width)       0.018
 set grid(rail_pitch)       0.54
 set grid(m5_width)         0.12
@@ -70,18 +74,25 @@ set grid(m7_spacing)       0.256
 set grid(m7_pitch)         10.8
 set grid(m7_offset)        2.0
 set grid(m8_width)         1.6
-set grid(m8_spacing)       1.0
-set grid(m8_pitch)         21.6
+set grid(m8_spacing)       1.2
+set grid(m8_pitch)         5.6
 set grid(m8_offset)        5.0
 set grid(m9_width)         1.6
-set grid(m9_spacing)       1.0
-set grid(m9_pitch)         21.6
+set grid(m9_spacing)       1.2
+set grid(m9_pitch)         5.6
 set grid(m9_offset)        5.0
 
 # V6 cuts between M6 and M7 straps need 45 nm spacing, which pdngen's
 # default arrays break.
 set grid(m6_m7_cut_pitch)  {0.34 0.08}
 set grid(m8_m9_cut_pitch)  0.114
+
+# The drop analysis at the top draws a block's current through one node in
+# the middle of each of its supply pin shapes. The slice's M6 straps are
+# therefore written into its abstract as abutting pieces of this length,
+# the same metal, so that the current enters along the straps as it does in
+# the slice and not at 14 points down its middle (7.7% in run r12).
+set grid(pin_piece)        5.4
 
 # ----------------------------------------------------------------------------
 # Taps
@@ -105,6 +116,12 @@ set place(max_layer,kyanite_vaf_slice) M6
 set place(max_layer,kyanite_vaf)       M7
 set place(clock_min_layer) M4
 set place(layer_adjustment) 0.25
+
+# Electrical repair aims this share below the slew limit at the top, where
+# sign-off's extraction read the scan enable's long nets up to 20% slower
+# than the flow (0.384 ns against 0.32, run r12).
+set place(slew_margin,kyanite_vaf_slice) 0
+set place(slew_margin,kyanite_vaf)       25
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -137,11 +154,16 @@ set cts(macro_leaf_buffer) BUFx4f_ASAP7_75t_L
 # flow did (+6.5 against -2.0 ps), but a setup margin of 15 ps made repair
 # crowd the band, so that the top's global route overflowed three times as
 # much and its detailed route took 26 minutes and left markers (run r12,
-# section 4). The setup margins stay at 10 and 5 ps.
+# section 4). The setup margins stay at 10 and 5 ps up to global routing.
+# After detailed routing the repair touches only the few paths near the
+# limit and routes them again, so there the top takes 20 ps: sign-off read
+# the top's worst path 16.5 ps slower than the flow (run r13).
 set cts(setup_margin)      10
 set cts(hold_margin)       12
 set route(setup_margin)    5
 set route(hold_margin)     12
+set route(routed_setup_margin,kyanite_vaf_slice) 5
+set route(routed_setup_margin,kyanite_vaf)       20
 
 # ----------------------------------------------------------------------------
 # Routing
