@@ -4,7 +4,7 @@
 
 # Setup, hold and limits on extracted parasitics, with routing after each
 # round; a round that makes timing worse is taken back.
-repair_routed_timing -setup_margin $::route(setup_margin) -hold_margin $::route(hold_margin) \
+repair_routed_timing -setup_margin $::route(routed_setup_margin,$::level) -hold_margin $::route(hold_margin) \
     -extract_args [list -ext_model_file $::kit(rcx_rules)] \
     -route_args [list -bottom_routing_layer $::place(min_layer) -top_routing_layer $::place(max_layer,$::level)]
 
