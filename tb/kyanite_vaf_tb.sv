@@ -15,6 +15,9 @@ module kyanite_vaf_tb;
     localparam int  FULL_STEPS    = 12;
     localparam int  OVERLAP_STEPS = 9;
     localparam int  UNLOCK_DELAY  = 60;
+    localparam int  FOURTH_DELAY  = 80;
+    localparam int  FORWARD_DELAY = 40;
+    localparam int  LOCKED_DELAY  = 60;
 
     // ------------------------------------------------------------------------
     // Run settings
@@ -658,6 +661,16 @@ module kyanite_vaf_tb;
         end
     endtask
 
+    // The packets before the second group at once, then the second group a fixed time later, then a drain.
+    task automatic timed_packets(input int second, input int delay, input int last);
+        packet_limit = second;
+        wait_accepted(second);
+        mem_cycles(delay);
+        packet_limit = last;
+        wait_accepted(last);
+        drain();
+    endtask
+
     // The given number of link beats on one link after the packet being accepted, in cycles of each clock.
     task automatic link_delay(input int packet, input int link, input int count, output int mem_delay,
                               output int shd_delay);
@@ -943,7 +956,8 @@ module kyanite_vaf_tb;
     endtask
 
     // Merges against returning reads, tag rows of sets that several lines use and lines that differ only in
-    // address bit 35, one packet at a time, then invalidates right behind missing lookups.
+    // address bit 35, one packet at a time, then misses timed against the fills of the miss registers, then
+    // invalidates right behind missing lookups.
     task automatic run_protocol();
         int mem_delay;
         int shd_delay;
@@ -965,7 +979,29 @@ module kyanite_vaf_tb;
             mem_cycles(UNLOCK_DELAY);
             single_packets(packet_limit, packet_limit + 1);
         end
-        single_packets(phase_start["alias"], phase_start["invalidate"]);
+        single_packets(phase_start["alias"], phase_start["fourth_first"]);
+
+        // The slow line is looked up again once the three fast misses ahead of it have been written
+        timed_packets(phase_start["fourth_again"], FOURTH_DELAY, phase_start["fourth_check"]);
+        single_packets(phase_start["fourth_check"], phase_start["forward_miss0"]);
+
+        // The new line of each step follows the miss in the next set by a fixed time
+        for (int step = 0; phase_start.exists($sformatf("forward_miss%0d", step)); step++) begin
+            first = phase_start[$sformatf("forward_check%0d", step)];
+            timed_packets(phase_start[$sformatf("forward_new%0d", step)], FORWARD_DELAY, first);
+            single_packets(first, phase_start.exists($sformatf("forward_miss%0d", step + 1))
+                                  ? phase_start[$sformatf("forward_miss%0d", step + 1)] : phase_start["locked_setup0"]);
+        end
+
+        // The new line of each step follows the crossing attributes by a fixed time
+        for (int step = 0; phase_start.exists($sformatf("locked_setup%0d", step)); step++) begin
+            first = phase_start[$sformatf("locked_setup%0d", step)];
+            single_packets(first, phase_start[$sformatf("locked_first%0d", step)]);
+            timed_packets(phase_start[$sformatf("locked_new%0d", step)], LOCKED_DELAY,
+                          phase_start.exists($sformatf("locked_setup%0d", step + 1))
+                          ? phase_start[$sformatf("locked_setup%0d", step + 1)] : phase_start["restore"]);
+        end
+        single_packets(phase_start["restore"], phase_start["invalidate"]);
 
         // Binning lookups of slice 7 may delay each lookup of a deferred vertex of slice 7 by one cycle at most.
         run_to("contention");

@@ -695,6 +695,155 @@ def reset_epoch():
     case.write()
 
 
+def fourth_register(case):
+    """A slow line missed into the last miss register of each slice behind three fast misses, then looked up again
+    once the other three registers are free. The second lookup must wait for the first miss, so the line in the
+    other way of its set stays and is read once. The deferred pass carries the misses, so that the binning merger
+    does not hold the second lookup back."""
+    base = 0x006A_0000_0000
+    kept = (base, 256, 0, 16)
+    slow = (base + 0x4_0000, 256, 0, 16)
+    fast = [(base, 256, 0x20 * number, 16) for number in range(1, 4)]
+    vertices = list(range(8))
+    case.touch_vertices([kept, slow] + fast, vertices)
+    for vertex in vertices:
+        case.note(f"reads {(kept[0] + 256 * vertex) >> 5:09x} 1")
+        case.note(f"reads {(slow[0] + 256 * vertex) >> 5:09x} 1")
+        case.note(f"delay {(slow[0] + 256 * vertex) >> 5:09x} 200")
+        for region in fast:
+            case.note(f"delay {(region[0] + 256 * vertex + region[2]) >> 5:09x} 10")
+
+    case.phase("fourth_warm")
+    case.invalidate()
+    case.config(BINNING, 0, kept[0], 256, 0, FP32, 3)
+    for attribute in range(1, 4):
+        case.disable(BINNING, attribute)
+    case.beats(BINNING, vertices)
+    for attribute, (address, stride, offset, size) in enumerate(fast + [slow]):
+        case.config(DEFERRED, attribute, address, stride, offset, FP32, 3)
+    case.tile()
+    case.phase("fourth_first")
+    case.beats(DEFERRED, vertices)
+    case.phase("fourth_again")
+    case.beats(DEFERRED, vertices)
+    case.config(DEFERRED, 0, kept[0], 256, 0, FP32, 3)
+    for attribute in range(1, 4):
+        case.disable(DEFERRED, attribute)
+    case.phase("fourth_check")
+    case.beats(DEFERRED, vertices)
+
+
+def pending_pair(case):
+    """Two lines of one set whose ways both hold older lines, missed behind a slow miss of another set with a miss
+    of a third set between them, so that the second finds the way of the first pending in the set state, neither
+    in the last allocation nor under the lock of the waiting request. Each takes its own way and both are read
+    once. The vertex of each slice is chosen so that the lines of the set fall in set 5."""
+    base = 0x006D_0000_0000
+    ahead = (base, 16, 0x60, 16)
+    first = (base, 16, 0, 16)
+    between = (base, 16, 0x20, 16)
+    second = (base + 0x4_0000, 16, 0, 16)
+    older = [(base + 0x8_0000, 16, 0, 16), (base + 0xC_0000, 16, 0, 16)]
+    vertices = [128 * (lane ^ 5) + lane for lane in range(8)]
+    assert all(cache_set((base + 16 * vertex) >> 4) == 5 for vertex in vertices)
+    case.touch_vertices([ahead, first, between, second] + older, vertices)
+    for vertex in vertices:
+        case.note(f"delay {(ahead[0] + 16 * vertex + 0x60) >> 5:09x} 60")
+        case.note(f"reads {(first[0] + 16 * vertex) >> 5:09x} 1")
+        case.note(f"reads {(second[0] + 16 * vertex) >> 5:09x} 1")
+        case.note(f"delay {(first[0] + 16 * vertex) >> 5:09x} 10")
+        case.note(f"delay {(second[0] + 16 * vertex) >> 5:09x} 40")
+
+    case.phase("pair_first")
+    case.invalidate()
+    for region in older:
+        case.config(BINNING, 0, region[0], 16, 0, FP32, 3)
+        case.beats(BINNING, vertices)
+    for attribute, (address, stride, offset, size) in enumerate([ahead, first, between, second]):
+        case.config(DEFERRED, attribute, address, stride, offset, FP32, 3)
+    case.beats(DEFERRED, vertices)
+    case.config(DEFERRED, 0, first[0], 16, 0, FP32, 3)
+    for attribute in range(1, 4):
+        case.disable(DEFERRED, attribute)
+    case.config(BINNING, 0, second[0], 16, 0, FP32, 3)
+    case.phase("pair_check")
+    case.beats(DEFERRED, vertices)
+    case.beats(BINNING, vertices)
+
+
+FORWARD_DELAYS = range(27, 39)
+
+
+def forwarded_row(case):
+    """Two lines in both ways of one set in each slice, then a miss in the set next to it, whose index differs in
+    bit 0, and a miss in the first set a fixed time later, while the L2 returns the first miss at times that step
+    over the arrival of the second. The second miss must keep the tag of the live line in the other way, so that
+    line still hits and is read once."""
+    base = 0x006B_0000_0000
+    older = (base, 256, 0, 16)
+    live = (base + 0x4_0000, 256, 0, 16)
+    vertices = list(range(8))
+    case.touch_vertices([older, live], vertices)
+    for vertex in vertices:
+        case.note(f"reads {(live[0] + 256 * vertex) >> 5:09x} 1")
+
+    case.phase("forward_warm")
+    case.invalidate()
+    case.config(BINNING, 0, older[0], 256, 0, FP32, 3)
+    case.beats(BINNING, vertices)
+    case.config(BINNING, 0, live[0], 256, 0, FP32, 3)
+    case.beats(BINNING, vertices)
+    for step, delay in enumerate(FORWARD_DELAYS):
+        adjacent = (base + 0xC_0000 + step * 0x10_0000, 256, 0x10, 16)
+        newer = (base + 0x8_0000 + step * 0x10_0000, 256, 0, 16)
+        case.touch_vertices([adjacent, newer], vertices)
+        for vertex in vertices:
+            case.note(f"delay {(adjacent[0] + 256 * vertex + 0x10) >> 5:09x} {delay}")
+        case.config(BINNING, 0, adjacent[0], 256, 0x10, FP32, 3)
+        case.phase(f"forward_miss{step}")
+        case.beats(BINNING, vertices)
+        case.config(BINNING, 0, newer[0], 256, 0, FP32, 3)
+        case.phase(f"forward_new{step}")
+        case.beats(BINNING, vertices)
+        case.config(BINNING, 0, live[0], 256, 0, FP32, 3)
+        case.phase(f"forward_check{step}")
+        case.beats(BINNING, vertices)
+
+
+LOCKED_DELAYS = range(34, 46)
+
+
+def locked_merge(case):
+    """A deferred attribute that crosses from a line that misses into one that a later attribute has missed into
+    the last miss register, then a new line of that set a fixed time later, while the L2 returns the shared line
+    at times that step over the arrival of the new line. The crossing request waits on that register in order and
+    locks its way, so the new line takes the other way and the shared line is read once."""
+    vertices = list(range(8))
+    for step, delay in enumerate(LOCKED_DELAYS):
+        base = 0x006C_0000_0000 + step * 0x10_0000
+        crossing = (base, 256, 0x58, 16)
+        shared = (base, 256, 0x60, 16)
+        others = [(base, 256, 0x80, 16), (base, 256, 0xA0, 16), (base, 256, 0xC0, 16)]
+        newer = (base + 0x4_0000, 256, 0x60, 16)
+        case.touch_vertices([crossing, shared, newer] + others, vertices)
+        for vertex in vertices:
+            case.note(f"reads {(base + 256 * vertex + 0x60) >> 5:09x} 1")
+            case.note(f"delay {(base + 256 * vertex + 0x60) >> 5:09x} {delay}")
+            for address, stride, offset, size in [crossing] + others:
+                case.note(f"delay {(address + 256 * vertex + offset) >> 5:09x} 10")
+        case.phase(f"locked_setup{step}")
+        case.invalidate()
+        for attribute, (address, stride, offset, size) in enumerate([crossing] + others + [shared]):
+            case.config(DEFERRED, attribute, address, stride, offset, FP32, 3)
+        case.phase(f"locked_first{step}")
+        case.beats(DEFERRED, vertices)
+        case.config(DEFERRED, 0, newer[0], 256, newer[2], FP32, 3)
+        for attribute in range(1, 5):
+            case.disable(DEFERRED, attribute)
+        case.phase(f"locked_new{step}")
+        case.beats(DEFERRED, vertices)
+
+
 def protocol():
     case = Case("protocol", 22)
     base = 0x0071_0000_0000
@@ -800,6 +949,12 @@ def protocol():
             if table == DEFERRED:
                 case.tile()
             case.beats(table, vertices)
+
+    with case.own_random(26):
+        fourth_register(case)
+        pending_pair(case)
+        forwarded_row(case)
+        locked_merge(case)
 
     case.phase("restore")
     case.config(BINNING, 0, base, 16, 0, FP32, 3)
