@@ -85,12 +85,12 @@ The findings of the first review are listed below.
      - Band routing demand at the top exceeds the M4 and M6 tracks of a 34 um band.
      - medium
      - One fill bus and one position pre-merge for each half; the band grows to about 45 um.
-     - top global route (next milestone)
+     - top global route (run r05, which set the band height, and runs r10 to r14)
    * - 12
      - Macro power in the IR check is about 44 mW per slice, not 11.5 mW.
      - medium
      - Locked figures kept; grids sized for 45 mW of macros per slice; figures marked as estimates.
-     - first full sign-off run at both levels (next milestone)
+     - ir check of both levels: slice 0.72% (run r12); top 7.72% with a sparse M8 and M9 grid (run r12), 0.54% with the dense grid (run r14)
    * - 13
      - Setting the lane count by cell count can cost throughput.
      - none
@@ -185,3 +185,14 @@ directed test of that case is still missing. One survivor stops the arbiter
 alternating for one slice, one shortens a slice's view of the clk_shd reset
 by a cycle, and one sits on a register whose every use is gated by the
 register loaded before it.
+
+The slice's own draw mutates every slice copy at once. On the testbench of
+commit e50b1bc it caught 27 of 30 (bar 85%) and 16 of 20 in control logic
+(bar 70%). Of its three survivors, one holds a bit of the staging read
+pointer's binary copy at 0, which only lowers the free count by up to two
+entries and so only stalls deferred requests early; one inverts a bit of the
+read pointer synchronizer's reset value, whose wrong free count lasts one
+cycle after a reset while the buffer is empty and no port reads it; and one
+keeps the kept-line check strict after a squashed lookup, which only
+replays that lookup. By this reading of the RTL, which is an argument and
+not a proof, none of the three changes data or order at the ports.

@@ -404,14 +404,24 @@ both       M1, M2      0.018         0.54         rails along the cell rows
 both       M5          0.12          5.4          vertical straps
 both       M6          0.288         5.4          horizontal straps, the slice's pins
 top        M7          0.544         10.8         vertical straps onto the slice M6
-top        M8          1.6           21.6         horizontal straps
-top        M9          1.6           21.6         vertical straps, the top's pins
+top        M8          1.6           5.6          horizontal straps
+top        M9          1.6           5.6          vertical straps, the top's pins
 =========  ==========  ============  ===========  ====================================
 
 The top is fed from supply bumps on M9. Each supply net has a bump every
-43.2 um in both directions, on every second M9 strap of that net, and the
-VSS bumps sit half a pitch from the VDD bumps, so the array holds 72 bumps of
-each net. A bump pad of 16 um feeds its strap at three points 6 um apart.
+43.2 um in both directions, and the VSS bumps sit half a pitch from the VDD
+bumps, so the array holds 72 bumps of each net. A bump pad of 16 um covers
+two or three M9 straps of its net and feeds each of them along the pad.
+The kit allows M8 and M9 straps of at most 2 um, so the top's drop is held
+down by the strap pitch. With straps every 5.6 um per net the top dropped
+0.54% on VDD and 0.57% on VSS (run r14, sign-off), against 7.72% and 5.70%
+with straps every 21.6 um and whole slice pins (run r12).
+
+The slice's abstract writes each M6 supply strap as abutting pieces of
+5.4 um. The metal is unchanged. The drop analysis at the top draws a
+block's current through one node in the middle of each of its supply pin
+shapes, and with whole straps it took each slice's 51 mW in at 14 points
+down the slice's middle, which read 7.7% at the slice pins (run r12).
 The static drop limit of 3% is shared as 1.0% in the slice and 2.0% at the
 top. The drop analysis uses the specification's macro power on top of the
 power that the macros' typical Liberty gives for their clock pins, so the

@@ -25,3 +25,5 @@ r12,2026-12-24 05:36,kyanite_vaf_slice,route,e1f3755,16726,2.6,0.0,87.2,0.0,5.7,
 r12,2026-12-24 05:45,kyanite_vaf,route,e1f3755 (walker fix),57849,6.5,0.0,111.5,0.0,7.5,0,0,96003,70,25.3,r12_first_full_signoff.rst
 r13,2026-12-24 07:45,kyanite_vaf_slice,route,b8fdb2b (four threads as CI),16726,8.2,0.0,79.9,0.0,12.0,0,0,6084,64,,r12_first_full_signoff.rst
 r13,2026-12-24 07:49,kyanite_vaf,route,b8fdb2b (four threads as CI),58360,5.5,0.0,94.1,0.0,12.3,0,0,95827,70,,r12_first_full_signoff.rst
+r14,2026-12-24 11:15,kyanite_vaf_slice,route,ca30d76 (four threads as CI),16726,8.2,0.0,79.9,0.0,12.0,0,0,6084,64,,r14_power_grid.rst
+r14,2026-12-24 11:30,kyanite_vaf,route,ca30d76 (four threads as CI),58360,15.3,0.0,76.4,0.0,13.0,0,0,95942,70,,r14_power_grid.rst
