@@ -86,9 +86,8 @@ area                    6,084 um2             95,942 um2
 ==========================
 
 CI's routed checks and the checks that the changes concern were run with
-sign-off on these layouts (``--only``). No whole run was made on them, and
-DRC, LVS and the antenna and grid checks of the new M8 and M9 straps were
-not run except where listed.
+sign-off on these layouts (``--only``). No whole run was made on them, so DRC, LVS and the
+antenna check did not judge the new M8 and M9 straps and their vias.
 
 .. code-block:: text
 
@@ -99,6 +98,7 @@ not run except where listed.
                    hold +12.5 ps (FF)
    top    ir       drop/VDD: 0.54414 % (at most 2), 3.81 mV at clkbuf_leaf_72_clk_mem
                    drop/VSS: 0.57486 % (at most 2), 4.02 mV at clkbuf_0__020744_
+   top    grid     7 of 7 items passed
    top    electrical
                    slew/func/SS: 54 pins over; worst load_slew121072/A 0.342 ns
                    (at most 0.32); port_buffers: 0 ports without a buffer
@@ -107,7 +107,7 @@ The top's static drop fell from 7.72% to 0.54% on VDD and from 5.70% to
 0.57% on VSS, well inside the top's 2.0%, and its worst point is now a clock
 buffer in the band. The top's setup at the slow corner went from -11.0 ps
 (run r13) to +23.9 ps. Equivalence of both routed netlists with the RTL
-passed again.
+passed again, and so did both levels' early runs on their placed DEF.
 
 The scan enable's slew improved from 66 pins and 0.384 ns to 54 pins and
 0.342 ns, and still fails. The slow nets are routed scan enable nets behind
