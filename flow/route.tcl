@@ -13,6 +13,43 @@ run_hook route
 set reports $results/reports
 file mkdir $reports
 
+# Case analysis holds the scan enable in the functional constraints, so
+# timing repair sees no slew on its tree and shrinks the tree's buffers for
+# area: 48 of them went from BUFx12f to BUFx2 at the top in run r14, and 54
+# pins then broke the slew limit at the slow corner. The tree keeps the
+# sizes that electrical repair gave it after the clock tree: its buffers
+# and inverters, from the scan_en port down to the scan flops and clock
+# gates, are not touched again.
+proc scan_enable_tree {} {
+    set block [ord::get_db_block]
+    set tree {}
+    set nets [list [[$block findBTerm scan_en] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            lappend tree $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $tree
+}
+
+set kept 0
+foreach inst [scan_enable_tree] {
+    $inst setDoNotTouch 1
+    incr kept
+}
+puts "route: $kept buffers of the scan enable's tree kept as sized"
+
 # ----------------------------------------------------------------------------
 # Global routing and repair on its wires
 # ----------------------------------------------------------------------------
