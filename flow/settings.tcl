@@ -16,8 +16,10 @@ set slice(utilization)     0.63
 # Cells, taps and macros over the core on the routed slice, as sign-off
 # measures it. Clock tree, hold and timing repair, port buffers and taps
 # grew the cell area from 2,967 um2 after synthesis to between 3,546 and
-# 3,626 um2 when routed (runs r10 and r11), the more the tighter the core.
-set slice(cell_growth)     1.21
+# 3,626 um2 when routed (runs r10 and r11), the more the tighter the core,
+# and to 3,716 um2 once the hold margin was 12 ps (run r14, 64.13% with a
+# growth of 1.21 here).
+set slice(cell_growth)     1.25
 set slice(core_margin)     1.08
 set slice(band_height)     80.0
 set slice(channel)         12.0
