@@ -26,16 +26,16 @@ kyanite_vaf_slice,bench_miss_bytes_per_clk_mem,14.22
 kyanite_vaf_slice,bench_positions_per_clk_mem,2
 kyanite_vaf_slice,bench_pow2_hit_rate,0.922
 kyanite_vaf_slice,bench_varyings_per_clk_shd,8
-kyanite_vaf_slice,cell_area_um2,3494.23
-kyanite_vaf_slice,core_area_um2,9486.1
-kyanite_vaf_slice,die_area_um2,9918.95
+kyanite_vaf_slice,cell_area_um2,3705.19
+kyanite_vaf_slice,core_area_um2,9660.53
+kyanite_vaf_slice,die_area_um2,10097.2
 kyanite_vaf_slice,excepted_endpoints,76
 kyanite_vaf_slice,exceptions,10
-kyanite_vaf_slice,hold_slack_ns,-0.001737
+kyanite_vaf_slice,hold_slack_ns,0.012047
 kyanite_vaf_slice,max_delays_ns,0.714
 kyanite_vaf_slice,period_ns,0.714
-kyanite_vaf_slice,power_mw,50.8648
-kyanite_vaf_slice,setup_slack_ns,0.015146
+kyanite_vaf_slice,power_mw,51.2184
+kyanite_vaf_slice,setup_slack_ns,0.013144
 kyanite_vaf_slice,synth_cells,16719
 kyanite_vaf_slice,timed_endpoints,20422
-kyanite_vaf_slice,wire_length_um,151019
+kyanite_vaf_slice,wire_length_um,159253
