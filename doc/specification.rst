@@ -373,13 +373,13 @@ The sizes follow from synthesis. A slice synthesizes to about 16,700 cells,
 half of the plan's estimate at every lane count. Its core is sized for 63%
 utilization of the routed layout, counted as cells, taps and macros over the
 core area. The clock tree, repair buffers, port buffers and taps add about
-21% to the synthesized cell area, so the core is 117.50 by 80.73 um. The
+25% to the synthesized cell area, so the core is 118.48 by 81.54 um. The
 band height of a 2:1 top with four columns, two rows, 12 um channels and
 6 um edges is twice the amount by which the slice's width exceeds its
 height, plus a few um, so a wide and low slice gives a tall band. The top's
 shared units synthesize to about 58,000 cells, so the slice aspect is chosen
 for a band of about 80 um instead of the plan's 45 um. After the slices are
-snapped to the cell sites and rows, the top is 526.66 by 263.25 um with a
+snapped to the cell sites and rows, the top is 530.55 by 265.14 um with a
 band of 79.92 um.
 
 Inside a slice the five cache macros form a cluster around a vertical spine
@@ -467,7 +467,11 @@ its eight slices, as ``make own-checks`` measures them.
 Flops are swapped for scan flops after the floorplan and stitched after the
 first global placement, in a snake over the rows, so that neighbours in a
 chain are neighbours on the die. ``scan_en`` reaches the flops through a tree
-of buffers that repair builds (98 buffers in the slice). A chain never ends
+of buffers that electrical repair builds up to the clock tree, aiming 25%
+below the slew limit at the top (98 buffers in the slice, 669 at the top,
+run r15). Case analysis holds ``scan_en`` in both modes, so timing repair
+sees no slew on that tree; from the routing stage on its buffers are marked
+as not to be touched, or repair would shrink them for area. A chain never ends
 on the first stage of a synchronizer. The chains are listed below. A top
 chain passes through the top's own flops in the band and, in its middle,
 through the slice chains of the same clock.

@@ -27,3 +27,5 @@ r13,2026-12-24 07:45,kyanite_vaf_slice,route,b8fdb2b (four threads as CI),16726,
 r13,2026-12-24 07:49,kyanite_vaf,route,b8fdb2b (four threads as CI),58360,5.5,0.0,94.1,0.0,12.3,0,0,95827,70,,r12_first_full_signoff.rst
 r14,2026-12-24 11:15,kyanite_vaf_slice,route,ca30d76 (four threads as CI),16726,8.2,0.0,79.9,0.0,12.0,0,0,6084,64,,r14_power_grid.rst
 r14,2026-12-24 11:30,kyanite_vaf,route,ca30d76 (four threads as CI),58360,15.3,0.0,76.4,0.0,13.0,0,0,95942,70,,r14_power_grid.rst
+r15,2026-12-24 16:56,kyanite_vaf_slice,route,3966683 (four threads as CI),16726,11.1,0.0,79.4,0.0,9.6,0,0,6125,63,,r15_scan_enable_and_slice_core.rst
+r15,2026-12-24 17:06,kyanite_vaf,route,3966683 (four threads as CI),58106,18.1,0.0,177.7,0.0,12.8,0,0,97742,70,,r15_scan_enable_and_slice_core.rst
