@@ -430,6 +430,10 @@ def misses():
     for start in range(0, 64, 4):
         case.beat(DEFERRED, vertices[start:start + 4])
         case.beat(BINNING, vertices[start:start + 4])
+
+    with case.own_random(15):
+        pending_invalid_way(case)
+        refill_after_invalidate(case)
     case.phase("end")
     case.write()
 
@@ -691,6 +695,13 @@ def reset_epoch():
     case.tile()
     case.beats(DEFERRED, [10, 3, 4, 18] + grouped_order(case.random, 64) + [2])
     case.beats(BINNING, grouped_order(case.random, 64))
+
+    # Four times the staging buffer of slice 2 in deferred results while its link holds one credit at a time, so
+    # the buffer stays full and every read frees one entry at a time.
+    case.phase("full_buffer")
+    full = [2 + 8 * number for number in range(128)]
+    case.touch_vertices([varyings], full)
+    case.beats(DEFERRED, full)
     case.phase("end")
     case.write()
 
@@ -769,6 +780,73 @@ def pending_pair(case):
     case.phase("pair_check")
     case.beats(DEFERRED, vertices)
     case.beats(BINNING, vertices)
+
+
+def pending_invalid_way(case):
+    """The pair above in a set that holds a single older line, so the first line takes the invalid way. The second
+    must find that way pending and replace the older line, because a second fill into the same way would carry the
+    tag of the first line into the other half of the row, over the older line's data. Both lines are read back
+    and each is read from the L2 once. The request between the two reads the slow line again, so it waits on
+    that miss register and leaves one free for the second while the older line may still be owed. The lines fall
+    in set 5 of each slice."""
+    base = 0x0091_0000_0000
+    ahead = (base, 16, 0x60, 16)
+    first = (base, 16, 0, 16)
+    between = ahead
+    second = (base + 0x4_0000, 16, 0, 16)
+    older = (base + 0x8_0000, 16, 0, 16)
+    vertices = [128 * (lane ^ 5) + lane for lane in range(8)]
+    assert all(cache_set((base + 16 * vertex) >> 4) == 5 for vertex in vertices)
+    case.touch_vertices([ahead, first, between, second, older], vertices)
+    for vertex in vertices:
+        case.note(f"delay {(ahead[0] + 16 * vertex + 0x60) >> 5:09x} 60")
+        case.note(f"reads {(first[0] + 16 * vertex) >> 5:09x} 1")
+        case.note(f"reads {(second[0] + 16 * vertex) >> 5:09x} 1")
+        case.note(f"delay {(first[0] + 16 * vertex) >> 5:09x} 10")
+        case.note(f"delay {(second[0] + 16 * vertex) >> 5:09x} 40")
+        case.note(f"delay {(older[0] + 16 * vertex) >> 5:09x} 10")
+
+    case.phase("invalid_way_first")
+    case.invalidate()
+    case.config(BINNING, 0, older[0], 16, 0, FP32, 3)
+    for attribute in range(1, 4):
+        case.disable(BINNING, attribute)
+    case.beats(BINNING, vertices)
+    for attribute, (address, stride, offset, size) in enumerate([ahead, first, between, second]):
+        case.config(DEFERRED, attribute, address, stride, offset, FP32, 3)
+    case.beats(DEFERRED, vertices)
+    case.config(DEFERRED, 0, first[0], 16, 0, FP32, 3)
+    for attribute in range(1, 4):
+        case.disable(DEFERRED, attribute)
+    case.config(BINNING, 0, second[0], 16, 0, FP32, 3)
+    case.phase("invalid_way_check")
+    case.beats(DEFERRED, vertices)
+    case.beats(BINNING, vertices)
+
+
+def refill_after_invalidate(case):
+    """Three lines of one set read in turn behind a cache invalidate, then the second again. The first two take
+    both ways, once their fills have cleared the pending state, and the third replaces the first, the line used
+    longest ago, so the second is read from the L2 once. The first two fills are slow, so the third arrives while
+    both ways are pending and waits for its turn in order. The lines fall in set 36 of each slice."""
+    base = 0x0092_0000_0000
+    regions = [base, base + 0x4_0000, base + 0x8_0000]
+    delays = [40, 60, 10]
+    vertices = [128 * (lane ^ 36) + lane for lane in range(8)]
+    assert all(cache_set((base + 16 * vertex) >> 4) == 36 for vertex in vertices)
+    case.touch_vertices([(region, 16, 0, 16) for region in regions], vertices)
+    for vertex in vertices:
+        for region, delay in zip(regions, delays):
+            case.note(f"delay {(region + 16 * vertex) >> 5:09x} {delay}")
+        case.note(f"reads {(regions[1] + 16 * vertex) >> 5:09x} 1")
+
+    case.phase("refill_lines")
+    case.invalidate()
+    for attribute in range(1, 4):
+        case.disable(BINNING, attribute)
+    for region in regions + [regions[1]]:
+        case.config(BINNING, 0, region, 16, 0, FP32, 3)
+        case.beats(BINNING, vertices)
 
 
 FORWARD_DELAYS = range(27, 39)
