@@ -186,13 +186,37 @@ alternating for one slice, one shortens a slice's view of the clk_shd reset
 by a cycle, and one sits on a register whose every use is gated by the
 register loaded before it.
 
-The slice's own draw mutates every slice copy at once. On the testbench of
-commit e50b1bc it caught 27 of 30 (bar 85%) and 16 of 20 in control logic
-(bar 70%). Of its three survivors, one holds a bit of the staging read
-pointer's binary copy at 0, which only lowers the free count by up to two
-entries and so only stalls deferred requests early; one inverts a bit of the
-read pointer synchronizer's reset value, whose wrong free count lasts one
-cycle after a reset while the buffer is empty and no port reads it; and one
-keeps the kept-line check strict after a squashed lookup, which only
-replays that lookup. By this reading of the RTL, which is an argument and
-not a proof, none of the three changes data or order at the ports.
+The slice's own draw mutates every slice copy at once, and each of its
+mutants changes one bit of the flattened netlist (one set, way or entry). On
+the testbench of commit e50b1bc it caught 27 of 30 (bar 85%) and 16 of 20 in
+control logic (bar 70%). Two phases of the misses run then caught two more
+control survivors: two misses to a set whose other way is invalid, where a
+lost pending bit let the second fill land in the first's way and return the
+wrong line's data, and three lines of one set read behind an invalidate,
+where a pending bit that a fill never cleared made the third line evict the
+second, which the L2 model then saw read twice. The draw then caught 27 of
+30 and 18 of 20.
+
+Five survivors remain. By a reading of the RTL, which is an argument and not
+a proof, three of them cannot change a port
+in any cycle:
+
+* a bit of the read pointer synchronizer's reset value, which makes the free
+  count too high by 15 for the one cycle after the staging buffer leaves
+  reset, while both pointers are zero and the free count is far above the
+  level at which ``req_ready`` falls;
+* the kept-line check kept strict after a squashed lookup, which differs only
+  in a cycle where the next lookup is out of order and fails in both designs;
+* a replay queue entry pushed as issued being marked ready, a state that is
+  read only while the replay pointer rests on the entry, which it never does
+  in the following cycle.
+
+Two change only timing or L2 traffic. A bit of the staging read pointer's
+binary copy held at 0 makes the free count two entries too low while that
+pointer bit is set, so deferred requests stall early; the count could wrap
+only if it were 0 at such a step, and a phase that keeps one slice's buffer
+full behind a one-credit link saw it never fall below 2. That rests on the
+top's grant delay after ``req_ready`` falls and is not a proof. A valid bit
+kept set between a way's allocation and its fill lets a lookup hit the old
+line, whose tag and data the fill rewrites together in one cycle, so the hit
+returns correct data and only saves one L2 read.
