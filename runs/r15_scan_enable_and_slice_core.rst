@@ -91,3 +91,52 @@ routing,slack,electrical,ir,grid`` on the same layouts passed grid and
 slack, and passed every electrical item; the electrical check failed only
 on the pending row for the scan enable, under which nothing failed any
 more, and that row was then removed.
+
+The top's whole run ``signoff run signoff/kyanite_vaf.toml -j 9 --record``
+took 106 minutes and passed 29 checks, DRC, LVS, equivalence, gate
+simulation, crossings, IR drop, power, electrical, slack, mutants and
+levels among them (the level check reads the slice's passing run). It failed
+one fault entry:
+
+.. code-block:: text
+
+   ERROR faults  5 of 6 items passed
+                 error slice_clock_delayed: the command fails without the fault:
+                 make: *** [mk/signoff.mk:78: check-clock-skew] Error 1
+
+======================================  ====================================
+Figure (top's whole run)                Value
+======================================  ====================================
+setup, SS                               +20.3 ps (idx_data[64] to the decoder)
+hold, FF                                +12.3 ps
+static drop                             0.56% VDD, 0.71% VSS (limit 2.0%)
+power                                   441.0 mW, of it 409.7 mW in macros
+DRC                                     0 judged markers
+mutants                                 29 of 30, control 17 of 20
+cells, all levels                       191,608
+======================================  ====================================
+
+5. Own Checks
+=============
+
+``make own-checks`` on these layouts passed every check but one: flat timing
+at setup +19.3 ps and hold +11.5 ps, every scan chain shifting exactly its
+length, no control output unknown after reset, SLVT 15.0% in the slice and
+16.5% at the top, slice utilization 63.40% and channels of 11.34 to 11.99 um.
+The clock skew across the hierarchy missed its target by 0.1 ps:
+
+.. code-block:: text
+
+   clock_skew FAIL: slow clk_mem 60.1 ps over 60 ps (g_slice[2].u_slice/
+   u_cache.u_queue.head_q[2]$_SDFF_PP0_/CLK to
+   g_slice[7].u_slice/u_cache.g_data_ram[0].u_data_ram.u_macro/clk)
+
+Each slice spreads its own sinks over 43.5 ps, from its earliest register
+to its latest macro clock pin, and the top's tree reached the eight slice
+clk_mem pins within 16.6 ps (185.4 ps at slice 2 to 202.0 ps at slice 7,
+flow extraction). Each slice pin has a leaf buffer of its own. Those of
+slices 3, 4, 5 and 7 are BUFx4f, and the north slices hang on longer wires.
+A skew limit of 40 ps for the top's tree builder, tried on the same inputs,
+gave the same layout. The same miss fails the fault entry above, since that
+entry needs the check to pass on the clean layout. Both stand in
+``signoff/pending``.
