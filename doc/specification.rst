@@ -459,7 +459,12 @@ register clock slew, typical        at most 60 ps    sign-off ``clocks`` check
 ==================================  ===============  ==========================
 
 The flat figures count every register and macro clock pin of the top and
-its eight slices, as ``make own-checks`` measures them.
+its eight slices, as ``make own-checks`` measures them. A slice spreads its
+own clk_mem sinks over about 44 ps, from its earliest register to its latest
+macro pin, so the top must reach the eight slice pins within about 16 ps.
+After routing, every slice clk_mem pin reached more than 12 ps after the
+earliest gets a BUFx12f leaf and its nets are routed again. On the layouts
+of run r16 the flat skew is 55.0 ps on clk_mem and 54.0 ps on clk_shd.
 
 6.4 Scan Chains
 ---------------

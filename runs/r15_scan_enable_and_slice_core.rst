@@ -2,9 +2,9 @@
 .. r15_scan_enable_and_slice_core.rst    Scan enable tree, slice core, whole runs
 .. ============================================================================
 
-==============================================
+====================================================
 Run r15: Scan Enable Tree, Slice Core and Whole Runs
-==============================================
+====================================================
 
 1. Slew at the Top's Scan Enable Pins
 =====================================

@@ -6,7 +6,7 @@ kyanite_vaf,bench_miss_bytes_per_clk_mem,14.22
 kyanite_vaf,bench_positions_per_clk_mem,2
 kyanite_vaf,bench_pow2_hit_rate,0.922
 kyanite_vaf,bench_varyings_per_clk_shd,8
-kyanite_vaf,cell_area_um2,16844.8
+kyanite_vaf,cell_area_um2,16845.1
 kyanite_vaf,core_area_um2,138956
 kyanite_vaf,die_area_um2,140670
 kyanite_vaf,excepted_endpoints,36
@@ -14,7 +14,7 @@ kyanite_vaf,exceptions,6
 kyanite_vaf,hold_slack_ns,0.012322
 kyanite_vaf,max_delays_ns,0.714
 kyanite_vaf,period_ns,0.714
-kyanite_vaf,power_mw,440.971
+kyanite_vaf,power_mw,440.986
 kyanite_vaf,setup_slack_ns,0.020304
 kyanite_vaf,synth_cells,58098
 kyanite_vaf,timed_endpoints,82038
