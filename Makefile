@@ -7,6 +7,11 @@ SHELL         := /bin/bash
 BUILD         ?= build
 THREADS       ?= 4
 MUTANT_JOBS   ?= 8
+# Cores of the sign-off command in `make signoff`. The flow's layouts repeat
+# exactly only at one THREADS count, while the command's checks do not depend
+# on its count, so the two are set apart. SIGNOFF_FLAGS may add --record.
+SIGNOFF_JOBS  ?= $(THREADS)
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include tools/equiv.mk
@@ -96,8 +101,8 @@ ci:
 signoff:
 	$(MAKE) final-slice views-slice final-top
 	status=0; \
-	$(SIGNOFF) $(SLICE_CONFIG) -j $(THREADS) || status=1; \
-	$(SIGNOFF) $(TOP_CONFIG) -j $(THREADS) || status=1; \
+	$(SIGNOFF) $(SLICE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) $(TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
