@@ -30,6 +30,7 @@ help:
 	@echo "make bench        testbench runs on the RTL"
 	@echo "make cases        test cases and their expected streams"
 	@echo "make model        protocol models (outside CI)"
+	@echo "make probe-miss-bandwidth  what bounds the streaming run's miss bandwidth"
 	@echo "make synth        synthesis of both levels"
 	@echo "make place        floorplan and placement of both levels"
 	@echo "make final        clock trees, routing, GDS and views of both levels"

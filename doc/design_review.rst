@@ -158,11 +158,23 @@ miss bytes per clk_mem (streaming)         14.22         32              10
 
 The miss bandwidth of finding 10 is not met. With one new block for every
 vertex and a fixed L2 round trip of 32 cycles, the block moves 14.22 bytes
-per cycle. Each slice has four miss registers, and each is held for the round
-trip plus about ten cycles of the block's own miss and fill latency, while
-the replay queue keeps results in order behind a waiting request. The
-32-entry fetch queue is therefore never the limit, and full rate would need
-more miss registers per slice than the plan's four. This stays open.
+per cycle. The occupancy probe of the streaming run (``make
+probe-miss-bandwidth``, on the frozen RTL of commit cd82975 and the testbench
+of commit 998af29) shows what binds it. On the
+RTL as it stands, each slice holds on average 2.94 of its 3 result places in
+the position merger, 2.33 of its 4 miss registers and 15.56 of the fetch
+queue's 32 entries are busy, and every lookup allocates a miss register at its
+first try: the result places bind first, each held about 53 cycles from the
+grant to the merge. In copies of the RTL with 6 and 12 result places per
+slice (what-if variants of the probe, not the design) the figure rises only
+to 15.95 and 16.18 bytes per cycle. Lookups then find all four miss
+registers of their slice busy and retry at their turn in the replay queue
+(132 and 166 retries), while a miss register is held about 46 cycles, the
+round trip plus the block's own miss and fill latency. Four miss registers
+per slice so held allow at most 32 lines in 46 cycles, about 22 bytes per
+cycle, whatever the places. Full rate at a 32-cycle round trip therefore needs
+more result places, more miss registers per slice than the plan's four, and a
+retry that follows a freed miss register. This stays open.
 
 The hit latency of 13 cycles is the worst of 84 measured elements, which
 include line-crossing positions and the last index of a beat, and leaves no

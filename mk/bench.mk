@@ -57,6 +57,12 @@ bench: $(BENCH_PROGRAM)
 cases:
 	python3 tests/cases/make_cases.py
 
+# Occupancy probe of the streaming run (outside CI): what bounds the miss
+# bandwidth, on the RTL as it stands and with more result places per slice.
+probe-miss-bandwidth:
+	python3 probe/miss_bandwidth.py $(BENCH_DIR)/probe_miss_bandwidth 2 $(SIMULATOR_BUILD) \
+	    | tee $(BENCH_DIR)/probe_miss_bandwidth.txt; exit $${PIPESTATUS[0]}
+
 # ----------------------------------------------------------------------------
 # Staging pointer assertions seen to fail
 # ----------------------------------------------------------------------------
@@ -90,4 +96,4 @@ bench-fault-staging:
 	fi; \
 	echo "bench-fault-staging: PASS, the reset_mem run fails on the damaged staging buffer"
 
-.PHONY: bench bench-fault-staging cases FORCE
+.PHONY: bench bench-fault-staging cases probe-miss-bandwidth FORCE

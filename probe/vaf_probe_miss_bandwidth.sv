@@ -1,0 +1,81 @@
+// ============================================================================
+// vaf_probe_miss_bandwidth.sv    Occupancy probe of the streaming run
+// ============================================================================
+
+// Bound into the testbench by probe/miss_bandwidth.py only, never into the
+// bench that the sign-off command runs. Over the streaming run's measuring
+// window it averages, per clk_mem cycle, the position merger's reserved
+// result places, the busy miss registers and the replay queue entries of each
+// slice and the fetch queue's entries, and counts each slice lookup by its
+// outcome.
+module vaf_probe_miss_bandwidth;
+
+    longint cycles   = 0;
+    longint reserved = 0;
+    longint busy     = 0;
+    longint replay   = 0;
+    longint entries  = 0;
+    longint reads    = 0;
+    longint lookups  = 0;
+    longint hits     = 0;
+    longint merges   = 0;
+    longint allocs   = 0;
+    longint waits    = 0;
+    longint retries  = 0;
+
+    logic in_window;
+
+    assign in_window = kyanite_vaf_tb.window_first.exists("stream")
+                    && kyanite_vaf_tb.beats >= kyanite_vaf_tb.window_first["stream"]
+                    && kyanite_vaf_tb.beats < kyanite_vaf_tb.window_last["stream"];
+
+    always @(negedge kyanite_vaf_tb.clk_mem) begin
+        if (in_window) begin
+            cycles++;
+            entries += $countones(kyanite_vaf_tb.dut.u_memory_side.u_fetch_queue.entry_valid);
+            reads   += (kyanite_vaf_tb.dut.axi_arvalid && kyanite_vaf_tb.dut.axi_arready);
+        end
+    end
+
+    for (genvar s = 0; s < 8; s++) begin : g_slice
+        always @(negedge kyanite_vaf_tb.clk_mem) begin
+            if (in_window) begin
+                reserved += kyanite_vaf_tb.dut.u_position_merger.reserved_q[s];
+                busy     += $countones(kyanite_vaf_tb.dut.g_slice[s].u_slice.u_cache.miss_busy);
+                replay   += kyanite_vaf_tb.dut.g_slice[s].u_slice.u_cache.u_queue.used;
+                if (kyanite_vaf_tb.dut.g_slice[s].u_slice.u_cache.update_valid) begin
+                    lookups++;
+                    if (kyanite_vaf_tb.dut.g_slice[s].u_slice.u_cache.resolve_present) begin
+                        hits++;
+                    end else if (kyanite_vaf_tb.dut.g_slice[s].u_slice.u_cache.resolve_merge) begin
+                        merges++;
+                    end else if (kyanite_vaf_tb.dut.g_slice[s].u_slice.u_cache.resolve_alloc) begin
+                        allocs++;
+                    end else if (kyanite_vaf_tb.dut.g_slice[s].u_slice.u_cache.update_state == 2'd3) begin
+                        waits++;
+                    end else begin
+                        retries++;
+                    end
+                end
+            end
+        end
+    end
+
+    final begin
+        if (cycles == 0) begin
+            $display("PROBE FAIL: the streaming window was never open");
+        end else begin
+            $display("PROBE cycles %0d", cycles);
+            $display("PROBE reads_per_cycle %.3f", real'(reads) / real'(cycles));
+            $display("PROBE reserved_places_per_slice %.2f", real'(reserved) / real'(cycles) / 8.0);
+            $display("PROBE busy_miss_registers_per_slice %.2f", real'(busy) / real'(cycles) / 8.0);
+            $display("PROBE replay_entries_per_slice %.2f", real'(replay) / real'(cycles) / 8.0);
+            $display("PROBE fetch_queue_entries %.2f", real'(entries) / real'(cycles));
+            $display("PROBE lookups %0d hit %0d merge %0d allocate %0d wait_free %0d retry %0d",
+                     lookups, hits, merges, allocs, waits, retries);
+        end
+    end
+
+endmodule
+
+bind kyanite_vaf_tb vaf_probe_miss_bandwidth u_probe_miss_bandwidth ();
