@@ -7,6 +7,7 @@ SHELL         := /bin/bash
 BUILD         ?= build
 THREADS       ?= 4
 MUTANT_JOBS   ?= 8
+CI_LAYOUT_JOBS ?= 2
 # Cores of the sign-off command in `make signoff`. The flow's layouts repeat
 # exactly only at one THREADS count, while the command's checks do not depend
 # on its count, so the two are set apart. SIGNOFF_FLAGS may add --record.
@@ -58,14 +59,22 @@ ci-mutants:
 ci-coverage:
 	$(SIGNOFF) $(TOP_CONFIG) -j $(THREADS) --only coverage --out $(CI_DIR)/coverage_top
 
-ci-early: flow-ci
+ci-early: ci-early-slice ci-early-top
+
+ci-early-slice: flow-ci
 	$(SIGNOFF) $(SLICE_CONFIG) -j $(THREADS) --early $(SLICE_DIR)/place.def --out $(CI_DIR)/early_slice
+
+ci-early-top: flow-ci
 	$(SIGNOFF) $(TOP_CONFIG) -j $(THREADS) --early $(TOP_DIR)/place.def --out $(CI_DIR)/early_top
 
 # Router markers, opens and shorts, and slack at every corner and mode of the
 # routed levels, each failing unless signoff/pending lists it
-ci-routed: flow-ci
+ci-routed: ci-routed-slice ci-routed-top
+
+ci-routed-slice: flow-ci
 	$(SIGNOFF) $(SLICE_CONFIG) -j $(THREADS) --only routing,slack --out $(CI_DIR)/routed_slice
+
+ci-routed-top: flow-ci
 	$(SIGNOFF) $(TOP_CONFIG) -j $(THREADS) --only routing,slack --out $(CI_DIR)/routed_top
 
 # Two chains side by side: the testbench's checks, and the layouts with what
@@ -79,18 +88,18 @@ ci-verification:
 	$(MAKE) ci-mutants
 	$(MAKE) ci-coverage
 
+# Once the layouts stand, their judges run CI_LAYOUT_JOBS at a time, the
+# longest (the top's routed run) first.
 ci-layout:
 	$(MAKE) flow-ci
-	$(MAKE) ci-early
-	$(MAKE) ci-routed
-	$(MAKE) equiv
-	$(MAKE) check-withdrawn-macro
-	$(MAKE) check-floorplan
+	$(MAKE) -j $(CI_LAYOUT_JOBS) --output-sync=target ci-routed-top ci-early-top ci-routed-slice ci-early-slice \
+	    equiv check-withdrawn-macro check-floorplan
 
 ci:
 	$(MAKE) -j 2 --output-sync=target ci-verification ci-layout
 
 .PHONY: help ci ci-verification ci-layout ci-reference ci-function ci-mutants ci-coverage ci-early ci-routed
+.PHONY: ci-early-slice ci-early-top ci-routed-slice ci-routed-top
 
 # ----------------------------------------------------------------------------
 # Sign-off
