@@ -30,3 +30,5 @@ r14,2026-12-24 11:30,kyanite_vaf,route,ca30d76 (four threads as CI),58360,15.3,0
 r15,2026-12-24 16:56,kyanite_vaf_slice,route,3966683 (four threads as CI),16726,11.1,0.0,79.4,0.0,9.6,0,0,6125,63,,r15_scan_enable_and_slice_core.rst
 r15,2026-12-24 17:06,kyanite_vaf,route,3966683 (four threads as CI),58106,18.1,0.0,177.7,0.0,12.8,0,0,97742,70,,r15_scan_enable_and_slice_core.rst
 r16,2026-12-24 19:56,kyanite_vaf,route,3c4fde4 (four threads as CI),58106,17.9,0.0,177.7,0.0,12.8,0,0,97742,70,,r16_slice_clock_leaves.rst
+r17,2026-12-25 00:37,kyanite_vaf_slice,route,2c8cf99 (clean checkout; make signoff; four threads),16726,11.1,0.0,79.4,0.0,9.6,0,0,6125,63,,r17_clean_checkout_signoff.rst
+r17,2026-12-25 00:37,kyanite_vaf,route,2c8cf99 (clean checkout; make signoff; four threads),58106,17.9,0.0,177.7,0.0,12.8,0,0,97742,70,,r17_clean_checkout_signoff.rst
