@@ -185,18 +185,34 @@ floorplan; it meets timing at placement in the slice.
 5. Mutants
 ==========
 
-The sign-off command's mutant check on the RTL and testbench of commit
-1bf688c caught 29 of the 30 mutants drawn over all modules (bar 85%) and 11 of
-the 20 drawn in control logic (bar 70%), so the control draw is open. Its
-survivors show where the testbench sees too little. Three change only the
-squash and replay of the slice cache's lookup pipeline and two the miss
-registers' copy of the other way's tag and their allocation compare; the
-testbench sees no wrong data from them, although the slice pipeline model
-shows that losing the tag snoop can put an old tag back on a valid way, so a
-directed test of that case is still missing. One survivor stops the arbiter
-alternating for one slice, one shortens a slice's view of the clk_shd reset
-by a cycle, and one sits on a register whose every use is gated by the
-register loaded before it.
+The sign-off command's mutant check of the top, on the RTL and testbench of
+commit 2c8cf99 (the whole run of run r17), caught 29 of the 30 mutants drawn
+over all modules (bar 85%) and 17 of the 20 drawn in control logic (bar 70%),
+with one more proved equivalent by the command. Its four survivors:
+
+* Survivor 14 inverts bit 1 of the decoder's quiet-cycle increment. From 0
+  the counter then steps 0, 3, 6, 5, 4 instead of 0, 1, 2, 3, 4. It is reset
+  to 0 by the same condition in both designs and read only in comparisons
+  with 4, which both reach after the same four steps and neither earlier, so
+  the mutant is equivalent by this enumeration.
+* Survivor 92 keeps slice 7's last-pass register from seeing binning grants,
+  so after its first deferred grant slice 7 gives every tie to the binning
+  pass. Only the order of grants changes; the testbench sees no wrong data
+  and no rate below its bounds. No port-level test of the alternation is
+  written, and this weakness stays listed.
+* Survivor 106 loads slice 0's second lookup stage registers in every cycle
+  instead of only behind a valid lookup. By a reading of the RTL, which is an
+  argument and not a proof, every reader of those registers is qualified by
+  a valid or touch bit that is set only in the cycle after a valid lookup.
+* Survivor 109 lets slice 6 write its replacement bit from any lookup in the
+  second stage, not only from a hit. The misses run's phase
+  ``replace_after_retry`` (added after run r17) now shows it: a lookup that
+  finds every miss register busy must not move the replacement bit, so the
+  line that it later allocates replaces the line used longest ago, and the
+  line used last is read from the L2 once. With that change made by hand in
+  every slice of a copy of the RTL, the misses run fails with a block read
+  twice; on the RTL it passes. The command's draw has not been run again on
+  this testbench.
 
 The slice's own draw mutates every slice copy at once, and each of its
 mutants changes one bit of the flattened netlist (one set, way or entry). On

@@ -434,6 +434,7 @@ def misses():
     with case.own_random(15):
         pending_invalid_way(case)
         refill_after_invalidate(case)
+        replace_after_retry(case)
     case.phase("end")
     case.write()
 
@@ -848,6 +849,61 @@ def refill_after_invalidate(case):
         case.config(BINNING, 0, region, 16, 0, FP32, 3)
         case.beats(BINNING, vertices)
 
+
+def replace_after_retry(case):
+    """Two lines of one set loaded in turn, the second used last, so the first is the way to replace. Hits of four
+    lines of other sets follow, long enough for the second line's fill and replay to end. Then, in each slice,
+    four slow misses of other sets take every miss register, and a third line of the set misses behind them and
+    finds no free register. That lookup must leave the replacement state as it was, so the third line takes the
+    first line's way once a register is free, and the second line still hits afterwards and is read once. The
+    deferred pass carries the misses, so that the binning merger does not hold the third line back. The lines of
+    the set fall in set 9 of each slice."""
+    base = 0x0094_0000_0000
+    first = (base, 16, 0, 16)
+    second = (base + 0x4_0000, 16, 0, 16)
+    third = (base + 0x8_0000, 16, 0, 16)
+    slow = [(base + 0xC_0000, 16, 0x20 * number, 16) for number in range(1, 5)]
+    filler = [(base + 0x10_0000, 16, 0x20 * number, 16) for number in range(1, 5)]
+    vertices = [128 * (lane ^ 9) + lane for lane in range(8)]
+    assert all(cache_set((base + 16 * vertex) >> 4) == 9 for vertex in vertices)
+    assert all(cache_set((address + 16 * vertex + offset) >> 4) != 9
+               for (address, stride, offset, size) in slow + filler for vertex in vertices)
+    case.touch_vertices([first, second, third] + slow + filler, vertices)
+    for vertex in vertices:
+        case.note(f"reads {(second[0] + 16 * vertex) >> 5:09x} 1")
+        for region in (first, second, third):
+            case.note(f"delay {(region[0] + 16 * vertex) >> 5:09x} 10")
+        for region in filler:
+            case.note(f"delay {(region[0] + 16 * vertex + region[2]) >> 5:09x} 10")
+        for region in slow:
+            case.note(f"delay {(region[0] + 16 * vertex + region[2]) >> 5:09x} 200")
+
+    case.phase("retry_warm")
+    case.invalidate()
+    for attribute, (address, stride, offset, size) in enumerate(filler):
+        case.config(BINNING, attribute, address, stride, offset, FP32, 3)
+    case.beats(BINNING, vertices)
+    for attribute in range(1, 4):
+        case.disable(BINNING, attribute)
+    for region in (first, second):
+        case.config(BINNING, 0, region[0], 16, 0, FP32, 3)
+        case.beats(BINNING, vertices)
+    for attribute, (address, stride, offset, size) in enumerate(filler):
+        case.config(BINNING, attribute, address, stride, offset, FP32, 3)
+    for _ in range(6):
+        case.beats(BINNING, vertices)
+    for attribute, (address, stride, offset, size) in enumerate(slow + [third]):
+        case.config(DEFERRED, attribute, address, stride, offset, FP32, 3)
+    for attribute in range(5, 16):
+        case.disable(DEFERRED, attribute)
+    case.tile()
+    case.phase("retry_full")
+    case.beats(DEFERRED, vertices)
+    case.config(BINNING, 0, second[0], 16, 0, FP32, 3)
+    for attribute in range(1, 4):
+        case.disable(BINNING, attribute)
+    case.phase("retry_check")
+    case.beats(BINNING, vertices)
 
 FORWARD_DELAYS = range(27, 39)
 
