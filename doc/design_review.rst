@@ -204,15 +204,17 @@ with one more proved equivalent by the command. Its four survivors:
   instead of only behind a valid lookup. By a reading of the RTL, which is an
   argument and not a proof, every reader of those registers is qualified by
   a valid or touch bit that is set only in the cycle after a valid lookup.
-* Survivor 109 lets slice 6 write its replacement bit from any lookup in the
-  second stage, not only from a hit. The misses run's phase
-  ``replace_after_retry`` (added after run r17) now shows it: a lookup that
-  finds every miss register busy must not move the replacement bit, so the
-  line that it later allocates replaces the line used longest ago, and the
-  line used last is read from the L2 once. With that change made by hand in
-  every slice of a copy of the RTL, the misses run fails with a block read
-  twice; on the RTL it passes. The command's draw has not been run again on
-  this testbench.
+* Survivor 109 lets slice 6 write one set's replacement bit from any lookup
+  of that set in the second stage, not only from a hit. The misses run's
+  phase ``replace_after_retry`` (added after run r17) now checks that case in
+  124 of the 128 sets of every slice: a lookup that finds every miss register
+  busy must not move the replacement bit, so the line that it later allocates
+  replaces the line used longest ago, and the line used last is read from the
+  L2 once. The four sets that carry the phase's slow lines (124 to 127) are
+  not checked. With that change made by hand in copies of the RTL, in every
+  set and in set 0, 77 or 123 alone, the misses run fails with blocks read
+  twice; on the RTL it passes. The phase lengthened the misses run to 44,100
+  clk_mem cycles, so its watchdog stands at 80,000.
 
 The slice's own draw mutates every slice copy at once, and each of its
 mutants changes one bit of the flattened netlist (one set, way or entry). On

@@ -1124,6 +1124,7 @@ module kyanite_vaf_tb;
                 credit_limit[1] = 2;
             end
             "misses": begin
+                cycle_limit = 80000;
                 delay_min = 4;
                 delay_max = 48;
                 arready_percent = 70;

@@ -850,58 +850,69 @@ def refill_after_invalidate(case):
         case.beats(BINNING, vertices)
 
 
+RETRY_SLOW_SETS = range(124, 128)
+RETRY_ROUND = 8
+RETRY_STRIDE = 32
+
+
+def retry_vertex(base, lane, set_number):
+    """The first vertex of a slice lane whose line, at a stride of one L2 block, falls in the set."""
+    vertex = lane
+    while cache_set((base + RETRY_STRIDE * vertex) >> 4) != set_number:
+        vertex += 8
+    return vertex
+
+
 def replace_after_retry(case):
-    """Two lines of one set loaded in turn, the second used last, so the first is the way to replace. Hits of four
-    lines of other sets follow, long enough for the second line's fill and replay to end. Then, in each slice,
-    four slow misses of other sets take every miss register, and a third line of the set misses behind them and
-    finds no free register. That lookup must leave the replacement state as it was, so the third line takes the
-    first line's way once a register is free, and the second line still hits afterwards and is read once. The
-    deferred pass carries the misses, so that the binning merger does not hold the third line back. The lines of
-    the set fall in set 9 of each slice."""
+    """In every set of each slice but the four that carry slow lines, two lines loaded in turn, the second used
+    last, so the first is the way to replace. Then, round by round, four slow misses in the other four sets take
+    every miss register of each slice, and third lines of eight sets miss behind them and find no free register.
+    Such a lookup must leave the replacement state as it was, so each third line takes its first line's way once
+    a register is free, and the second lines still hit afterwards and are each read once. Each vertex has L2
+    blocks of its own, so no two slices share a read. The deferred pass carries the misses, so that the binning
+    merger does not hold the third lines back."""
     base = 0x0094_0000_0000
-    first = (base, 16, 0, 16)
-    second = (base + 0x4_0000, 16, 0, 16)
-    third = (base + 0x8_0000, 16, 0, 16)
-    slow = [(base + 0xC_0000, 16, 0x20 * number, 16) for number in range(1, 5)]
-    filler = [(base + 0x10_0000, 16, 0x20 * number, 16) for number in range(1, 5)]
-    vertices = [128 * (lane ^ 9) + lane for lane in range(8)]
-    assert all(cache_set((base + 16 * vertex) >> 4) == 9 for vertex in vertices)
-    assert all(cache_set((address + 16 * vertex + offset) >> 4) != 9
-               for (address, stride, offset, size) in slow + filler for vertex in vertices)
-    case.touch_vertices([first, second, third] + slow + filler, vertices)
+    first = base
+    second = base + 0x4_0000
+    third = base + 0x8_0000
+    sets = [number for number in range(128) if number not in RETRY_SLOW_SETS]
+    rounds = [sets[start:start + RETRY_ROUND] for start in range(0, len(sets), RETRY_ROUND)]
+    slow = [base + 0xC_0000 + 0x4_0000 * number for number in range(len(rounds))]
+    tested = {(number, lane): retry_vertex(base, lane, number) for number in sets for lane in range(8)}
+    slow_vertices = [retry_vertex(base, lane, number) for number in RETRY_SLOW_SETS for lane in range(8)]
+    for region in (first, second, third):
+        assert all(cache_set((region + RETRY_STRIDE * vertex) >> 4) == number
+                   for (number, lane), vertex in tested.items())
+    assert all(cache_set((region + RETRY_STRIDE * vertex) >> 4) in RETRY_SLOW_SETS
+               for region in slow for vertex in slow_vertices)
+    vertices = list(tested.values())
+    case.touch_vertices([(region, RETRY_STRIDE, 0, 16) for region in (first, second, third)], vertices)
+    case.touch_vertices([(region, RETRY_STRIDE, 0, 16) for region in slow], slow_vertices)
     for vertex in vertices:
-        case.note(f"reads {(second[0] + 16 * vertex) >> 5:09x} 1")
+        case.note(f"reads {(second + RETRY_STRIDE * vertex) >> 5:09x} 1")
         for region in (first, second, third):
-            case.note(f"delay {(region[0] + 16 * vertex) >> 5:09x} 10")
-        for region in filler:
-            case.note(f"delay {(region[0] + 16 * vertex + region[2]) >> 5:09x} 10")
+            case.note(f"delay {(region + RETRY_STRIDE * vertex) >> 5:09x} 10")
+    for vertex in slow_vertices:
         for region in slow:
-            case.note(f"delay {(region[0] + 16 * vertex + region[2]) >> 5:09x} 200")
+            case.note(f"delay {(region + RETRY_STRIDE * vertex) >> 5:09x} 200")
 
     case.phase("retry_warm")
     case.invalidate()
-    for attribute, (address, stride, offset, size) in enumerate(filler):
-        case.config(BINNING, attribute, address, stride, offset, FP32, 3)
-    case.beats(BINNING, vertices)
     for attribute in range(1, 4):
         case.disable(BINNING, attribute)
     for region in (first, second):
-        case.config(BINNING, 0, region[0], 16, 0, FP32, 3)
+        case.config(BINNING, 0, region, RETRY_STRIDE, 0, FP32, 3)
         case.beats(BINNING, vertices)
-    for attribute, (address, stride, offset, size) in enumerate(filler):
-        case.config(BINNING, attribute, address, stride, offset, FP32, 3)
-    for _ in range(6):
-        case.beats(BINNING, vertices)
-    for attribute, (address, stride, offset, size) in enumerate(slow + [third]):
-        case.config(DEFERRED, attribute, address, stride, offset, FP32, 3)
-    for attribute in range(5, 16):
+    for attribute in range(1, 16):
         case.disable(DEFERRED, attribute)
     case.tile()
     case.phase("retry_full")
-    case.beats(DEFERRED, vertices)
-    case.config(BINNING, 0, second[0], 16, 0, FP32, 3)
-    for attribute in range(1, 4):
-        case.disable(BINNING, attribute)
+    for number, round_sets in enumerate(rounds):
+        case.config(DEFERRED, 0, slow[number], RETRY_STRIDE, 0, FP32, 3)
+        case.beats(DEFERRED, slow_vertices)
+        case.config(DEFERRED, 0, third, RETRY_STRIDE, 0, FP32, 3)
+        case.beats(DEFERRED, [tested[(set_number, lane)] for set_number in round_sets for lane in range(8)])
+    case.config(BINNING, 0, second, RETRY_STRIDE, 0, FP32, 3)
     case.phase("retry_check")
     case.beats(BINNING, vertices)
 
