@@ -214,7 +214,9 @@ with one more proved equivalent by the command. Its four survivors:
   not checked. With that change made by hand in copies of the RTL, in every
   set and in set 0, 77 or 123 alone, the misses run fails with blocks read
   twice; on the RTL it passes. The phase lengthened the misses run to 44,100
-  clk_mem cycles, so its watchdog stands at 80,000.
+  clk_mem cycles, so its watchdog stands at 80,000. The command's draw in CI
+  on commit 3f23f35 caught survivor 109, and with it 29 of 30 mutants over
+  all modules and 18 of 20 in control logic.
 
 The slice's own draw mutates every slice copy at once, and each of its
 mutants changes one bit of the flattened netlist (one set, way or entry). On

@@ -2,9 +2,9 @@
 .. r17_clean_checkout_signoff.rst    make signoff from a clean checkout
 .. ============================================================================
 
-==========================================
+===========================================
 Run r17: make signoff From a Clean Checkout
-==========================================
+===========================================
 
 1. What Was Run
 ===============
