@@ -106,6 +106,14 @@ driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10
 
 # -----------------------------------------------------------------------------
+# Outline: four slice columns with 12 um channels, 2:1
+# -----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 141500
+
+# -----------------------------------------------------------------------------
 # Throughput and hit latency, from the testbench
 # -----------------------------------------------------------------------------
 

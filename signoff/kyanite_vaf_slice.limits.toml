@@ -47,3 +47,11 @@ name           = "clk_shd"
 modes          = ["shift"]
 period_ns      = 5.0
 uncertainty_ns = [0.008, 0.025]
+
+# -----------------------------------------------------------------------------
+# Outline at the specification's 63% utilization
+# -----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 10200
