@@ -94,12 +94,18 @@ set_input_delay  {*}$mem_clock -min 0    [get_ports rst_mem_n]
 set_input_delay  {*}$shd_clock -max 2000 [get_ports rst_shd_n]
 set_input_delay  {*}$shd_clock -min 0    [get_ports rst_shd_n]
 
-# Scan ports: chains 0 to 5 hold clk_mem registers, chains 6 and 7 the clk_shd
-# ones, and the enable reaches both clocks.
-set scan_mem_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set scan_mem_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set scan_shd_inputs  [get_ports {scan_in[6] scan_in[7]}]
-set scan_shd_outputs [get_ports {scan_out[6] scan_out[7]}]
+# Scan ports: chains 0 to 29 hold clk_mem registers, chains 30 and 31 the
+# clk_shd ones, and the enable reaches both clocks.
+set scan_mem_inputs  [get_ports {
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]
+    scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]
+    scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29]}]
+set scan_mem_outputs [get_ports {
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
+    scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]
+    scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29]}]
+set scan_shd_inputs  [get_ports {scan_in[30] scan_in[31]}]
+set scan_shd_outputs [get_ports {scan_out[30] scan_out[31]}]
 set_input_delay  {*}$mem_clock -max 2000 $scan_mem_inputs
 set_input_delay  {*}$mem_clock -min 0    $scan_mem_inputs
 set_output_delay {*}$mem_clock -max 2000 $scan_mem_outputs

@@ -4,9 +4,10 @@
 
 # Run after global placement. Each chain holds one clock domain: the slice
 # has three clk_mem chains and one clk_shd chain (scan_in/scan_out bits 0-2
-# and 3), the top six and two (bits 0-5 and 6-7). Flops are ordered in a
-# snake over the rows, so neighbours in a chain are neighbours on the die.
-# SDFH has only QN, so every chain inverts.
+# and 3), the top thirty and two (bits 0-29 and 30-31). Flops are ordered in
+# a snake over the rows, so neighbours in a chain are neighbours on the die.
+# SDFH has only QN, so every chain inverts. The chain lengths, counted through
+# the slices at the top, go to RESULTS/scan_chains.csv.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -81,14 +82,26 @@ proc snake_key {inst row_height} {
     return [list $row $x]
 }
 
-# Domain, first and last chain bit. At the top, the slices' own chains are
-# appended to the top's: chains 0-5 take four clk_mem slice chains each,
-# chain 6 the clk_shd chains of the west slices and chain 7 of the east ones.
+# Domain, first and last chain bit. At the top, each of the 24 clk_mem slice
+# chains sits inside one of the chains 0-23, and the top's own flops fill
+# every chain to the same length. Chain 30 takes the clk_shd chains of the
+# west slices and chain 31 those of the east ones.
 array set segments {}
+array set segment_lengths {}
 if {$level eq "kyanite_vaf_slice"} {
     set plan {{clk_mem 0 2} {clk_shd 3 3}}
 } else {
-    set plan {{clk_mem 0 5} {clk_shd 6 7}}
+    set plan {{clk_mem 0 29} {clk_shd 30 31}}
+
+    # Lengths of the slice's own chains, from the slice's placement
+    set source [open $::env(BLOCK_SCAN)]
+    gets $source
+    while {[gets $source line] >= 0} {
+        lassign [split $line ,] slice_bit slice_root slice_length
+        set slice_chain_length($slice_bit) $slice_length
+    }
+    close $source
+
     set slice_insts {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq "kyanite_vaf_slice"
@@ -99,17 +112,26 @@ if {$level eq "kyanite_vaf_slice"} {
     set position 0
     for {set index 0} {$index < 8} {incr index} {
         for {set chain 0} {$chain < 3} {incr chain} {
-            lappend segments([expr {$position / 4}]) [list [dict get $slice_insts $index] $chain]
+            lappend segments($position) [list [dict get $slice_insts $index] $chain]
             incr position
         }
     }
     foreach index {0 4 1 5} {
-        lappend segments(6) [list [dict get $slice_insts $index] 3]
+        lappend segments(30) [list [dict get $slice_insts $index] 3]
     }
     foreach index {2 6 3 7} {
-        lappend segments(7) [list [dict get $slice_insts $index] 3]
+        lappend segments(31) [list [dict get $slice_insts $index] 3]
+    }
+    foreach bit [array names segments] {
+        set segment_lengths($bit) 0
+        foreach segment $segments($bit) {
+            incr segment_lengths($bit) $slice_chain_length([lindex $segment 1])
+        }
     }
 }
+
+set table [open $results/scan_chains.csv w]
+puts $table "chain,clock,flops"
 
 foreach entry $plan {
     lassign $entry root first last
@@ -126,17 +148,31 @@ foreach entry $plan {
         lappend ordered [lindex $item 2]
     }
 
+    # Each chain's own flops make up its share of the domain, less the
+    # slice chains that it passes.
     set chains [expr {$last - $first + 1}]
-    set count [llength $ordered]
+    set total [llength $ordered]
+    for {set bit $first} {$bit <= $last} {incr bit} {
+        if {![info exists segments($bit)]} {
+            set segments($bit) {}
+            set segment_lengths($bit) 0
+        }
+        incr total $segment_lengths($bit)
+    }
+    set from 0
     for {set chain 0} {$chain < $chains} {incr chain} {
         set bit [expr {$first + $chain}]
-        set from [expr {$chain * $count / $chains}]
-        set to [expr {($chain + 1) * $count / $chains - 1}]
-        set members [lrange $ordered $from $to]
+        set share [expr {($chain + 1) * $total / $chains - $chain * $total / $chains}]
+        set own [expr {$share - $segment_lengths($bit)}]
+        if {$own < 2} {
+            error "scan: chain $bit on $root gets $own flops of its own"
+        }
+        set members [lrange $ordered $from [expr {$from + $own - 1}]]
+        incr from $own
 
         # Slice chains go into the middle of a top chain, so that both ends
         # of it lie among the top's flops in the band, near the scan pins.
-        if {[info exists segments($bit)]} {
+        if {[llength $segments($bit)] > 0} {
             set half [expr {[llength $members] / 2}]
             set members [concat [lrange $members 0 [expr {$half - 1}]] $segments($bit) \
                 [lrange $members $half end]]
@@ -191,6 +227,12 @@ foreach entry $plan {
         $port disconnect
         release_net $old
         $port connect $net
-        puts "scan: chain $bit on $root, [llength $members] members"
+        set length [expr {[llength $members] - [llength $segments($bit)] + $segment_lengths($bit)}]
+        puts $table "$bit,$root,$length"
+        puts "scan: chain $bit on $root, [llength $members] members, $length flops"
+    }
+    if {$from != [llength $ordered]} {
+        error "scan: [expr {[llength $ordered] - $from}] flops on $root are left off the chains"
     }
 }
+close $table

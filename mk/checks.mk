@@ -32,12 +32,14 @@ check-withdrawn-macro:
 check-floorplan: check-floorplan-slice check-floorplan-top
 
 check-floorplan-slice:
-	LEVEL=kyanite_vaf_slice DEF=$(CHECK_SLICE)/place.def KIT=$(CHECK_KIT) \
+	LEVEL=kyanite_vaf_slice DEF=$(CHECK_SLICE)/place.def KIT=$(CHECK_KIT) CHAINS=$(CHECK_SLICE)/check_chains.csv \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(CHECK_SLICE)/check_floorplan.log 2>&1; \
 	    status=$$?; grep '^check_floorplan' $(CHECK_SLICE)/check_floorplan.log; exit $$status
 
-check-floorplan-top:
-	LEVEL=kyanite_vaf DEF=$(CHECK_TOP)/place.def KIT=$(CHECK_KIT) \
+# The top's chains pass through the slice's, whose lengths the slice's check
+# writes.
+check-floorplan-top: check-floorplan-slice
+	LEVEL=kyanite_vaf DEF=$(CHECK_TOP)/place.def KIT=$(CHECK_KIT) CHAINS=$(CHECK_SLICE)/check_chains.csv \
 	    BLOCK_LEF=$(CHECK_SLICE)/views/kyanite_vaf_slice.lef \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(CHECK_TOP)/check_floorplan.log 2>&1; \
 	    status=$$?; grep '^check_floorplan' $(CHECK_TOP)/check_floorplan.log; exit $$status

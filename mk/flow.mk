@@ -30,8 +30,9 @@ SLICE_LIBS    = $(foreach corner,slow typical fast,$(SLICE_DIR)/views/$(SLICE)_$
 
 STAGE_ENV    = KIT=$(abspath $(KIT)) THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS)
 SLICE_ENV    = $(STAGE_ENV) LEVEL=$(SLICE) RESULTS=$(abspath $(SLICE_DIR)) SDC=$(abspath $(SLICE_SDC))
+SLICE_SCAN   = $(SLICE_DIR)/scan_chains.csv
 TOP_ENV      = $(STAGE_ENV) LEVEL=$(TOP) RESULTS=$(abspath $(TOP_DIR)) SDC=$(abspath $(TOP_SDC)) \
-               BLOCK_LEF=$(abspath $(SLICE_LEF)) BLOCK_LIB=$(abspath $(SLICE_LIB))
+               BLOCK_LEF=$(abspath $(SLICE_LEF)) BLOCK_LIB=$(abspath $(SLICE_LIB)) BLOCK_SCAN=$(abspath $(SLICE_SCAN))
 IMAGE_ENV    = QT_QPA_PLATFORM=offscreen KIT=$(abspath $(KIT))
 # The clock tree and routing stages repair setup at the slow corner and hold
 # at the fast one in one session.
@@ -117,7 +118,7 @@ $(SLICE_DIR)/place.sum: $(SLICE_DIR)/floorplan.odb flow/place.tcl flow/scan_stit
                         $(FLOW_COMMON)
 	$(stamp)
 
-$(SLICE_DIR)/place.odb $(SLICE_DIR)/place.def &: $(SLICE_DIR)/place.sum
+$(SLICE_DIR)/place.odb $(SLICE_DIR)/place.def $(SLICE_SCAN) &: $(SLICE_DIR)/place.sum
 	$(SLICE_ENV) $(PLACE_ROUTE) flow/place.tcl > $(SLICE_DIR)/place.log 2>&1 \
 	    || (tail -20 $(SLICE_DIR)/place.log; exit 1)
 	cat $(SLICE_DIR)/reports/place_clocks.csv
@@ -199,8 +200,8 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sum
 	$(TOP_ENV) NETLIST=$(abspath $(TOP_NETLIST)) $(PLACE_ROUTE) flow/floorplan_top.tcl \
 	    > $(TOP_DIR)/floorplan.log 2>&1 || (tail -20 $(TOP_DIR)/floorplan.log; exit 1)
 
-$(TOP_DIR)/place.sum: $(TOP_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(call stage_hooks,place) \
-                      $(FLOW_COMMON)
+$(TOP_DIR)/place.sum: $(TOP_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(SLICE_SCAN) \
+                      $(call stage_hooks,place) $(FLOW_COMMON)
 	$(stamp)
 
 $(TOP_DIR)/place.odb $(TOP_DIR)/place.def &: $(TOP_DIR)/place.sum

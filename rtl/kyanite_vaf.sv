@@ -61,9 +61,9 @@ module kyanite_vaf (
     // Scan
     input  logic         scan_en,
     // verilator lint_off UNUSEDSIGNAL
-    input  logic [7:0]   scan_in,
+    input  logic [31:0]  scan_in,
     // verilator lint_on UNUSEDSIGNAL
-    output logic [7:0]   scan_out
+    output logic [31:0]  scan_out
 );
 
     // ------------------------------------------------------------------------
@@ -446,6 +446,6 @@ module kyanite_vaf (
     // ------------------------------------------------------------------------
 
     // Chains are stitched after placement
-    assign scan_out = 8'h00;
+    assign scan_out = 32'd0;
 
 endmodule

@@ -4,11 +4,12 @@
 
 # Run by openroad from the project root, with LEVEL (kyanite_vaf_slice or
 # kyanite_vaf), DEF (a placed DEF), KIT (the kit file that the flow writes)
-# and, for the top, BLOCK_LEF (the slice's abstract) in the environment.
-# Prints one line for each target and exits 1 if any is missed or cannot be
-# judged.
+# and CHAINS in the environment, and for the top BLOCK_LEF (the slice's
+# abstract). The slice's check writes the traced chain lengths to CHAINS,
+# and the top's check reads them from there. Prints one line for each target
+# and exits 1 if any is missed or cannot be judged.
 
-foreach name {LEVEL DEF KIT} {
+foreach name {LEVEL DEF KIT CHAINS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "check_floorplan: FAIL, $name is not set"
         exit 1
@@ -51,10 +52,13 @@ set signal_top_layer(kyanite_vaf)       M7
 set supply_top_layer(kyanite_vaf_slice) M6
 set supply_top_layer(kyanite_vaf)       M9
 
-# Scan chains: clock of each scan_in bit. A top chain passes through slice
-# chains of its own clock.
+# Scan chains: clock of each scan_in bit, longest chain, and the spread of
+# the lengths of one clock's chains. A top chain passes through slice chains
+# of its own clock.
 set chain_clocks(kyanite_vaf_slice) {clk_mem clk_mem clk_mem clk_shd}
-set chain_clocks(kyanite_vaf)       {clk_mem clk_mem clk_mem clk_mem clk_mem clk_mem clk_shd clk_shd}
+set chain_clocks(kyanite_vaf)       [concat [lrepeat 30 clk_mem] [lrepeat 2 clk_shd]]
+set chain_length_limit  2000
+set chain_spread_limit  0.10
 
 # Pin groups of the top from west to east
 set top_pin_order {vry0_ vry4_ vry1_ vry5_ idx_ pos_ axi_ar axi_r vry2_ vry6_ vry3_ vry7_}
@@ -612,10 +616,22 @@ foreach inst $cells {
 judge [expr {[llength $plain_flops] == 0 && [dict size $scan_flops] > 0}] scan_flops \
     "[dict size $scan_flops] scan flops, [llength $plain_flops] plain flops or latches [lrange $plain_flops 0 2]"
 
+# Lengths of the slice's chains, as its own check traced them
+if {$level eq "kyanite_vaf"} {
+    set source [open $::env(CHAINS)]
+    gets $source
+    while {[gets $source line] >= 0} {
+        lassign [split $line ,] slice_bit slice_clock slice_length
+        set slice_chain_length($slice_bit) $slice_length
+    }
+    close $source
+}
+
 set chain_faults {}
 set on_chains 0
 set lengths {}
 set slice_chains {}
+set clock_lengths {}
 foreach clock $chain_clocks($level) bit [lsearch -all $chain_clocks($level) *] {
     set port "scan_in\[$bit\]"
     set bterm [$block findBTerm $port]
@@ -625,8 +641,10 @@ foreach clock $chain_clocks($level) bit [lsearch -all $chain_clocks($level) *] {
     }
     set net [$bterm getNet]
     set length 0
+    set through 0
     set domains {}
     set end ""
+    set last ""
     while {1} {
         set sinks [chain_sinks $net]
         set steps [concat [lsearch -all -inline -index 0 $sinks flop] [lsearch -all -inline -index 0 $sinks block]]
@@ -651,6 +669,8 @@ foreach clock $chain_clocks($level) bit [lsearch -all $chain_clocks($level) *] {
             }
             dict set slice_chains $key $bit
             dict set domains [lindex $chain_clocks(kyanite_vaf_slice) $slice_bit] 1
+            incr through $slice_chain_length($slice_bit)
+            set last "[$inst getName] scan_out\[$slice_bit\]"
             set net [[$inst findITerm "scan_out\[$slice_bit\]"] getNet]
             continue
         }
@@ -660,6 +680,7 @@ foreach clock $chain_clocks($level) bit [lsearch -all $chain_clocks($level) *] {
         }
         dict set scan_flops $inst 1
         incr length
+        set last [$inst getName]
         dict set domains [clock_root [$inst findITerm CLK]] 1
         set output [$inst findITerm QN]
         if {$output eq "NULL"} {
@@ -668,9 +689,13 @@ foreach clock $chain_clocks($level) bit [lsearch -all $chain_clocks($level) *] {
         set net [$output getNet]
     }
     incr on_chains $length
-    lappend lengths $length
+    lappend lengths [expr {$length + $through}]
+    dict lappend clock_lengths $clock [expr {$length + $through}]
     if {$end ne "scan_out\[$bit\]"} {
         lappend chain_faults "chain $bit ends at '$end'"
+    }
+    if {[string match *stage_first* $last]} {
+        lappend chain_faults "chain $bit ends on the synchronizer stage $last"
     }
     if {[dict keys $domains] ne [list $clock]} {
         lappend chain_faults "chain $bit holds flops of [join [dict keys $domains] { and }], not $clock alone"
@@ -683,6 +708,32 @@ if {$level eq "kyanite_vaf"} {
 }
 judge [expr {[llength $chain_faults] == 0}] scan_chains \
     "[llength $lengths] chains of [join $lengths {, }] flops [lrange $chain_faults 0 2]"
+
+set longest [tcl::mathfunc::max 0 {*}$lengths]
+judge [expr {[llength $lengths] > 0 && $longest <= $chain_length_limit}] scan_chain_length \
+    "longest chain $longest flops, limit $chain_length_limit"
+set spreads {}
+set spread_passed [expr {[dict size $clock_lengths] > 0}]
+dict for {clock clock_chains} $clock_lengths {
+    set shortest [tcl::mathfunc::min {*}$clock_chains]
+    set spread [expr {double([tcl::mathfunc::max {*}$clock_chains] - $shortest) / max($shortest, 1)}]
+    if {$spread > $chain_spread_limit} {
+        set spread_passed 0
+    }
+    lappend spreads [format "%s %.1f%%" $clock [expr {100.0 * $spread}]]
+}
+judge $spread_passed scan_chain_spread \
+    "length spread by clock [join $spreads {, }], limit [expr {100.0 * $chain_spread_limit}]%"
+
+# The slice's chains, for the top's check
+if {$level eq "kyanite_vaf_slice"} {
+    set table [open $::env(CHAINS) w]
+    puts $table "chain,clock,flops"
+    foreach clock $chain_clocks($level) length $lengths bit [lsearch -all $chain_clocks($level) *] {
+        puts $table "$bit,$clock,$length"
+    }
+    close $table
+}
 judge [expr {$on_chains == [dict size $scan_flops]}] scan_coverage \
     "$on_chains of [dict size $scan_flops] scan flops are on a chain"
 

@@ -20,7 +20,11 @@ foreach name {KIT LEVEL NETLISTS OUT} {
 }
 set level $::env(LEVEL)
 set chain_clocks(kyanite_vaf_slice) {clk_mem clk_mem clk_mem clk_shd}
-set chain_clocks(kyanite_vaf)       {clk_mem clk_mem clk_mem clk_mem clk_mem clk_mem clk_shd clk_shd}
+set chain_clocks(kyanite_vaf)       [concat [lrepeat 30 clk_mem] [lrepeat 2 clk_shd]]
+
+# Longest chain, and the spread of the lengths of one clock's chains
+set chain_length_limit 2000
+set chain_spread_limit 0.10
 if {![info exists chain_clocks($level)]} {
     fail "unknown level"
 }
@@ -127,6 +131,7 @@ if {[dict size $flops] == 0} {
 }
 
 set chains {}
+set clock_lengths {}
 foreach clock $chain_clocks($level) bit [lsearch -all $chain_clocks($level) *] {
     set bterm [$block findBTerm "scan_in\[$bit\]"]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -135,6 +140,7 @@ foreach clock $chain_clocks($level) bit [lsearch -all $chain_clocks($level) *] {
     set net [$bterm getNet]
     set length 0
     set inverters 0
+    set last ""
     while {1} {
         set sinks [chain_sinks $net]
         set steps [lsearch -all -inline -index 0 $sinks flop]
@@ -157,13 +163,29 @@ foreach clock $chain_clocks($level) bit [lsearch -all $chain_clocks($level) *] {
             fail "chain $bit holds [$inst getName] on '$root', not on $clock"
         }
         incr length
+        set last [$inst getName]
         incr inverters [expr {$step_inverters + 1}]
         set net [[$inst findITerm QN] getNet]
     }
     if {$end ne "scan_out\[$bit\]"} {
         fail "chain $bit ends at $end"
     }
+    if {[string match *stage_first* $last]} {
+        fail "chain $bit ends on the synchronizer stage $last"
+    }
+    if {$length > $chain_length_limit} {
+        fail "chain $bit holds $length flops, over $chain_length_limit"
+    }
+    dict lappend clock_lengths $clock $length
     lappend chains [list $bit $clock $length [expr {$inverters % 2}]]
+}
+
+dict for {clock clock_chains} $clock_lengths {
+    set shortest [tcl::mathfunc::min {*}$clock_chains]
+    set longest [tcl::mathfunc::max {*}$clock_chains]
+    if {$longest - $shortest > $chain_spread_limit * $shortest} {
+        fail "the $clock chains hold $shortest to $longest flops, more than [expr {round(100 * $chain_spread_limit)}]% apart"
+    }
 }
 
 set idle [llength [lsearch -all -exact [dict values $flops] ""]]

@@ -202,7 +202,7 @@ module kyanite_vaf_tb;
     logic          vry_valid [8];
     logic [127:0]  vry_data [8];
     logic          vry_credit [8];
-    logic [7:0]    scan_out;
+    logic [31:0]   scan_out;
 
     logic          write_valid;
     logic [34:0]   write_block;
@@ -279,7 +279,7 @@ module kyanite_vaf_tb;
         .vry7_data    (vry_data[7]),
         .vry7_credit  (vry_credit[7]),
         .scan_en      (1'b0),
-        .scan_in      (8'd0),
+        .scan_in      (32'd0),
         .scan_out     (scan_out)
     );
 
