@@ -7,7 +7,8 @@
 # Reads the tables that flat_timing.tcl wrote into DIR. 'timing' fails on
 # negative setup or hold slack in any session; 'skew' judges the clock
 # arrivals of the functional sessions against LIMITS, given as
-# CORNER/CLOCK=PS words. A session without its table fails.
+# CORNER/CLOCK=PS words. A session without its table fails, and so does a
+# shift session without the slack of every slice scan pin.
 
 lassign $argv check dir corners last
 
@@ -60,6 +61,39 @@ switch -- $check {
                 }
             }
         }
+        # Shift paths through the slices' scan pins: eight scan_in and
+        # scan_out pins on each of the eight slices, each with a setup and a
+        # hold path.
+        set boundary_pins 64
+        foreach corner $corners {
+            if {"shift" ni $modes} {
+                break
+            }
+            set path $dir/${corner}_shift.boundary.csv
+            if {[catch {read_table $path} rows] || [llength $rows] != $boundary_pins} {
+                lappend missing "$corner shift boundary ($boundary_pins scan pins)"
+                continue
+            }
+            set low_setup ""
+            set low_hold ""
+            foreach row $rows {
+                dict with row {
+                    if {$setup_ps < 0 || $hold_ps < 0} {
+                        lappend failed "boundary $corner $pin"
+                    }
+                    if {$low_setup eq "" || $setup_ps < $low_setup} {
+                        set low_setup $setup_ps
+                    }
+                    if {$low_hold eq "" || $hold_ps < $low_hold} {
+                        set low_hold $hold_ps
+                    }
+                }
+                incr results
+            }
+            puts [format "flat_timing: %-4s shift slice scan pins: %d, worst setup %.1f ps, worst hold %.1f ps" \
+                $corner [llength $rows] $low_setup $low_hold]
+        }
+
         set summary [list]
         foreach kind {setup hold} {
             if {$worst($kind) ne ""} {

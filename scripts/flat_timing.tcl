@@ -22,7 +22,7 @@ set corner $::env(CORNER)
 set mode   $::env(MODE)
 set prefix $::env(OUT)/${corner}_$mode
 file mkdir $::env(OUT)
-file delete -force $prefix.slack.csv $prefix.arrival.csv $prefix.pins.csv
+file delete -force $prefix.slack.csv $prefix.arrival.csv $prefix.pins.csv $prefix.boundary.csv
 
 source $::env(KIT)
 set_thread_count $::env(THREADS)
@@ -124,6 +124,37 @@ foreach {analysis delay} {setup max hold min} {
 }
 close $channel
 file rename -force $prefix.slack.csv.part $prefix.slack.csv
+
+# ----------------------------------------------------------------------------
+# Scan paths across the slice boundary
+# ----------------------------------------------------------------------------
+
+# The slice's timing views are written with scan_en at 0, so only a flat
+# session times the shift paths into and out of the slices' chains. Each
+# slice scan_in and scan_out pin gets its worst setup and hold path. The scan
+# enable is held by case analysis in both modes and carries no timed path.
+if {$mode eq "shift"} {
+    set channel [open $prefix.boundary.csv.part w]
+    puts $channel "pin,setup_ps,hold_ps"
+    foreach slice $slices {
+        foreach pin [get_pins -of_objects $slice] {
+            if {![string match scan_in* [get_name $pin]] && ![string match scan_out* [get_name $pin]]} {
+                continue
+            }
+            set slacks {}
+            foreach delay {max min} {
+                set paths [find_timing_paths -through $pin -path_delay $delay -group_path_count 1]
+                if {[llength $paths] == 0} {
+                    error "no $delay path through [get_full_name $pin]"
+                }
+                lappend slacks [format %.1f [get_property [lindex $paths 0] slack]]
+            }
+            puts $channel "[string map {, ;} [get_full_name $pin]],[join $slacks ,]"
+        }
+    }
+    close $channel
+    file rename -force $prefix.boundary.csv.part $prefix.boundary.csv
+}
 
 # ----------------------------------------------------------------------------
 # Clock arrival at registers and macros
