@@ -83,9 +83,9 @@ The block has two modes. In ``func`` both clocks run at their targets and
 ``scan_en`` is 0. In ``shift`` both clock pins run at 200 MHz and ``scan_en``
 is 1. Every flip-flop is a scan flip-flop, stitched into chains that hold one
 clock domain each. The slice has four chains (three on ``clk_mem``, one on
-``clk_shd``) and the top has eight (six on ``clk_mem``, two on ``clk_shd``),
-each of which passes through the top's own flip-flops and the matching slice
-chains. Clock gates are ICG cells behind a wrapper, with the test enable tied
+``clk_shd``) and the top has 32 (30 on ``clk_mem``, two on ``clk_shd``),
+each of which passes through the top's own flip-flops and, in most cases,
+slice chains of the same clock. Clock gates are ICG cells behind a wrapper, with the test enable tied
 to ``scan_en``.
 
 2.3 Resets
@@ -480,19 +480,27 @@ below the slew limit at the top (98 buffers in the slice, 669 at the top,
 run r15). Case analysis holds ``scan_en`` in both modes, so timing repair
 sees no slew on that tree; from the routing stage on its buffers are marked
 as not to be touched, or repair would shrink them for area. A chain never ends
-on the first stage of a synchronizer. The chains are listed below. A top
-chain passes through the top's own flops in the band and, in its middle,
-through the slice chains of the same clock.
+on the first stage of a synchronizer. No chain holds more than 2,000 flops,
+and the chains of one clock differ in length by at most 10%, so that a load
+takes few shift cycles and no chain idles for long. Each of the 24
+``clk_mem`` slice chains sits in the middle of one top chain, between two
+halves of that chain's own flops in the band, and the top's own flops fill
+every chain of a clock to an equal share. The chains are listed below.
 
 =============  ======  =======  ================================================
 Level          Chain   Clock    Length (flops)
 =============  ======  =======  ================================================
 slice          0-2     clk_mem  1,444 each
 slice          3       clk_shd  172
-top            0-5     clk_mem  2,775 of the top and 4 slice chains: 8,551 each
-top            6-7     clk_shd  524 or 525 of the top and 4 slice chains: 1,212
+top            0-23    clk_mem  266 or 267 of the top and one slice chain:
+                                1,710 or 1,711
+top            24-29   clk_mem  1,710 or 1,711 of the top
+top            30-31   clk_shd  524 or 525 of the top and 4 slice chains: 1,212
                                 or 1,213
 =============  ======  =======  ================================================
+
+A pattern load at the top takes 1,711 shift cycles (8.6 us at 200 MHz), set
+by the longest ``clk_mem`` chain; the ``clk_shd`` chains finish after 1,213.
 
 6.5 Routing
 -----------
