@@ -28,7 +28,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Drivers, loads and derates
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The top's timing views are written with writing_timing_views set, and then
+# leave out the port drivers, because the chip's own cells drive the pins and
+# a driver here would be counted into every arc of the view.
+if {![info exists ::writing_timing_views] || !$::writing_timing_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay
