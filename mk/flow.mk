@@ -26,7 +26,19 @@ SLICE_NETLIST = $(SLICE_DIR)/synth/$(SLICE).v
 TOP_NETLIST   = $(TOP_DIR)/synth/$(TOP).v
 SLICE_LEF     = $(SLICE_DIR)/views/$(SLICE).lef
 SLICE_LIB     = $(SLICE_DIR)/views/$(SLICE)_slow.lib
-SLICE_LIBS    = $(foreach corner,slow typical fast,$(SLICE_DIR)/views/$(SLICE)_$(corner).lib)
+TOP_LEF       = $(TOP_DIR)/views/$(TOP).lef
+
+# Timing views by corner and mode: LEVEL_CORNER.lib in functional mode, and
+# LEVEL_CORNER_MODE.lib in the others
+VIEW_CORNERS  = slow typical fast
+VIEW_MODES    = func shift
+view_names    = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(corner)$(if $(filter-out func,$(mode)),_$(mode))))
+view_libs     = $(foreach name,$(view_names),$(1)/views/$(2)_$(name).lib)
+view_sdcs     = $(foreach mode,$(VIEW_MODES),$(1)/views/$(2)_$(mode).sdc)
+SLICE_LIBS    = $(call view_libs,$(SLICE_DIR),$(SLICE))
+TOP_LIBS      = $(call view_libs,$(TOP_DIR),$(TOP))
+SLICE_SDCS    = $(call view_sdcs,$(SLICE_DIR),$(SLICE))
+TOP_SDCS      = $(call view_sdcs,$(TOP_DIR),$(TOP))
 
 STAGE_ENV    = KIT=$(abspath $(KIT)) THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS)
 SLICE_ENV    = $(STAGE_ENV) LEVEL=$(SLICE) RESULTS=$(abspath $(SLICE_DIR)) SDC=$(abspath $(SLICE_SDC))
@@ -57,7 +69,7 @@ FLOORPLAN_COMMON = flow/pins.tcl flow/pin_order.csv flow/scan_swap.tcl
 
 .PHONY: synth floorplan place cts route final views flow-defs flow-images flow-ci
 .PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice final-slice views-slice
-.PHONY: synth-top floorplan-top place-top cts-top route-top final-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top views-top
 
 synth:     synth-slice synth-top
 floorplan: floorplan-slice floorplan-top
@@ -65,7 +77,7 @@ place:     place-slice place-top
 cts:       cts-slice cts-top
 route:     route-slice route-top
 final:     final-slice final-top
-views:     views-slice
+views:     views-slice views-top
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -81,6 +93,27 @@ define stamp
 endef
 
 # ----------------------------------------------------------------------------
+# View sessions
+# ----------------------------------------------------------------------------
+
+# One session for each view, so that make -j runs them side by side:
+# $(call view_session,LEVEL_DIR,ENVIRONMENT,NAME)
+define view_session
+	@mkdir -p $(1)/views
+	@start=$$(date +%s); \
+	$(2) $(PLACE_ROUTE) flow/views.tcl > $(1)/views_$(3).log 2>&1 \
+	    || { tail -20 $(1)/views_$(3).log; exit 1; }; \
+	echo "$(notdir $@): $$(( $$(date +%s) - start )) s"
+endef
+
+# Corner and mode of a timing view's name, such as slow or slow_shift
+view_corner     = $(word 1,$(subst _, ,$(1)))
+view_mode       = $(or $(word 2,$(subst _, ,$(1))),func)
+timing_env      = VIEW=timing CORNER=$(call view_corner,$(2)) MODE=$(call view_mode,$(2)) \
+                  SDC=$(abspath constraints/$(1).$(call view_mode,$(2)).sdc)
+constraints_env = VIEW=constraints MODE=$(2) SDC=$(abspath constraints/$(1).$(2).sdc)
+
+# ----------------------------------------------------------------------------
 # Kit
 # ----------------------------------------------------------------------------
 
@@ -94,7 +127,7 @@ $(KIT): flow/kit.tcl
 synth-slice:     $(SLICE_NETLIST)
 floorplan-slice: $(SLICE_DIR)/floorplan.odb
 place-slice:     $(SLICE_DIR)/place.odb $(SLICE_DIR)/place.png
-views-slice:     $(SLICE_LEF)
+views-slice:     $(SLICE_LEF) $(SLICE_LIBS) $(SLICE_SDCS)
 
 $(SLICE_DIR)/synth.sum: STAMP_EXTRA = $(SLICE_PARAMS)
 $(SLICE_DIR)/synth.sum: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl $(KIT) FORCE
@@ -164,15 +197,21 @@ route-slice: $(SLICE_DIR)/route.odb
 final-slice: $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.png
 
 # The views come from the routed slice and its extracted parasitics.
-$(SLICE_DIR)/views.sum: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final_slow.spef flow/views.tcl $(SLICE_SDC) \
-                        $(FLOW_COMMON)
+$(SLICE_DIR)/abstract.sum: $(SLICE_DIR)/final.odb flow/views.tcl $(FLOW_COMMON)
 	$(stamp)
 
-$(SLICE_LEF) $(SLICE_LIBS) &: $(SLICE_DIR)/views.sum
-	for corner in slow typical fast; do \
-	    $(SLICE_ENV) CORNER=$$corner $(PLACE_ROUTE) flow/views.tcl > $(SLICE_DIR)/views_$$corner.log 2>&1 \
-	        || { tail -20 $(SLICE_DIR)/views_$$corner.log; exit 1; }; \
-	done
+$(SLICE_DIR)/views.sum: $(SLICE_DIR)/final.odb $(addprefix $(SLICE_DIR)/final_,$(addsuffix .spef,$(VIEW_CORNERS))) \
+                        flow/views.tcl $(foreach mode,$(VIEW_MODES),constraints/$(SLICE).$(mode).sdc) $(FLOW_COMMON)
+	$(stamp)
+
+$(SLICE_LEF): $(SLICE_DIR)/abstract.sum
+	$(call view_session,$(SLICE_DIR),$(SLICE_ENV) VIEW=abstract,abstract)
+
+$(SLICE_DIR)/views/$(SLICE)_%.lib: $(SLICE_DIR)/views.sum
+	$(call view_session,$(SLICE_DIR),$(SLICE_ENV) $(call timing_env,$(SLICE),$*),$*)
+
+$(SLICE_DIR)/views/$(SLICE)_%.sdc: $(SLICE_DIR)/views.sum
+	$(call view_session,$(SLICE_DIR),$(SLICE_ENV) $(call constraints_env,$(SLICE),$*),$*)
 
 # ----------------------------------------------------------------------------
 # Top
@@ -249,6 +288,28 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/image.tcl
 cts-top:   $(TOP_DIR)/cts.odb
 route-top: $(TOP_DIR)/route.odb
 final-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
+
+# The slices are macros here, each timing view read with the slice's view of
+# the same corner and mode.
+$(TOP_DIR)/abstract.sum: $(TOP_DIR)/final.odb flow/views.tcl $(FLOW_COMMON)
+	$(stamp)
+
+$(TOP_DIR)/views.sum: $(TOP_DIR)/final.odb $(addprefix $(TOP_DIR)/final_,$(addsuffix .spef,$(VIEW_CORNERS))) \
+                      flow/views.tcl $(foreach mode,$(VIEW_MODES),constraints/$(TOP).$(mode).sdc) $(FLOW_COMMON)
+	$(stamp)
+
+views-top: $(TOP_LEF) $(TOP_LIBS) $(TOP_SDCS)
+
+$(TOP_LEF): $(TOP_DIR)/abstract.sum
+	$(call view_session,$(TOP_DIR),$(TOP_ENV) VIEW=abstract,abstract)
+
+$(TOP_DIR)/views/$(TOP)_%.lib: $(TOP_DIR)/views.sum $(SLICE_DIR)/views/$(SLICE)_%.lib
+	$(call view_session,$(TOP_DIR),$(TOP_ENV) BLOCK_LIB=$(abspath $(filter %.lib,$^)) $(call timing_env,$(TOP),$*),$*)
+
+$(TOP_DIR)/views/$(TOP)_func.sdc:  $(SLICE_DIR)/views/$(SLICE)_slow.lib
+$(TOP_DIR)/views/$(TOP)_shift.sdc: $(SLICE_DIR)/views/$(SLICE)_slow_shift.lib
+$(TOP_DIR)/views/$(TOP)_%.sdc: $(TOP_DIR)/views.sum
+	$(call view_session,$(TOP_DIR),$(TOP_ENV) BLOCK_LIB=$(abspath $(filter %.lib,$^)) $(call constraints_env,$(TOP),$*),$*)
 
 # ----------------------------------------------------------------------------
 # Hand-off to the early checks, and CI
