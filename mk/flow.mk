@@ -321,5 +321,30 @@ flow-images: $(SLICE_DIR)/place.png $(TOP_DIR)/place.png $(SLICE_DIR)/final.png 
 # Runs both levels at full size to GDS; the first stage that fails stops it.
 flow-ci: flow-defs flow-images final-slice views-slice final-top
 
+# ----------------------------------------------------------------------------
+# Hand-off package
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR = $(BUILD)/handoff
+
+# $(call handoff_level,LEVEL_DIR,LEVEL): the level's files under their
+# hand-off names
+define handoff_level
+	mkdir -p $(HANDOFF_DIR)/$(2)
+	cp $(1)/final.gds $(HANDOFF_DIR)/$(2)/$(2).gds
+	cp $(1)/views/$(2).lef $(HANDOFF_DIR)/$(2)/$(2).lef
+	cp $(1)/final.v $(HANDOFF_DIR)/$(2)/$(2).v
+	cp $(call view_libs,$(1),$(2)) $(call view_sdcs,$(1),$(2)) $(HANDOFF_DIR)/$(2)/
+	$(foreach corner,$(VIEW_CORNERS),cp $(1)/final_$(corner).spef $(HANDOFF_DIR)/$(2)/$(2)_$(corner).spef;)
+endef
+
+.PHONY: handoff
+handoff: views $(SLICE_DIR)/final.gds $(TOP_DIR)/final.gds
+	rm -rf $(HANDOFF_DIR)
+	$(call handoff_level,$(SLICE_DIR),$(SLICE))
+	$(call handoff_level,$(TOP_DIR),$(TOP))
+	cd $(HANDOFF_DIR) && find . -type f ! -name manifest.sha256 | sort | sed 's|^\./||' | xargs sha256sum > manifest.sha256
+	@echo "$(HANDOFF_DIR): $$(wc -l < $(HANDOFF_DIR)/manifest.sha256) files in manifest.sha256"
+
 .PHONY: FORCE
 FORCE:
