@@ -26,7 +26,7 @@ OWN_NETLISTS_kyanite_vaf_slice = $(OWN_SLICE)/$(STAGE).v
 OWN_NETLISTS_kyanite_vaf       = $(OWN_TOP)/$(STAGE).v $(OWN_SLICE)/$(STAGE).v
 
 OWN_CHECKS = check-flat-timing check-clock-skew check-scan-shift check-reset-x check-vt-share \
-             check-slice-utilization check-slice-channels
+             check-slice-utilization check-slice-channels check-views
 
 .PHONY: own-checks flat-sessions $(OWN_CHECKS)
 
@@ -178,3 +178,24 @@ check-slice-channels:
 	        || { echo "slice_channels FAIL: no verdict, see $(OWN_DIR)/kyanite_vaf/channels_$(STAGE).log"; status=1; }; \
 	    grep -qE '^slice_channels PASS' $(OWN_DIR)/kyanite_vaf/channels_$(STAGE).log || status=1; \
 	    exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views against the routed DEFs
+# ----------------------------------------------------------------------------
+
+# The abstract's outline, pins and blocked layers, and an arc at every port
+# of each timing view, by corner and mode
+check-views:
+	@failed=0; \
+	for level in $(OWN_LEVELS); do \
+	    mkdir -p $(OWN_DIR)/$$level; \
+	    libraries=""; \
+	    for name in $(view_names); do libraries="$$libraries $(OWN_FLOW)/$$level/views/$${level}_$$name.lib"; done; \
+	    $(OWN_RUN) python3 scripts/check_views.py $$level $(OWN_FLOW)/$$level constraints $$libraries \
+	        > $(OWN_DIR)/$$level/check_views.log 2>&1 || failed=1; \
+	    grep -E '^check_views (PASS|FAIL|miss)' $(OWN_DIR)/$$level/check_views.log | head -12; \
+	    grep -qE '^check_views PASS' $(OWN_DIR)/$$level/check_views.log || { failed=1; \
+	        grep -qE '^check_views FAIL' $(OWN_DIR)/$$level/check_views.log \
+	            || echo "check_views FAIL $$level: no verdict, see $(OWN_DIR)/$$level/check_views.log"; }; \
+	done; \
+	exit $$failed

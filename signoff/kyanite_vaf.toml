@@ -148,6 +148,17 @@ says    = "slice_channels FAIL"
 needs   = ["build/flow/kyanite_vaf/final.def", "build/flow/kyanite_vaf_slice/views/kyanite_vaf_slice.lef"]
 
 [[fault]]
+name    = "top_view_output_untimed"
+build   = "tclsh scripts/faults/untime_output.tcl build/flow/kyanite_vaf/views/kyanite_vaf_fast_shift.lib"
+command = "make check-views OWN_LEVELS=kyanite_vaf"
+says    = "check_views FAIL kyanite_vaf"
+needs   = ["build/flow/kyanite_vaf/final.def", "build/flow/kyanite_vaf/views/kyanite_vaf.lef",
+           "build/flow/kyanite_vaf/views/kyanite_vaf_slow.lib", "build/flow/kyanite_vaf/views/kyanite_vaf_typical.lib",
+           "build/flow/kyanite_vaf/views/kyanite_vaf_fast.lib", "build/flow/kyanite_vaf/views/kyanite_vaf_slow_shift.lib",
+           "build/flow/kyanite_vaf/views/kyanite_vaf_typical_shift.lib",
+           "build/flow/kyanite_vaf/views/kyanite_vaf_fast_shift.lib"]
+
+[[fault]]
 name    = "staging_pointer_cleared_on_reset"
 build   = "sed -i 's/if (read_reset_seen) begin/if (!rst_mem_n || read_reset_seen) begin/' rtl/vaf_slice_staging.sv"
 command = "make bench"
