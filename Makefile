@@ -34,10 +34,13 @@ help:
 	@echo "make probe-miss-bandwidth  what bounds the streaming run's miss bandwidth"
 	@echo "make synth        synthesis of both levels"
 	@echo "make place        floorplan and placement of both levels"
-	@echo "make final        clock trees, routing, GDS and views of both levels"
+	@echo "make final        clock trees, routing and GDS of both levels"
+	@echo "make views        abstracts, constraints and timing views of both levels"
+	@echo "make handoff      hand-off files of both levels with their checksums"
 	@echo "make equiv        equivalence of the routed netlists and the RTL"
 	@echo "make signoff      both levels to GDS, the sign-off runs and the own checks"
 	@echo "make check        own checks of the layouts"
+	@echo "make check-views  hand-off views against the routed DEFs"
 	@echo "make ci           everything that CI runs"
 
 # ----------------------------------------------------------------------------
@@ -105,11 +108,11 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Rebuilds both levels to GDS, runs the sign-off command on the slice and
-# then on the top, and then the own checks. Every part runs, and the target
-# fails if any of them failed.
+# Rebuilds both levels to GDS with their views, runs the sign-off command on
+# the slice and then on the top, and then the own checks. Every part runs,
+# and the target fails if any of them failed.
 signoff:
-	$(MAKE) final-slice views-slice final-top
+	$(MAKE) final-slice views-slice final-top views-top
 	status=0; \
 	$(SIGNOFF) $(SLICE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) $(TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

@@ -10,11 +10,31 @@ Kyanite-VAF Integration Notes
 ========
 
 Kyanite-VAF is delivered as a hardened top level, ``kyanite_vaf``, that
-contains eight copies of the hardened slice ``kyanite_vaf_slice``. The hand-off
-holds the routed GDS and LEF abstract of both levels, Liberty timing views of
-both levels at each corner, the netlists, SPEF and SDC of both levels, the pin
-order table and the SRAM mapping. Every port is on the south long edge of the
-top outline.
+contains eight copies of the hardened slice ``kyanite_vaf_slice``. Every port
+is on the south long edge of the top outline, where the abstract places it.
+The SRAM mapping is given in the Kyanite-VAF Specification, Section 4.
+
+The hand-off holds the files below for each level, together with a SHA-256
+checksum of every file.
+
+==========================  ===================================================
+View                        Contents
+==========================  ===================================================
+Layout (GDS)                routed layout, the top with the slices merged in
+Abstract (LEF)              the top with M1 to M7 blocked and its M8 and M9
+                            supply straps as pins for the bump array, the
+                            slice with M1 to M6 blocked and M7 free
+Timing (Liberty)            slow, typical and fast corners, each in functional
+                            and in shift mode
+Netlist (Verilog)           routed netlist
+Parasitics (SPEF)           slow, typical and fast corners
+Constraints (SDC)           functional and shift mode
+==========================  ===================================================
+
+The timing views are written without port driving cells, and the top's
+views time each slice by its own view of the same corner and mode.
+``scan_en`` carries no arc in either view, because each mode holds it
+constant.
 
 2. Clocks and Resets
 ====================
