@@ -129,10 +129,10 @@ file rename -force $prefix.slack.csv.part $prefix.slack.csv
 # Scan paths across the slice boundary
 # ----------------------------------------------------------------------------
 
-# The slice's timing views are written with scan_en at 0, so only a flat
-# session times the shift paths into and out of the slices' chains. Each
-# slice scan_in and scan_out pin gets its worst setup and hold path. The scan
-# enable is held by case analysis in both modes and carries no timed path.
+# Shift paths into and out of the slices' chains, timed through the slices'
+# own netlists: each slice scan_in and scan_out pin gets its worst setup and
+# hold path. The scan enable is held by case analysis in both modes and
+# carries no timed path.
 if {$mode eq "shift"} {
     set channel [open $prefix.boundary.csv.part w]
     puts $channel "pin,setup_ps,hold_ps"
