@@ -181,8 +181,7 @@ module kyanite_vaf (
     logic [7:0]        binning_grant;
     logic [7:0]        binning_place;
 
-    // Result places of each slice in the position merger, which also bound
-    // the rounds of the position generator
+    // Merger result places per slice
     localparam int RESULT_DEPTH = 3;
 
     vaf_top_position_generator #(
@@ -279,11 +278,10 @@ module kyanite_vaf (
         .dispatch_empty (dispatch_empty)
     );
 
-    // Landing register of the slices' ready flags. The north row is about
-    // 300 um from the grant logic, so the wire gets a cycle of its own and
-    // the slices keep room for one more request in flight (three in all).
-    // It has no reset, to keep logic off the long wire, and takes the
-    // slices' reset value in the cycle after their branch asserts.
+    // The ready flags land in a register of their own, because the north row
+    // is about 300 um from the grant logic. The slices keep room for the extra
+    // request in flight, and the register has no reset to keep logic off the
+    // long wire.
     always_ff @(posedge clk_mem) begin
         req_ready_q <= req_ready;
     end
@@ -294,7 +292,7 @@ module kyanite_vaf (
         end
     end
 
-    // Landing register of the slices' idle flags
+    // Slice idle flags, landed
     always_ff @(posedge clk_mem) begin
         slice_idle_q <= slice_req_idle;
     end
@@ -445,7 +443,7 @@ module kyanite_vaf (
     // Scan
     // ------------------------------------------------------------------------
 
-    // Chains are stitched after placement
+    // Stitched after placement
     assign scan_out = 32'd0;
 
 endmodule

@@ -45,15 +45,14 @@ module kyanite_vaf_slice #(
     output logic [3:0]   scan_out
 );
 
-    // Chains are stitched after placement.
+    // Stitched after placement
     assign scan_out = 4'd0;
 
     // ------------------------------------------------------------------------
     // Cache part
     // ------------------------------------------------------------------------
 
-    // The cache part takes its reset through one more register, so the reset
-    // port drives a single flop instead of the whole cache state.
+    // One more register, so the reset port drives a single flop
     logic cache_reset_n_q;
 
     always_ff @(posedge clk_mem) begin

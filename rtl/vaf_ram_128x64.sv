@@ -11,7 +11,7 @@ module vaf_ram_128x64 (
     output logic [63:0] read_data
 );
 
-    // Read data is valid only in the cycle after a read; it is not held.
+    // Read data is valid only in the cycle after a read and is not held.
     fakeram7_128x64 u_macro (
         .clk     (clk),
         .ce_in   (enable),

@@ -13,7 +13,7 @@ module vaf_regfile_128x64 (
     output logic [63:0] read_data
 );
 
-    // Full-word writes only, so the bit mask is tied high.
+    // Full-word writes only
     fakeregfile_128x64 u_macro (
         .wclk      (write_clk),
         .wen_in    (write_enable),

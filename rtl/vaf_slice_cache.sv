@@ -54,7 +54,7 @@ module vaf_slice_cache #(
     localparam int INDEX_WIDTH   = 4;
     localparam int REQUEST_WIDTH = 48;
 
-    // Request fields in the input register and the queue
+    // Request fields
     localparam int FIELD_PASS   = 47;
     localparam int FIELD_EPOCH  = 46;
     localparam int FIELD_LINE   = 10;
@@ -63,17 +63,16 @@ module vaf_slice_cache #(
     localparam int FIELD_FORMAT = 2;
     localparam int FIELD_COUNT  = 0;
 
-    // Entries kept free while req_ready is high: the three requests that can
-    // still arrive after it falls (the top lands req_ready in a register of
-    // its own before the grant) and the one granted on its last high cycle.
+    // Four entries stay free while req_ready is high, for the three requests
+    // still in flight when it falls and the one granted on its last high cycle.
     localparam int READY_RESERVE = 4;
 
     localparam logic [1:0] STATE_READY     = 2'd1;
     localparam logic [1:0] STATE_WAIT_MISS = 2'd2;
     localparam logic [1:0] STATE_WAIT_FREE = 2'd3;
 
-    // The increment is written as a carry-lookahead so that synthesis does not
-    // build a 36-bit ripple chain on the RAM address path.
+    // Written as a carry-lookahead to keep synthesis from building a 36-bit
+    // ripple chain on the RAM address path.
     function automatic logic [35:0] next_line(input logic [35:0] line);
         for (int bit_index = 0; bit_index < 36; bit_index++) begin
             next_line[bit_index] = line[bit_index] ^ (&(line | ~((36'd1 << bit_index) - 36'd1)));
@@ -359,12 +358,12 @@ module vaf_slice_cache #(
     assign op_cross = op_request[FIELD_CROSS];
     assign op_count = op_request[FIELD_COUNT +: 2];
 
-    // The op in L1 decides the kept line of its pass at the coming edge when
-    // it is in order, so its line stands in for the kept line.
+    // An in-order op in L1 sets its pass's kept line at the coming edge, so
+    // its line stands in for the kept line.
     assign pred_from_l1 = l1_valid_q && !l1_squash_q && l1_in_order && (l1_pass_q == op_pass);
 
-    // Kept prediction and RAM row for both candidates side by side, so the
-    // slot choice only selects among finished results on the address path.
+    // Both candidates are prepared side by side, so the slot choice only
+    // selects finished results on the address path.
     assign candidate_line[0]  = in_request_q[FIELD_LINE +: 36];
     assign candidate_line[1]  = replay_request[FIELD_LINE +: 36];
     assign candidate_pass[0]  = in_request_q[FIELD_PASS];
@@ -432,7 +431,7 @@ module vaf_slice_cache #(
         .read_data  (tag_row)
     );
 
-    // RAM 2w+b holds bank b (bytes 8b to 8b+7) of way w.
+    // RAM 2w+b, way w, bytes 8b to 8b+7
     for (genvar ram = 0; ram < 4; ram++) begin : g_data_ram
         localparam logic RAM_WAY  = ram[1];
         localparam int   RAM_BANK = ram % 2;
@@ -556,7 +555,7 @@ module vaf_slice_cache #(
     logic window_valid_q;
     logic window_drop;
 
-    // Dropped deferred results never leave the cache part.
+    // Dropped results stop here
     assign window_drop = l1_pass_q && (l1_drop_q || epoch_change);
 
     always_ff @(posedge clk_mem) begin
@@ -674,8 +673,7 @@ module vaf_slice_cache #(
     assign miss_free = !(&miss_busy);
     assign fwd_match = fwd_valid_q && (fwd_line_q == l2_line_q);
 
-    // Set state read in L1, corrected for the write, allocation and hit
-    // that changed it at edge 6.
+    // Set state, corrected for edge 6
     logic [1:0] written_way;
     logic [1:0] allocated_way;
     logic       replace_bit;
@@ -745,8 +743,7 @@ module vaf_slice_cache #(
     assign resolve_merge   = !resolve_present && (|miss_match);
     assign resolve_alloc   = !resolve_present && !(|miss_match) && (|ways_free) && miss_free;
 
-    // Newest copy of the row: the write in this cycle, then the write of the
-    // last cycle, then the row read in L1.
+    // Newest copy of the row
     always_comb begin
         for (int way = 0; way < 2; way++) begin
             if (write_valid && (write_set == l2_set_q)) begin
@@ -830,7 +827,7 @@ module vaf_slice_cache #(
     end
 
     // ------------------------------------------------------------------------
-    // Forwarding register of the last tag row write
+    // Last tag row write
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clk_mem) begin
@@ -890,10 +887,9 @@ module vaf_slice_cache #(
     // Ready, idle and deferred counts
     // ------------------------------------------------------------------------
 
-    // Deferred requests are counted from the input register up to and
-    // including their window cycle; the staging part counts them after it.
-    // The counter starts when a request leaves the input register, which is
-    // added to it, so no port drives the adder.
+    // Deferred requests are counted from the input register through their
+    // window cycle, and the staging part counts them after it. A request is
+    // added as it leaves the input register, so no port drives the adder.
     logic [5:0] deferred_held_q;
     logic       deferred_enter;
     logic [1:0] deferred_leave;

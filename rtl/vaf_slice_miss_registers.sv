@@ -91,8 +91,7 @@ module vaf_slice_miss_registers (
     // Write selection
     // ------------------------------------------------------------------------
 
-    // The write owns the RAM slot whenever it is requested, so it always
-    // completes in the cycle it is selected.
+    // Fill write owns the RAM slot
     logic [3:0] write_request;
 
     assign write_request = busy & filled_q;
@@ -151,9 +150,8 @@ module vaf_slice_miss_registers (
         end
     end
 
-    // Snoop the tag writes: a busy register of the same set keeps the tag
-    // that was just written into the other way, so its own row write later
-    // carries the newest copy.
+    // A busy register of the same set keeps the tag just written into the
+    // other way, so its own row write later carries the newest copy.
     always_ff @(posedge clk_mem) begin
         for (int index = 0; index < 4; index++) begin
             if (alloc_valid && (alloc_index == index[1:0])) begin

@@ -73,7 +73,7 @@ module vaf_slice_replay_queue #(
 
     always_comb begin
         replay_next = replay_q;
-        // Only the head can fail in order, so a rewind returns to the head.
+        // Rewind to the head
         if (rewind_valid) begin
             replay_next = head_q;
         end else if (issue_main) begin

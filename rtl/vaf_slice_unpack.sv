@@ -177,8 +177,7 @@ module vaf_slice_unpack #(
     // Result register (edge 9)
     // ------------------------------------------------------------------------
 
-    // Slots above the last group are never converted, so they take the
-    // default of a missing component when the last group is written.
+    // Unconverted slots take component defaults
     logic [31:0] result_q [4];
 
     always_ff @(posedge clk_mem) begin

@@ -2,12 +2,9 @@
 // vaf_top_address_unit.sv    Carry-save address multiply, add and line split
 // ============================================================================
 
-// Edge 1 reduces the partial products and base + offset to a sum and a carry
-// vector, so edge 2 holds only the carry-propagate add. The bytes spanned are registered once
-// by the generator at edge 1 for all its units. Without OUTPUT_REGISTER the
-// lookup leaves unregistered at edge 2, for a queue that stores it directly.
 module vaf_top_address_unit #(
     parameter int TAG_WIDTH       = 1,
+    // Off where a lookup queue takes the sum
     parameter bit OUTPUT_REGISTER = 1'b1
 ) (
     input  logic                 clk,
@@ -48,10 +45,9 @@ module vaf_top_address_unit #(
     // Radix-4 partial products and compressor tree (edge 1)
     // ------------------------------------------------------------------------
 
-    // The unsigned stride gives seven Booth digits in -2..2. A negative
-    // digit takes the complement of its row and adds one at the row's lowest
-    // bit; these ones share a single correction row. Nine rows with base +
-    // offset, in four levels, so the tree ends in true polarity.
+    // The unsigned stride gives seven Booth digits in -2..2. The carry-in
+    // ones of the negative rows share one correction row, and the nine rows
+    // with base + offset take four levels, so the tree ends in true polarity.
     logic [14:0]      booth_bits;
     logic [6:0]       digit_one;
     logic [6:0]       digit_two;
@@ -121,9 +117,8 @@ module vaf_top_address_unit #(
     // Add and line split (edge 2)
     // ------------------------------------------------------------------------
 
-    // The carries are written as a parallel prefix, because synthesis left to
-    // itself builds a ripple chain that meets the estimate with no margin
-    // for the wires of the layout.
+    // Written as a parallel prefix, because synthesis left to itself builds a
+    // ripple chain with no margin for the wires of the layout.
     logic [39:0] address;
     logic [5:0]  span_end;
     logic [39:0] generate_bits;

@@ -2,7 +2,6 @@
 // vaf_top_arbiter.sv    Dual-pass lookup arbiter and dispatch registers
 // ============================================================================
 
-// Lookup word: line 35:0, byte 39:36, cross 40, format 43:41, count 45:44.
 module vaf_top_arbiter (
     input  logic                  clk,
     input  logic                  rst_n,
@@ -53,7 +52,7 @@ module vaf_top_arbiter (
         assign binning_ok  = binning_valid[s] && req_ready[s][0] && binning_place[s];
         assign deferred_ok = deferred_valid[s] && req_ready[s][1] && !deferred_hold;
 
-        // Alternate when both passes can go, so neither waits more than a cycle
+        // Alternate when both can go
         assign binning_grant[s]  = binning_ok && (!deferred_ok || last_deferred_q);
         assign deferred_grant[s] = deferred_ok && (!binning_ok || !last_deferred_q);
 

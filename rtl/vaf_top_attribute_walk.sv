@@ -2,12 +2,8 @@
 // vaf_top_attribute_walk.sv    Descriptor of the next attribute, read ahead
 // ============================================================================
 
-// The register holds the descriptor that the next issue uses, so no table
-// read lies in front of the address multiply. Idle, it follows the first
-// enabled attribute, and a jump loads any attribute for a resumed vertex.
-// The stride is kept in several copies to spread the load of the
-// partial-product gates.
 module vaf_top_attribute_walk #(
+    // Stride copies, to spread the partial-product load
     parameter int COPIES = 1
 ) (
     input  logic                    clk,
@@ -60,7 +56,7 @@ module vaf_top_attribute_walk #(
         end
     end
 
-    // Bytes spanned, from the format and the component count
+    // Bytes spanned
     logic [2:0] component_bytes;
     logic [4:0] size;
 

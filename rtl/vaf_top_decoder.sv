@@ -49,8 +49,7 @@ module vaf_top_decoder (
     output logic                  inval_issue
 );
 
-    // Idle cycles needed before an invalidate, so that a request still in a
-    // slice input register has lowered req_idle
+    // Idle cycles before an invalidate
     localparam int QUIET_CYCLES = 4;
 
     localparam logic [1:0] KIND_BINNING  = 2'd0;
@@ -76,7 +75,7 @@ module vaf_top_decoder (
     end
 
     // ------------------------------------------------------------------------
-    // Input register (edge 0) and skid register
+    // Input and skid registers (edge 0)
     // ------------------------------------------------------------------------
 
     // idx_ready is a flop, so a packet can arrive in the cycle in which the
@@ -188,8 +187,7 @@ module vaf_top_decoder (
                      !(is_config && !config_write) &&
                      !(is_invalidate && !inval_issue);
 
-    // The port stays closed from the acceptance of an invalidate until it is
-    // issued, so no later packet is taken before the slices have cleared.
+    // Closed until the invalidate issues
     logic port_invalidate;
     logic skid_invalidate;
 

@@ -2,9 +2,6 @@
 // vaf_top_descriptor_table.sv    Sixteen attribute descriptors of one pass
 // ============================================================================
 
-// Descriptor word: base + offset in bits 39:0, stride 51:40, format 59:57,
-// components minus one 61:60. Bits 56:52 read as zero; the reader derives
-// the bytes spanned from the format and count.
 module vaf_top_descriptor_table (
     input  logic              clk,
     input  logic              rst_n,
@@ -20,11 +17,11 @@ module vaf_top_descriptor_table (
     input  logic [2:0]        write_format,
     input  logic [1:0]        write_count,
 
-    // Table
+    // Table (count 61:60, format 59:57, stride 51:40, base + offset 39:0)
     output logic [15:0][61:0] descriptor,
     output logic [15:0]       enabled,
 
-    // Walk order, valid three cycles after a write
+    // Walk order
     output logic [15:0][3:0]  next_attribute,
     output logic [15:0]       last_attribute,
     output logic [3:0]        first_attribute,

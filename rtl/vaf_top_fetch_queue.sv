@@ -190,8 +190,7 @@ module vaf_top_fetch_queue (
             stored_block <= merge_block;
         end
 
-        // Like the block, the mask of the lowest free entry is written
-        // whether or not the miss allocates it.
+        // Mask written the same way
         always_ff @(posedge clk_mem) begin
             if (merge_valid && first_free[e]) begin
                 stored_mask <= waiter_bit;
@@ -299,8 +298,7 @@ module vaf_top_fetch_queue (
     // The checks are off while either reset is low, since the branch reset
     // powers up unknown and follows the port reset one or more cycles late.
 
-    // Every valid entry holds a waiting miss register, and the block has 32,
-    // so the miss being allocated always finds a free entry.
+    // Free entry for every allocation
     assert property (@(posedge clk_mem) disable iff (!rst_n || !rst_port_n) (merge_valid && !join_hit) |-> free_entry != '0)
         else $error("fetch queue has no free entry");
 

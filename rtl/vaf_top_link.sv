@@ -2,9 +2,6 @@
 // vaf_top_link.sv    Port registers of one varying credit link
 // ============================================================================
 
-// Every register here is reset by the raw rst_shd_n, so vry_valid is low from
-// the first edge of the reset. The slice branch releases one cycle after the
-// raw reset, which is also when the first credit reaches the slice.
 module vaf_top_link (
     input  logic         clk_shd,
     input  logic         rst_port_n,
@@ -24,6 +21,9 @@ module vaf_top_link (
     logic [127:0] data_q;
     logic         credit_q;
 
+    // The raw rst_shd_n resets these registers, so vry_valid is low from the
+    // first edge of the reset. The first credit reaches the slice in the
+    // cycle its branch releases.
     always_ff @(posedge clk_shd) begin
         if (!rst_port_n) begin
             valid_q  <= 1'b0;

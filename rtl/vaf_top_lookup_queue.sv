@@ -2,9 +2,6 @@
 // vaf_top_lookup_queue.sv    Lookup queue written straight from the adder
 // ============================================================================
 
-// The entries are the edge 2 registers of the address lane, so a lookup
-// passes no multiplexer on its way in and one AND-OR level on its way out.
-// The producer holds a credit for every entry.
 module vaf_top_lookup_queue #(
     parameter int WIDTH = 46,
     parameter int DEPTH = 3
@@ -23,6 +20,7 @@ module vaf_top_lookup_queue #(
 
     localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
+    // Edge 2 registers of the lane
     logic [DEPTH-1:0][WIDTH-1:0] entry_q;
     logic [DEPTH-1:0]            write_q;
     logic [DEPTH-1:0]            read_q;

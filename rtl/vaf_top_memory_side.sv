@@ -114,7 +114,7 @@ module vaf_top_memory_side (
         end
     end
 
-    // The port opens with R ready, one cycle after the branch reset leaves.
+    // Open with R ready
     assign port_open = axi_rready;
 
 endmodule

@@ -87,7 +87,7 @@ module vaf_top_miss_collect (
         assign head_block[s] = entry_block[s][read_pointer[s][1:0]];
         assign head_id[s]    = entry_id[s][read_pointer[s][1:0]];
 
-        // A slice has four miss registers, so a fifth miss can never wait here.
+        // Four misses at most
         assert property (@(posedge clk_mem) disable iff (!rst_n || !rst_port_n) full[s] |-> !miss_valid[s])
             else $error("miss queue %0d overflow", s);
     end

@@ -2,10 +2,6 @@
 // vaf_top_position_generator.sv    Four-lane address generator of the binning pass
 // ============================================================================
 
-// A lane starts only after every earlier lane of the beat bound for the same
-// slice has finished. Every slice therefore receives its lookups in stream
-// order, and the element that the position merger waits for can always be
-// issued.
 module vaf_top_position_generator #(
     parameter int BEAT_DEPTH   = 2,
     parameter int LOOKUP_DEPTH = 3,
@@ -116,13 +112,11 @@ module vaf_top_position_generator #(
     // Lanes in lockstep
     // ------------------------------------------------------------------------
 
-    // A round takes the lanes from the first unfinished one on, up to the
-    // first lane that shares a slice with an earlier unfinished lane or lacks
-    // a credit, and walks their attributes together, one descriptor per
-    // cycle. Only the first lane's elements are taken by the merger at once,
-    // so every later lane must be able to issue all its lookups into its own
-    // result places and credits: with more than MULTI_LANE_LIMIT attributes a
-    // round holds one lane.
+    // A round ends before the first lane that shares a slice with an earlier
+    // unfinished lane or lacks a credit. The merger takes only the first
+    // lane's elements at once, so a later lane must fit all its lookups in
+    // its own places and credits, and more than MULTI_LANE_LIMIT attributes
+    // leave one lane in a round.
     localparam int MULTI_LANE_LIMIT = RESULT_DEPTH + LOOKUP_DEPTH;
 
     logic              beat_started_q;
@@ -250,7 +244,7 @@ module vaf_top_position_generator #(
     end
 
     // ------------------------------------------------------------------------
-    // Shared descriptor fields of the address lanes (edge 1)
+    // Shared descriptor fields (edge 1)
     // ------------------------------------------------------------------------
 
     logic [4:0] size_q;
@@ -305,7 +299,7 @@ module vaf_top_position_generator #(
         logic        push_valid;
         logic [45:0] push_data;
 
-        // A round holds at most one lane of each slice
+        // One lane per slice
         always_comb begin
             push_valid = 1'b0;
             push_data  = '0;

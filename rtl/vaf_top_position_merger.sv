@@ -2,9 +2,6 @@
 // vaf_top_position_merger.sv    Stream-order merge of binning results
 // ============================================================================
 
-// Order record: lane slices 11:0 (three bits per lane), lanes minus one
-// 13:12, enabled attributes minus one 17:14. A beat's elements follow lane by
-// lane, each lane in ascending attribute order.
 module vaf_top_position_merger #(
     parameter int RESULT_DEPTH = 3,
     parameter int RECORD_DEPTH = 16
@@ -13,7 +10,7 @@ module vaf_top_position_merger #(
     input  logic                  rst_n,
     input  logic                  rst_port_n,
 
-    // Order record from the position generator
+    // Order record (slices 11:0, lanes-1 13:12, attributes-1 17:14)
     input  logic                  record_push,
     input  logic [17:0]           record_data,
     output logic                  record_ready,
@@ -22,7 +19,7 @@ module vaf_top_position_merger #(
     input  logic [7:0]            binning_grant,
     output logic [7:0]            binning_place,
 
-    // Slice results (edge 9), landing at edge 10
+    // Slice results (edge 9 to 10)
     input  logic [7:0]            res_valid,
     input  logic [7:0][127:0]     res_data,
 
@@ -287,9 +284,8 @@ module vaf_top_position_merger #(
     // Merge and binner port register (edge 11)
     // ------------------------------------------------------------------------
 
-    // West slices are 0, 1, 4, 5 and east slices 2, 3, 6, 7, so bit 1 of the
-    // slice number names the half. Each half is reduced on its own before
-    // the final choice, to keep the wires from the far half short.
+    // Each half is reduced on its own before the final choice, to keep the
+    // wires from the far half short. Bit 1 of the slice number names the half.
     logic [1:0][127:0] west_slot;
     logic [1:0][127:0] east_slot;
     logic [1:0][2:0]   slot_slice;

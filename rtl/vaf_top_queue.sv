@@ -2,8 +2,6 @@
 // vaf_top_queue.sv    Fall-through queue with occupancy look-ahead
 // ============================================================================
 
-// The producer checks count_next or holds a credit for every entry, so the
-// queue is never pushed when full.
 module vaf_top_queue #(
     parameter int WIDTH = 46,
     parameter int DEPTH = 4
@@ -38,7 +36,7 @@ module vaf_top_queue #(
     assign head_valid = !empty || push_valid;
     assign head_data  = empty ? push_data : entry_q[read_q];
 
-    // A push into an empty queue that is popped at once is not stored
+    // Fall-through bypass
     assign store      = push_valid && !(empty && pop);
     assign take       = pop && !empty;
     assign count_next = count_q + (POINTER_WIDTH+1)'(store) - (POINTER_WIDTH+1)'(take);

@@ -25,12 +25,12 @@ module vaf_top_reset (
     output logic       deferred_hold
 );
 
-    // Slices must leave reset within this many cycles of their branch
+    // Slice release window
     localparam int OPEN_DELAY = 8;
 
-    // Cycles after the top's view of the clk_shd reset ends before the slices'
-    // deferred ready is trusted, since each slice sees the reset through its
-    // own synchronizer and may release up to two cycles later.
+    // Each slice sees the clk_shd reset through its own synchronizer and may
+    // release up to two cycles after the top, so its deferred ready is
+    // trusted only this many cycles later.
     localparam int RELEASE_DELAY = 4;
 
     // ------------------------------------------------------------------------

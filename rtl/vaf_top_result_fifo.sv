@@ -2,14 +2,6 @@
 // vaf_top_result_fifo.sv    Landing buffer of one slice's binning results
 // ============================================================================
 
-// res_data goes straight into an entry and res_valid into a landing
-// register, so both wires from the slice end at a register with no logic in
-// front of it. The free entry at the write position takes res_data in every
-// cycle, and the landed flag counts that entry as valid in the next cycle,
-// so a result can still be taken in the cycle after it lands. The count and
-// the pointers absorb the flag one cycle later. Every entry is reserved when
-// its lookup is granted, so the slice never pushes into a full buffer. The
-// read pointer is one-hot to keep both read ports one gate deep.
 module vaf_top_result_fifo #(
     parameter int DEPTH = 3
 ) (
@@ -39,6 +31,7 @@ module vaf_top_result_fifo #(
 
     assign read_second = {read_q[DEPTH-2:0], read_q[DEPTH-1]};
 
+    // Read ports, one-hot select
     always_comb begin
         first_data  = '0;
         second_data = '0;
@@ -48,15 +41,15 @@ module vaf_top_result_fifo #(
         end
     end
 
-    // Landing register
-    // It has no reset, to keep logic off the long wire. The slice branch
-    // asserts in the same cycle as this one and clears res_valid, so the
-    // flag is low long before the buffer leaves reset.
+    // The landing flag has no reset, to keep logic off the long wire. The
+    // slice branch clears res_valid in the same cycle, so the flag is low
+    // long before the buffer leaves reset.
     always_ff @(posedge clk) begin
         landed_q <= push_valid;
     end
 
-    // Valid entries: count_q from read_q on, then the landed one at write_q
+    // A landed result is valid at once and enters the count and pointers a
+    // cycle later, so it can be taken in the cycle after it lands.
     assign first_valid    = (count_q != '0) || landed_q;
     assign second_valid   = (count_q > COUNT_WIDTH'(1)) || ((count_q == COUNT_WIDTH'(1)) && landed_q);
     assign write_position = landed_q ? {write_q[DEPTH-2:0], write_q[DEPTH-1]} : write_q;
@@ -78,6 +71,7 @@ module vaf_top_result_fifo #(
         end
     end
 
+    // Free entry takes res_data every cycle
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
         always_ff @(posedge clk) begin
             if (write_position[e] && !full) begin

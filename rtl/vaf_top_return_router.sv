@@ -76,7 +76,7 @@ module vaf_top_return_router (
         .gated_clk (return_clk)
     );
 
-    // RRESP values 2 and 3 poison the line, and EXOKAY counts as OKAY.
+    // SLVERR and DECERR poison
     always_ff @(posedge return_clk) begin
         return_error <= axi_rresp[1];
         return_data  <= axi_rdata;
@@ -98,7 +98,7 @@ module vaf_top_return_router (
         end
     end
 
-    // One gate for each half, placed with its bus register
+    // One gate per half
     vaf_clock_gate u_west_gate (
         .clk       (clk_mem),
         .enable    (return_valid),
@@ -123,7 +123,7 @@ module vaf_top_return_router (
         fill_data_east <= return_data;
     end
 
-    // West half is slices 0, 1, 4 and 5, east half is 2, 3, 6 and 7.
+    // West 0, 1, 4, 5 and east 2, 3, 6, 7
     always_comb begin
         for (int s = 0; s < SLICES; s++) begin
             fill_error[s] = (s % 4 < 2) ? error_west : error_east;

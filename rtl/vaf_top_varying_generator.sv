@@ -2,15 +2,10 @@
 // vaf_top_varying_generator.sv    Lockstep address generators of the deferred pass
 // ============================================================================
 
-// The slices walk the attribute list together, one descriptor per cycle, so
-// one table read serves all eight address lanes. A wave takes the next vertex
-// of every slice that has one and a lookup credit. A member that runs out of
-// credit holds the wave for up to PATIENCE cycles and then leaves it, so one
-// link without credit never stops the others. A slice that left resumes its
-// vertex in a later wave that starts at the attribute it missed.
 module vaf_top_varying_generator #(
     parameter int VERTEX_DEPTH = 4,
     parameter int LOOKUP_DEPTH = 3,
+    // Cycles a wave waits for a member
     parameter int PATIENCE     = 4
 ) (
     input  logic                  clk,
@@ -131,7 +126,7 @@ module vaf_top_varying_generator #(
     );
 
     // ------------------------------------------------------------------------
-    // Shared descriptor fields of the address lanes (edge 1)
+    // Shared descriptor fields (edge 1)
     // ------------------------------------------------------------------------
 
     logic [4:0] size_q;

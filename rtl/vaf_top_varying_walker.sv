@@ -47,10 +47,10 @@ module vaf_top_varying_walker #(
     localparam int POINTER_WIDTH = $clog2(VERTEX_DEPTH);
 
     // ------------------------------------------------------------------------
-    // Vertices of this slice in the beat
+    // Vertices for this slice
     // ------------------------------------------------------------------------
 
-    // A lane's rank counts the earlier lanes of the beat bound for this slice
+    // Lane ranks within this slice
     logic [3:0]      lane_ours;
     logic [3:0][1:0] lane_rank;
     logic [3:0]      lane_select;
@@ -209,7 +209,7 @@ module vaf_top_varying_walker #(
     end
 
     // ------------------------------------------------------------------------
-    // Address lane (edges 1 and 2) and lookup queue (edge 2)
+    // Address lane and lookup queue
     // ------------------------------------------------------------------------
 
     logic        address_valid;
