@@ -55,8 +55,8 @@ vryN_valid            out    1       clk_shd    link beat valid (N = 0 to 7)
 vryN_data             out    128     clk_shd    one unpacked attribute
 vryN_credit           in     1       clk_shd    one credit returned per cycle high
 scan_en               in     1       both       scan shift enable
-scan_in               in     32      both       scan chain inputs
-scan_out              out    32      both       scan chain outputs
+scan_in               in     32      both       chains 0 to 29 clk_mem, 30 and 31 clk_shd
+scan_out              out    32      both       chain outputs
 ====================  =====  ======  =========  =============================================
 
 The AXI port issues single-beat reads only. The integration ties ``ARLEN``

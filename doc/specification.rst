@@ -83,9 +83,9 @@ The block has two modes. In ``func`` both clocks run at their targets and
 ``scan_en`` is 0. In ``shift`` both clock pins run at 200 MHz and ``scan_en``
 is 1. Every flip-flop is a scan flip-flop, stitched into chains that hold one
 clock domain each. The slice has four chains (three on ``clk_mem``, one on
-``clk_shd``) and the top has 32 (30 on ``clk_mem``, two on ``clk_shd``),
-each of which passes through the top's own flip-flops and, in most cases,
-slice chains of the same clock. Clock gates are ICG cells behind a wrapper, with the test enable tied
+``clk_shd``) and the top has 32 (thirty on ``clk_mem``, two on ``clk_shd``).
+Every top chain passes through the top's own flip-flops, and most also pass
+through slice chains of the same clock (Section 6.4). Clock gates are ICG cells behind a wrapper, with the test enable tied
 to ``scan_en``.
 
 2.3 Resets
@@ -362,7 +362,8 @@ their own south edges and 12 um channels between them. The shared units lie
 in a band along the south edge, with the AXI, index and position pins in the
 middle of the edge and each varying link under its own slice column. The pin
 order west to east is ``vry0``, ``vry4``, ``vry1``, ``vry5``, ``idx``,
-``pos``, ``axi_ar``, ``axi_r``, ``vry2``, ``vry6``, ``vry3``, ``vry7``.
+``pos``, the clocks and resets, ``axi_ar``, ``axi_r``, the scan chains,
+``vry2``, ``vry6``, ``vry3``, ``vry7``.
 Signals of the north row cross over the south row on M7, which the slice
 leaves free.
 
@@ -485,7 +486,9 @@ and the chains of one clock differ in length by at most 10%, so that a load
 takes few shift cycles and no chain idles for long. Each of the 24
 ``clk_mem`` slice chains sits in the middle of one top chain, between two
 halves of that chain's own flops in the band, and the top's own flops fill
-every chain of a clock to an equal share. The chains are listed below.
+every chain of a clock to an equal share. Top chain 3s + c holds chain c
+of slice s, chain 30 the ``clk_shd`` chains of the west slices and chain 31
+those of the east slices. The chains are listed below.
 
 =============  ======  =======  ================================================
 Level          Chain   Clock    Length (flops)
@@ -500,7 +503,7 @@ top            30-31   clk_shd  524 or 525 of the top and 4 slice chains: 1,212
 =============  ======  =======  ================================================
 
 A pattern load at the top takes 1,711 shift cycles (8.6 us at 200 MHz), set
-by the longest ``clk_mem`` chain; the ``clk_shd`` chains finish after 1,213.
+by the longest ``clk_mem`` chain. The ``clk_shd`` chains finish after 1,213.
 
 6.5 Routing
 -----------
