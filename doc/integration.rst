@@ -291,8 +291,8 @@ power                            51.2 mW (est.)     441.0 mW (est.),
 Every figure of this table is an estimate. The macros have a typical Liberty
 view only, and the power and drop analyses count 1.5 mW for each
 fakeram7_128x64 and 2.0 mW for each fakeregfile_128x64 on top of the
-clock-pin power of those views. These macro figures are the specification's
-estimates, and they make up 44.7 mW of the slice's 51.2 mW. The grids are
-sized for 45 mW of macros per slice. Timing through the macros is an
+clock-pin power of those views. The macro figures are the specification's
+estimates, and the macros so counted draw 44.7 mW of the slice's 51.2 mW.
+The grids are sized for 45 mW of macros per slice. Timing through the macros is an
 estimate too, because the constraints derate their typical view by 10% at
 the slow and fast corners in place of real corner views.

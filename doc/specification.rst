@@ -50,6 +50,11 @@ Static IR drop                         3% in all, shared 1.0% slice and 2.0% top
 The withdrawn single-port shape ``fakeram_256x128`` is removed from the macro
 list by the kit setup at build time and is never instanced at any level.
 
+The memory macros have a typical Liberty view only. The constraints derate
+it by 10% at the slow and fast corners, so the timing of every path through
+a macro is an estimate. The power and IR-drop figures are estimates too,
+because they count the estimated macro powers of Section 6.2.
+
 2. Clocks, Resets and Modes
 ===========================
 
@@ -427,9 +432,11 @@ block's current through one node in the middle of each of its supply pin
 shapes, and with whole straps it took each slice's 51 mW in at 14 points
 down the slice's middle, which read 7.7% at the slice pins (run r12).
 The static drop limit of 3% is shared as 1.0% in the slice and 2.0% at the
-top. The drop analysis uses the specification's macro power on top of the
-power that the macros' typical Liberty gives for their clock pins, so the
-drop figures are estimates.
+top. The power and drop analyses count 1.5 mW for each fakeram7_128x64 and
+2.0 mW for each fakeregfile_128x64 on top of the power that the macros'
+typical Liberty gives for their clock pins. The macros so counted draw
+44.7 mW of the slice's 51.2 mW (run r17), and because their figures are
+estimates, every power and drop figure is an estimate.
 
 6.3 Clock Trees
 ---------------
