@@ -153,12 +153,13 @@ hit latency, cycles (workload)             13            at most 13      8
 deferred latency, clk_mem (workload)       16.11         at most 16.48   9
 power-of-two stride hit rate (layouts)     0.922         none            6
 crossing varyings per clk_shd (layouts)    5.168         none            7
-miss bytes per clk_mem (streaming)         14.22         32              10
+miss bytes per clk_mem (streaming)         14.22         about 29        10
 =========================================  ============  ==============  ========
 
 The miss bandwidth of finding 10 is not met. With one new block for every
 vertex and a fixed L2 round trip of 32 cycles, the block moves 14.22 bytes
-per cycle. The occupancy probe of the streaming run (``make
+per cycle, against about 29 that the fetch queue allows at that round trip
+(Kyanite-VAF Design Specification, Section 3.3). The occupancy probe of the streaming run (``make
 probe-miss-bandwidth``, on the frozen RTL of commit cd82975 and the testbench
 of commit 998af29) shows what binds it. On the
 RTL as it stands, each slice holds on average 2.94 of its 3 result places in

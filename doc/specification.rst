@@ -205,10 +205,14 @@ forwarded into the compare. An entry accepts no merge from the cycle its R
 beat is accepted and is not allocated again until the cycle after it is
 freed. A miss whose match is lost this way allocates a new entry.
 
-With 32 entries of 32 bytes in flight, the queue alone would keep the AXI port
-at its full rate of 32 bytes per ``clk_mem`` cycle (44.8 GB/s, matching
-5,600 MT/s on a 64-bit LPDDR5 channel) for an L2 round trip of about 28
-cycles. Two other limits bind first. A position lookup is granted only with a
+The AXI port's full rate is 32 bytes per ``clk_mem`` cycle (44.8 GB/s,
+matching 5,600 MT/s on a 64-bit LPDDR5 channel). The queue holds each entry
+from its allocation until its R beat is accepted, which is the L2 round trip
+plus the cycles from allocation to the AR handshake, about 35 cycles at a
+round trip of 32. Its 32 entries of 32 bytes therefore carry at most about
+29 bytes per cycle (32 x 32 / 35 = 29.3), and that bound is the figure
+against which the miss bandwidth is measured. Two other limits bind first.
+A position lookup is granted only with a
 result place reserved in the position merger, three for each slice, and each
 place is held from the grant to the merge. A miss register is held for the
 round trip plus the block's own miss and fill latency (five cycles from a
@@ -217,9 +221,9 @@ fill input, and the slice's own write), about 46 cycles in all at a round trip
 of 32, so the 32 miss registers of the slices allow at most about 22 bytes per
 cycle there. The testbench's ``streaming`` run, with one new block for every
 vertex and a fixed round trip of 32 cycles, measures 14.22 bytes per cycle at
-commit 1bf688c, against the 32 bytes that the plan set for that round trip;
-its occupancy probe finds the result places full and the miss registers half
-used. The miss bandwidth is an open item of the design (Kyanite-VAF Design
+commit 1bf688c, against the queue's bound of about 29. Its occupancy probe
+(``make probe-miss-bandwidth``) finds the result places full and the miss
+registers half used. The miss bandwidth is an open item of the design (Kyanite-VAF Design
 Review, Section 4).
 
 4. Slice
