@@ -532,15 +532,36 @@ LEF holds no antenna rules, so no antenna repair runs.
 7.1 Protocol Models
 -------------------
 
-The miss protocol is model-checked in Murphi before sign-off, by two models
-at the smallest size at which requests collide (``make model``, outside CI,
-each run under five minutes). The message model has two slices with three
-miss registers between them, three fetch queue entries and two blocks, and
-treats any message that a state does not expect as an error. The pipeline
-model follows the slice's lookup, tag write, miss register, lock and replay
-pipeline cycle by cycle, with its tables, stalls and bypasses, for three
-requests of both passes. Both check ownership, data, order and progress.
-What each model leaves out is listed in the protocol folder's notes.
+The miss protocol is model-checked in Murphi by two models at the smallest
+size at which requests collide (``make model``, outside CI, each run under
+five minutes). The message model has two slices with three miss registers
+between them, three fetch queue entries and two blocks, and treats any
+message that a state does not expect as an error. The pipeline model follows
+the slice's lookup, tag write, miss register, lock and replay pipeline cycle
+by cycle, with its tables, stalls and bypasses, for three requests of both
+passes. Both check ownership, data, order and progress. The models are
+written by hand from the design and are not derived from the RTL.
+
+The models were written after the RTL that they describe. The fetch queue
+and the slice's cache part were committed on 2026-12-23 at 23:23 and 23:24
+(commits 27570f2 and 3134087), the testbench with its ``protocol`` run at
+23:53 (21158fa), and the models on 2026-12-24 at 00:11 (16f0419). No change
+of that RTL followed from the models. They confirm that the rules which the
+RTL already held are needed and suffice at their size, and the testbench,
+not the models, checks that the RTL follows those rules.
+
+The message model leaves out the slice's lookup order, lock and replay, which
+the pipeline model covers, and treats a lookup that finds no free miss
+register as dropped and sent again. It leaves out AR back-pressure, and it
+carries poison in the fill without storing it. Its liveness run has no error
+responses and no memory rewrite. The pipeline model holds one set of one
+slice with two miss registers and three requests, so its queue, replay
+pointer and sequence numbers never wrap, and the loss of the waiting head's
+lock cannot show at that size. It leaves out the unpack spacing stall and the
+staging space in ``req_ready[1]``, sees a ``clk_shd`` reset in the top and the
+slice in the same cycle, and keeps a reserve of two requests in flight, where
+the RTL keeps four since the ready flags landed in a register at the top
+(commit 8ab811f).
 
 The models confirmed the rules below. Each rule was removed once and the
 model then gave a counterexample, which the testbench's ``protocol`` run
@@ -586,11 +607,22 @@ The testbench applies a memory rewrite of a test case when the packet after
 the next cache invalidate is accepted, because the invalidate guarantees
 that no read of the old data is still outstanding then (rule M4).
 
+The models also found three things that need no change. A ``req_idle`` that
+also counted the request port would serve in place of the top's quiet cycle.
+One kept line for both passes would still give correct windows, because the
+slice compares the kept line's address before it uses it, so the kept line
+of each pass only saves lookups. At the pipeline model's size the bypass of
+the WAIT_FREE state in a write cycle and the lock of the waiting head were
+never needed for progress.
+
 7.2 Reference Model and Testbench
 ---------------------------------
 
 A Python reference model gives the expected position and link streams of
-each test case, bit-exact, and checks its own conversions exhaustively. The
+each test case, bit-exact, and checks its own conversions exhaustively. It
+was committed with the first wrappers, before the RTL of any unit (commit
+5edbcb6). It reads every attribute straight from the case's memory and
+leaves out timing, the caches, the credits and the resets. The
 self-checking top-level testbench is written from this specification and the
 Kyanite-VAF Interface. Its twelve runs and what each covers are listed in the
 Kyanite-VAF Design Review, and its workload run measures the throughput and
