@@ -14,7 +14,7 @@ requirements and the plan. They worked concrete cases through it and reported
 only faults that they could show. A second review of the plan and the
 requirements followed. No requirement was eased by either. The tables below
 give each failing case, its severity, the fix and the test or run that covers
-it. A test is named by its testbench run (``+test=NAME``); the protocol models
+it. A test is named by its testbench run (``+test=NAME``), and the protocol models
 are those of the Kyanite-VAF Design Specification, Section 7.
 
 2. First Review
@@ -141,7 +141,7 @@ The cases of the second review are listed below.
 ===============================
 
 The figures below were printed by the testbench runs of commit 1bf688c
-(``make bench``); every run passed. They are simulation figures of
+(``make bench``), and every run passed. They are simulation figures of
 the RTL with the macro models, not of a layout.
 
 =========================================  ============  ==============  ========
@@ -165,7 +165,7 @@ of commit 998af29) shows what binds it. On the
 RTL as it stands, each slice holds on average 2.94 of its 3 result places in
 the position merger, 2.33 of its 4 miss registers and 15.56 of the fetch
 queue's 32 entries are busy, and every lookup allocates a miss register at its
-first try: the result places bind first, each held about 53 cycles from the
+first try. The result places bind first, each held about 53 cycles from the
 grant to the merge. In copies of the RTL with 6 and 12 result places per
 slice (what-if variants of the probe, not the design) the figure rises only
 to 15.95 and 16.18 bytes per cycle. Lookups then find all four miss
@@ -181,7 +181,7 @@ The hit latency of 13 cycles is the worst of 84 measured elements, which
 include line-crossing positions and the last index of a beat, and leaves no
 cycle in reserve. The spare register after the macros that the plan kept for
 the data-read path is therefore not available, and that path must close by
-floorplan; it meets timing at placement in the slice.
+floorplan, and it meets timing at placement in the slice.
 
 5. Mutants
 ==========

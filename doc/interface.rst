@@ -12,8 +12,8 @@ Kyanite-VAF Interface
 Kyanite-VAF has four functional interfaces, all on the south edge of the top
 level: the index and configuration stream from primitive assembly, the AXI4
 read port to the GPU L2, the position stream to the binner and eight varying
-credit links to the shader cores. The first three run on ``clk_mem``; the
-links run on ``clk_shd``. The block has no register interface. Everything
+credit links to the shader cores. The first three run on ``clk_mem`` and the
+links on ``clk_shd``. The block has no register interface. Everything
 that software controls arrives as a packet on the index stream, so every
 register seen at the ports is a field of such a packet (Section 4).
 
@@ -158,7 +158,7 @@ idx_kind  Packet                 Payload
 3         control                command in bits 1:0 (Section 4.3)
 ========  =====================  ==============================================
 
-Unused index lanes and reserved bits are ignored. Indices are 32-bit;
+Unused index lanes and reserved bits are ignored. Indices are 32-bit, and
 primitive assembly widens 16-bit indices before the port.
 
 4.2 Configuration Packet
@@ -207,6 +207,8 @@ x, y, z and w.
 4.3 Control Packet
 ------------------
 
+Bits 1:0 of a control packet select one of the commands below.
+
 =========  ====================  ============================================
 Bits 1:0   Command               Effect
 =========  ====================  ============================================
@@ -230,7 +232,7 @@ each enabled attribute of the binning table, in ascending attribute number.
 A vertex with no enabled attribute delivers nothing. A beat carries one or two
 elements. The element in bits 127:0 comes before the one in bits 255:128, and
 ``pos_mask`` is 01 for one element and 11 for two. How elements are packed
-into beats depends on timing and is free; their order is not.
+into beats depends on timing and is free, but their order is not.
 
 5.2 Varying Links
 -----------------
@@ -260,7 +262,7 @@ side has left reset, so the block never back-pressures R.
 6.1 Cache and Fetch Queue
 -------------------------
 
-The outcome of each case below is fixed; where it says the order is free,
+The outcome of each case below is fixed. Where it says the order is free,
 the testbench accepts any order.
 
 ====================================  ========================================================

@@ -112,14 +112,14 @@ The effect of each reset alone is given in the Kyanite-VAF Interface,
 Section 6.3. The pointer synchronizers of a staging buffer are held in reset
 whenever either side is in reset, so a pointer that returns to zero is never
 sampled half-changed. When both resets are asserted, the sides may enter and
-leave reset in any order: the staging buffer is empty and both pointers are
-zero once both have been held for the minimum length.
+leave reset in any order, and the staging buffer is empty with both pointers
+at zero once both have been held for the minimum length.
 
 Each reset must be held low for at least 16 cycles of its own clock and at
 least 16 cycles of the other clock. The longest chain that a reset must clear
 is its port branch register, the slice branch register, the two synchronizer
 stages into the other clock and that clock's branch register, which is five
-cycles of the slower clock. The staging buffer's handshake is longer: after
+cycles of the slower clock. The staging buffer's handshake is longer. After
 the slice branch register, its write reset register, two ``clk_shd``
 synchronizer stages, the read reset register and two ``clk_mem`` stages pass
 before the write pointer clears, which is about eight cycles of the slower
@@ -190,8 +190,8 @@ Every lookup is granted only after the place of its result has been reserved:
 a position merger place for a binning lookup (three for each slice) and a
 staging buffer entry for a deferred lookup. The shared pipeline of a slice therefore never waits for a
 consumer, and a stalled binner or link never blocks the other pass. A slice's
-``req_ready`` carries its deferred reservation and its replay-queue room; the
-top holds the position merger's reservation itself.
+``req_ready`` carries its deferred reservation and its replay-queue room, and
+the top holds the position merger's reservation itself.
 
 3.3 Deferred Fetch Queue
 ------------------------
@@ -247,7 +247,7 @@ The cache line is 16 bytes. There are 128 sets of two ways, 4 KiB in all. The
 set index is the line address bits 6:0 exclusive-ORed with bits 13:7, so that
 power-of-two strides, which advance by eight vertices in each slice, use every
 set. A tag entry holds line address bits 35:7 in bits 28:0 and the poison bit
-in bit 29; bits 31:30 are zero. Valid, pending and lock state and the
+in bit 29, and bits 31:30 are zero. Valid, pending and lock state and the
 replacement bit are held in flip-flops, so that a reset or an invalidate
 clears the cache in one cycle.
 
@@ -490,7 +490,7 @@ chain are neighbours on the die. ``scan_en`` reaches the flops through a tree
 of buffers that electrical repair builds up to the clock tree, aiming 25%
 below the slew limit at the top (98 buffers in the slice, 669 at the top,
 run r15). Case analysis holds ``scan_en`` in both modes, so timing repair
-sees no slew on that tree; from the routing stage on its buffers are marked
+sees no slew on that tree. From the routing stage on, its buffers are marked
 as not to be touched, or repair would shrink them for area. A chain never ends
 on the first stage of a synchronizer. No chain holds more than 2,000 flops,
 and the chains of one clock differ in length by at most 10%, so that a load
@@ -559,9 +559,9 @@ slice with two miss registers and three requests, so its queue, replay
 pointer and sequence numbers never wrap, and the loss of the waiting head's
 lock cannot show at that size. It leaves out the unpack spacing stall and the
 staging space in ``req_ready[1]``, sees a ``clk_shd`` reset in the top and the
-slice in the same cycle, and keeps a reserve of two requests in flight, where
-the RTL keeps four since the ready flags landed in a register at the top
-(commit 8ab811f).
+slice in the same cycle, and keeps two replay queue entries free while
+``req_ready`` is high, where the RTL keeps four (three before commit
+8ab811f).
 
 The models confirmed the rules below. Each rule was removed once and the
 model then gave a counterexample, which the testbench's ``protocol`` run
