@@ -39,8 +39,8 @@ constant.
 2. Pin Order
 ============
 
-Every signal pin of the top is on its south edge, on M5, and every pin of the
-slice is on the slice's own south edge. The committed table
+Every signal pin of the top is on its south edge, on M5, and every signal pin
+of the slice is on the slice's own south edge. The committed table
 ``flow/pin_order.csv`` is the input of the floorplan. It gives each group of
 ports and its stretch of the edge as shares of the die width from west to
 east, and buses run from bit 0 in the west. The tables below give each group
