@@ -282,10 +282,10 @@ The static IR-drop limit of 3% per rail is shared as 1.0% in the slice and
 ===============================  =================  ==================
 Figure                           Slice (run r15)    Top (run r16)
 ===============================  =================  ==================
-static IR drop, VDD              0.72% (est.)       0.56% (est.)
-static IR drop, VSS              0.71% (est.)       0.71% (est.)
-power                            51.2 mW (est.)     441.0 mW (est.),
-                                                    slices included
+static IR drop, VDD              0.72%              0.56%
+static IR drop, VSS              0.71%              0.71%
+power                            51.2 mW            441.0 mW, slices
+                                                    included
 ===============================  =================  ==================
 
 Every figure of this table is an estimate. The macros have a typical Liberty
@@ -293,6 +293,6 @@ view only, and the power and drop analyses count 1.5 mW for each
 fakeram7_128x64 and 2.0 mW for each fakeregfile_128x64 on top of the
 clock-pin power of those views. The macro figures are the specification's
 estimates, and the macros so counted draw 44.7 mW of the slice's 51.2 mW.
-The grids are sized for 45 mW of macros per slice. Timing through the macros is an
-estimate too, because the constraints derate their typical view by 10% at
-the slow and fast corners in place of real corner views.
+The grids are sized for 45 mW of macros per slice. Timing through the macros
+is an estimate too, because the constraints derate their typical view by
+10% at the slow and fast corners in place of real corner views.
