@@ -45,8 +45,8 @@ of the slice is on the slice's own south edge. The committed table
 ports and its stretch of the edge as shares of the die width from west to
 east, and buses run from bit 0 in the west. The tables below give each group
 as it was placed, with the centres of its first and last pin. They are the
-output of ``scripts/pin_spans.py`` on the routed DEF of each level of run r17
-(the layouts of runs r15 and r16), and they are regenerated the same way for
+output of ``scripts/pin_spans.py`` on the routed DEF of each level of run r18
+(the slice's layout is that of run r15), and they are regenerated the same way for
 every new layout. The generator fails on a port that the DEF lacks, on a group
 with no pin and on a pin outside every group.
 
@@ -61,19 +61,16 @@ varying link 1                  0.270 to 0.330     143.388     174.972    130
 varying link 5                  0.340 to 0.400     180.492     212.076    130
 index and configuration         0.405 to 0.440     214.956     233.388    134
 position                        0.443 to 0.498     235.068     264.156    260
-clocks resets and scan enable   0.500 to 0.508     265.356     266.172      5
+clocks resets and scan enable   0.500 to 0.508     265.692     269.100      5
 axi read address                0.510 to 0.525     270.684     278.460     47
 axi read data                   0.527 to 0.585     279.660     310.332    265
-scan chains                     0.587 to 0.598     266.364     269.436     16
+scan chains                     0.586 to 0.599     310.956     317.724     64
 varying link 2                  0.600 to 0.660     318.444     350.028    130
 varying link 6                  0.670 to 0.730     355.596     387.180    130
 varying link 3                  0.770 to 0.830     408.636     440.220    130
 varying link 7                  0.840 to 0.900     445.788     477.372    130
 ==============================  ==============  ==========  ==========  =====
 
-The scan chains row shows the layout of run r17, which predates the group.
-Its 16 scan pins then sat beside the clock pins, and the 64 pins of the 32
-chains are placed at 0.587 to 0.598 of the width from the next layout on.
 ``clk_mem`` enters at the middle of the edge, in the clocks group.
 
 The slice is 120.636 um wide, and its groups are listed below.
