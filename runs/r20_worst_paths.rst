@@ -189,9 +189,9 @@ A placement region that holds the 328 input and skid registers in a box of
 registers alone in a box of 78 by 30 um (C). Global placement kept the
 other cells out of the box, so in trial A the port buffer of
 ``idx_data[64]`` moved to its top edge. The table below compares the
-trials with the committed placement. The slacks after the clock tree are
-the stage reports' own at the slow corner, and those at placement come from
-a session with ideal clocks.
+trials with the committed placement. The slacks after the clock tree come
+from a session with both repair corners, as the stage reports them, and
+those at placement from a session with ideal clocks.
 
 ===========================================  ==========  =========  =========  ==========
 Figure                                       Committed   A          B          C
@@ -201,24 +201,25 @@ Figure                                       Committed   A          B          C
 idx_data[64] at ``input_q[154]``, placed     477.7 ps    455.5 ps   441.2 ps   449.4 ps
 Worst idx path, placed                       +95.1 ps    above 100  above 100  above 100
 clk_mem setup, placed                        +7.2 ps     -32.8 ps   -28.0 ps   -289.2 ps
-Worst idx path after the clock tree          +11.0 ps    not run    +5.5 ps    +8.1 ps
-clk_mem setup after the clock tree           +11.0 ps    not run    +5.5 ps    +4.0 ps
-Hold buffers, idx_data[64] to its register   2           not run    3          5
-Hold buffers after the idx pins (all)        893         not run    1,053      879
+Worst idx path after the clock tree          +11.0 ps    +10.6 ps   +5.5 ps    +8.1 ps
+clk_mem setup after the clock tree           +11.0 ps    +2.9 ps    +5.5 ps    +4.0 ps
+Hold buffers, idx_data[64] to its register   2           6          3          5
+Hold buffers after the idx pins (all)        893         1,001      1,053      879
 ===========================================  ==========  =========  =========  ==========
 
 Closer registers shorten the minimum paths as much as the maximum ones, so
-hold repair puts the delay back and the idx paths come out worse after the
-clock tree. Each region also cost the placement 35 to 296 ps of clk_mem
-slack elsewhere, worst on the fill data buses into the north row. No region
-was committed.
+hold repair puts the delay back, and the idx paths come out no better after
+the clock tree. Each region also cost the placement 35 to 296 ps of clk_mem
+slack elsewhere, worst on the fill data buses into the north row, and after
+the clock tree trial A lost most on the paths from the input register to
+the varying walk's descriptor registers. No region was committed.
 
 3.4 Conclusion
 --------------
 
 The input and skid registers stand 35 to 63 um (mean) from their pins, but
 the wire accounts for 10.8 of the path's 301.6 ps, and moving the registers
-closer made the path worse. The path is set by the hold buffers against the
+closer did not shorten the path after the clock tree. The path is set by the hold buffers against the
 idx ports' minimum budget (126.5 ps) and by the decode and skid multiplexer
 ahead of the input register (101.5 ps). Shortening it needs either a
 minimum budget for the idx ports that counts the sender's clock to output,
@@ -229,9 +230,8 @@ interface or the RTL. Neither was tried.
 ==============
 
 No trial was routed, so the routed figures of section 3 are those of the
-signed-off top only. Trial A was not taken through the clock tree stage.
-Setup was read at the slow corner and hold at the fast one; the typical
-corner and the shift mode were not read. The stage reports and a session
-with the slow corner alone differ by up to 8.7 ps on the idx paths of the
-trials (trial B), because each picks its own reference register for the
-port budgets; on the committed placement the two agree within 0.1 ps.
+signed-off top only. Setup was read at the slow corner and hold at the fast
+one; the typical corner and the shift mode were not read. A session with the slow corner
+alone reads the idx paths of the trials up to 8.7 ps apart from one with
+both corners (trial B), because each picks its own reference register for
+the port budgets; on the committed placement the two agree within 0.1 ps.
