@@ -177,8 +177,11 @@ same buffers take about twice their fast delay at the slow corner. The
 routed top holds 1,528 hold buffers among the 1,959 cells between the idx
 pins and the registers that they reach.
 At the slow corner the same window takes 55 to 63 ps from the setup
-budget. On the routed top the idx bits keep 33.6 ps or more of hold slack
-at the fast corner, about 20 ps more than the margin asks.
+budget. After the clock tree the idx bits kept 16.5 ps or more of hold
+slack at the fast corner, with 893 hold buffers in that cone. The routing
+stage added 635 more (two of them on ``idx_data[64]``), and on the routed
+top the idx bits keep 33.6 ps or more, about 20 ps more than the margin
+asks.
 
 3.3 Trial: Landing Region
 -------------------------
