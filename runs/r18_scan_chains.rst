@@ -2,9 +2,9 @@
 .. r18_scan_chains.rst    Top scan chains of production length
 .. ============================================================================
 
-==========================================
+=============================================
 Run r18: Top Scan Chains of Production Length
-==========================================
+=============================================
 
 1. Cause
 ========
