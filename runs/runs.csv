@@ -32,3 +32,7 @@ r15,2026-12-24 17:06,kyanite_vaf,route,3966683 (four threads as CI),58106,18.1,0
 r16,2026-12-24 19:56,kyanite_vaf,route,3c4fde4 (four threads as CI),58106,17.9,0.0,177.7,0.0,12.8,0,0,97742,70,,r16_slice_clock_leaves.rst
 r17,2026-12-25 00:37,kyanite_vaf_slice,route,2c8cf99 (clean checkout; make signoff; four threads),16726,11.1,0.0,79.4,0.0,9.6,0,0,6125,63,,r17_clean_checkout_signoff.rst
 r17,2026-12-25 00:37,kyanite_vaf,route,2c8cf99 (clean checkout; make signoff; four threads),58106,17.9,0.0,177.7,0.0,12.8,0,0,97742,70,,r17_clean_checkout_signoff.rst
+r18,2026-12-25 06:43,kyanite_vaf,route,4d4a784 (32 scan chains; four threads as CI),57928,13.7,0.0,149.1,0.0,13.1,0,0,97824,70,19.1,r18_scan_chains.rst
+r20a,2026-12-25 06:55,kyanite_vaf,cts,154c66f (idx register region A; four threads),58106,2.9,,,,,,,,,,r20_worst_paths.rst
+r20b,2026-12-25 06:42,kyanite_vaf,cts,154c66f (idx registers and port buffers region B; four threads),58106,5.5,,,,,,,,,,r20_worst_paths.rst
+r20c,2026-12-25 06:47,kyanite_vaf,cts,154c66f (lane registers region C; four threads),58106,4.0,,,,,,,,,,r20_worst_paths.rst
