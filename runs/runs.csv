@@ -36,3 +36,10 @@ r18,2026-12-25 06:43,kyanite_vaf,route,4d4a784 (32 scan chains; four threads as 
 r20a,2026-12-25 06:55,kyanite_vaf,cts,154c66f (idx register region A; four threads),58106,2.9,,,,,,,,,,r20_worst_paths.rst
 r20b,2026-12-25 06:42,kyanite_vaf,cts,154c66f (idx registers and port buffers region B; four threads),58106,5.5,,,,,,,,,,r20_worst_paths.rst
 r20c,2026-12-25 06:47,kyanite_vaf,cts,154c66f (lane registers region C; four threads),58106,4.0,,,,,,,,,,r20_worst_paths.rst
+r19,2026-12-25 07:09,kyanite_vaf,cts,154c66f (present tree on the r17 placement; four threads),58106,11.0,0.0,,,11.7,,,,,,r19_clock_trunk.rst
+r19a,2026-12-25 06:38,kyanite_vaf,cts,154c66f (trunk first; four threads),58106,4.0,0.0,,,12.0,,,,,,r19_clock_trunk.rst
+r19b,2026-12-25 06:51,kyanite_vaf,cts,154c66f (trunk first; root on the pin net; four threads),58106,4.0,0.0,,,12.0,,,,,,r19_clock_trunk.rst
+r19c,2026-12-25 07:10,kyanite_vaf,cts,154c66f (trunk after the trees; four threads),58106,10.7,0.0,,,11.8,,,,,,r19_clock_trunk.rst
+r19d,2026-12-25 07:02,kyanite_vaf,cts,154c66f (as r19c with a band root buffer; four threads),58106,0.6,0.0,,,11.8,,,,,,r19_clock_trunk.rst
+r19e,2026-12-25 07:06,kyanite_vaf,cts,154c66f (clk_shd trunk only; four threads),58106,2.6,0.0,,,12.0,,,,,,r19_clock_trunk.rst
+r19f,2026-12-25 07:18,kyanite_vaf,cts,154c66f (clk_shd trunk fixed; four threads),58106,2.4,0.0,,,12.0,,,,,,r19_clock_trunk.rst
