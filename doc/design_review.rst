@@ -198,9 +198,26 @@ with one more proved equivalent by the command. Its four survivors:
   the mutant is equivalent by this enumeration.
 * Survivor 92 keeps slice 7's last-pass register from seeing binning grants,
   so after its first deferred grant slice 7 gives every tie to the binning
-  pass. Only the order of grants changes; the testbench sees no wrong data
-  and no rate below its bounds. No port-level test of the alternation is
-  written, and this weakness stays listed.
+  pass. Only the order of grants changes. The contention phase of the
+  protocol run cannot see it, because the three result places of slice 7
+  already hold its binning lookups back. The protocol run's phase
+  ``alternation`` (added after run r17) therefore sends three binning lookups
+  to slice 7 while its result places are free, with the binner always ready,
+  and two cycles later a deferred vertex of one attribute to slices 6 and 7,
+  twelve times. Slice 7's deferred lookup meets the third binning lookup
+  right after a binning grant, so the alternation grants it in the same
+  cycle as slice 6's, and the link 7 beat may leave no clk_shd cycle after
+  the link 6 beat. On the RTL the lag was 0 in every trial. Link beats leave
+  on clk_shd edges, so the next possible lag is one whole clk_shd cycle
+  (1.27 clk_mem cycles), and the limit of 0 keeps the rest of that cycle as
+  margin. With the mutant made by hand in a copy of the RTL outside the
+  repository (``binning_grant[s]`` replaced by 0 for slice 7 in the enable of
+  ``last_deferred_q`` in ``vaf_top_arbiter``), the protocol run of
+  ``make bench`` (``+test=protocol +seed=12``, built the same way on that
+  copy) fails with ``ERROR alternation: link 7 beat 1 clk_shd cycles after link 6, over 0``.
+  A version of the phase that printed every trial saw the lag of one clk_shd
+  cycle in 22 of 24 trials on the mutant and in none on the RTL. The
+  command's draw has not been run again on this testbench.
 * Survivor 106 loads slice 0's second lookup stage registers in every cycle
   instead of only behind a valid lookup. By a reading of the RTL, which is an
   argument and not a proof, every reader of those registers is qualified by

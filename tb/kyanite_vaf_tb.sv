@@ -9,6 +9,7 @@ module kyanite_vaf_tb;
     localparam int  NO_LIMIT      = 1 << 30;
     localparam int  HIT_LATENCY   = 13;
     localparam int  CONTENTION_LIMIT = 80;
+    localparam int  ALTERNATION_LAG = 0;
     localparam real SHD_OFFSET    = 0.301;
     localparam real SHD_PERIOD    = 0.909;
     localparam int  POINTER_STEPS = 24;
@@ -962,6 +963,9 @@ module kyanite_vaf_tb;
         int mem_delay;
         int shd_delay;
         int first;
+        int reference_mem_delay;
+        int reference_shd_delay;
+        int lag_max;
         single_packets(phase_start["merge"], phase_start["pending_hits"]);
         latency_enable = 1'b1;
         single_packets(phase_start["pending_hits"], phase_start["unlock_warm"]);
@@ -1006,12 +1010,34 @@ module kyanite_vaf_tb;
         // Binning lookups of slice 7 may delay each lookup of a deferred vertex of slice 7 by one cycle at most.
         run_to("contention");
         drain();
-        packet_limit = NO_LIMIT;
+        packet_limit = phase_start["alternation"];
         link_delay(phase_start["contention"] + 8, 7, 16, mem_delay, shd_delay);
         $display("contention: last link 7 beat of the vertex %0d clk_mem cycles after its index", mem_delay);
         if (mem_delay > CONTENTION_LIMIT) begin
             $display("ERROR contention: last link 7 beat of the vertex %0d clk_mem cycles after its index, over %0d",
                      mem_delay, CONTENTION_LIMIT);
+            verdict(1);
+        end
+
+        // Deferred lookups of slices 6 and 7 right behind three binning lookups to slice 7. The third binning
+        // lookup meets slice 7's deferred lookup after a binning grant, so the alternation grants the deferred
+        // one at once, level with slice 6.
+        drain();
+        single_packets(phase_start["alternation"], phase_start["alternation0"]);
+        lag_max = 0;
+        for (int step = 0; phase_start.exists($sformatf("alternation%0d", step)); step++) begin
+            first = phase_start[$sformatf("alternation%0d", step)];
+            fork
+                timed_packets(first + 1, 0, first + 2);
+                link_delay(first + 1, 7, 1, mem_delay, shd_delay);
+                link_delay(first + 1, 6, 1, reference_mem_delay, reference_shd_delay);
+            join
+            lag_max = shd_delay - reference_shd_delay > lag_max ? shd_delay - reference_shd_delay : lag_max;
+        end
+        $display("alternation: link 7 beat at most %0d clk_shd cycles after link 6", lag_max);
+        if (lag_max > ALTERNATION_LAG) begin
+            $display("ERROR alternation: link 7 beat %0d clk_shd cycles after link 6, over %0d", lag_max,
+                     ALTERNATION_LAG);
             verdict(1);
         end
     endtask

@@ -23,6 +23,7 @@ BINNING, DEFERRED, CONFIG, CONTROL = range(4)
 INVALIDATE, TILE_START = 0, 1
 UNORM8, SNORM8, UNORM16, SNORM16, FP16, UNORM1010102, FP32, RESERVED = range(8)
 COMPONENT_BYTES = [1, 1, 2, 2, 2, 4, 4, 4]
+ALTERNATION_STEPS = 12
 SPECIAL_BYTES = [0x00, 0x01, 0x03, 0x7C, 0x7E, 0x7F, 0x80, 0x81, 0xFC, 0xFE, 0xFF]
 
 
@@ -1224,6 +1225,19 @@ def protocol():
     case.beat(DEFERRED, [15])
     for number in range(64):
         case.beat(BINNING, flood[4 * (number % 4):4 * (number % 4) + 4])
+
+    # A deferred vertex of one attribute in slices 6 and 7, sent right behind three binning lookups to slice 7 that
+    # find their result places free. The deferred lookup meets the third binning lookup after a binning grant, so
+    # the alternation grants it at once, level with slice 6.
+    case.phase("alternation")
+    case.touch_vertices([(lines[0] + 0x1000, 16, 0, 16)], [6])
+    for attribute in range(1, 16):
+        case.disable(DEFERRED, attribute)
+    case.beat(DEFERRED, [7, 6])
+    for step in range(ALTERNATION_STEPS):
+        case.phase(f"alternation{step}")
+        case.beat(BINNING, flood[:3])
+        case.beat(DEFERRED, [7, 6])
     case.phase("end")
     case.write()
 
