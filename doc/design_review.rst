@@ -75,7 +75,7 @@ The findings of the first review are listed below.
      - The deferred-pass latency had no measuring point.
      - high
      - The slice port is the result register in both passes; the crossing bound is specified.
-     - ``workload`` (FIGURE deferred_latency_clk_mem)
+     - ``workload`` (FIGURE deferred_hit_latency_cycles at the staging write, FIGURE deferred_latency_clk_mem at the link port)
    * - 10
      - The miss path could not reach 32 bytes per clk_mem cycle.
      - medium
@@ -142,7 +142,12 @@ The cases of the second review are listed below.
 
 The figures below were printed by the testbench runs of commit 1bf688c
 (``make bench``), and every run passed. They are simulation figures of
-the RTL with the macro models, not of a layout.
+the RTL with the macro models, not of a layout. The deferred hit latency at
+the staging write was added later, on the same frozen RTL, and only
+``make bench`` measures it. Its assertion was seen to fail on a copy of the
+monitor with the bound lowered to 11 cycles, where the workload run stopped at
+``deferred hit of slice 5 written 12 clk_mem cycles after its index, over
+11``.
 
 =========================================  ============  ==============  ========
 Figure (run)                               Measured      Bound           Finding
@@ -151,6 +156,7 @@ varyings per clk_shd (workload)            8.000         at least 7.8    7
 positions per clk_mem (workload)           2.000         at least 1.95   8
 hit latency, cycles (workload)             13            at most 13      8
 deferred latency, clk_mem (workload)       16.11         at most 16.48   9
+deferred hit latency, cycles (workload)    12            at most 13      9
 power-of-two stride hit rate (layouts)     0.922         none            6
 crossing varyings per clk_shd (layouts)    5.168         none            7
 miss bytes per clk_mem (streaming)         14.22         about 29        10

@@ -333,10 +333,15 @@ into the next line takes a second lookup and arrives one edge later, at 12.
 The binner-port latency of hits without contention is held to at most 13
 cycles, which is stricter than the requirement at the slice port.
 
-In the deferred pass the result register is the staging buffer's write port.
-The first attribute of a vertex reaches its link after the crossing: the
-write itself, the Gray pointer register, two synchronizer stages, the staging
-read and the link register.
+In the deferred pass the result register is the staging buffer's write port,
+and the hit-latency bound of 13 cycles applies there. Without contention the
+register is loaded at edge 9 for the first attribute of a vertex and at edge
+12 for the fourth, the worst that the testbench measures. The first attribute
+then reaches its link after the crossing: the write itself, the Gray pointer
+register, two synchronizer stages, the staging read and the link register.
+At the link port the testbench allows one ``clk_mem`` cycle after edge 9,
+five ``clk_shd`` cycles and 80 ps, 16.48 ``clk_mem`` cycles in all, and
+measures 16.11.
 
 5.2 Throughput
 --------------
