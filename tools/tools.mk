@@ -27,6 +27,15 @@ SIMULATOR    = poppy
 SIMULATOR_BUILD = poppy verilate
 EQUIVALENCE  = eqcheck
 
+# $(call BENCH_BUILD,TOP,DIR,SOURCES) builds the program DIR/TOP of the
+# testbench TOP, with X resolved to random values and warnings kept
+BENCH_BUILD  = $(SIMULATOR_BUILD) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+               --timescale 1ns/1ps --x-initial unique --x-assign unique --top-module $(1) -j $(THREADS) \
+               --Mdir $(2) -o $(1) $(3)
+
+# $(call BENCH_RANDOM,N): plusargs of a run from random start state N
+BENCH_RANDOM = +verilator+rand+reset+2 +verilator+seed+$(1)
+
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
