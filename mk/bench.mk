@@ -10,7 +10,6 @@ BENCH_RUNS    := workload layouts formats misses streaming config_inval backpres
                  reset_mem reset_shd reset_both reset_epoch protocol
 
 # Plusargs of each run, every run but the workload from a random start state
-BENCH_RANDOM             = +verilator+rand+reset+2 +verilator+seed+$(1)
 BENCH_ARGS_workload     := +test=workload
 BENCH_ARGS_layouts      := +test=layouts +seed=2 $(call BENCH_RANDOM,2)
 BENCH_ARGS_formats      := +test=formats +seed=3 $(call BENCH_RANDOM,3)
@@ -31,9 +30,7 @@ $(BENCH_DIR)/sources.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BENCH_PROGRAM): $(BENCH_DIR)/sources.sum
-	$(SIMULATOR_BUILD) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
-	    --x-initial unique --x-assign unique --top-module kyanite_vaf_tb -j $(THREADS) \
-	    --Mdir $(BENCH_DIR)/obj -o kyanite_vaf_tb $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	$(call BENCH_BUILD,kyanite_vaf_tb,$(BENCH_DIR)/obj,$(BENCH_SOURCES)) > $(BENCH_DIR)/build.log 2>&1 \
 	    || { grep -m 10 '%Error' $(BENCH_DIR)/build.log; exit 1; }
 
 bench: $(BENCH_PROGRAM)
@@ -82,9 +79,7 @@ bench-fault-staging:
 	sed -i 's/if (read_reset_seen) begin/$(FAULT_CLEAR)/' $(FAULT_DIR)/vaf_slice_staging.sv
 	@grep -qF '$(FAULT_CLEAR)' $(FAULT_DIR)/vaf_slice_staging.sv \
 	    || { echo "bench-fault-staging: the write pointer clear was not found"; exit 1; }
-	$(SIMULATOR_BUILD) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
-	    --x-initial unique --x-assign unique --top-module kyanite_vaf_tb -j $(THREADS) \
-	    --Mdir $(FAULT_DIR)/obj -o kyanite_vaf_tb $(FAULT_SOURCES) > $(FAULT_DIR)/build.log 2>&1 \
+	$(call BENCH_BUILD,kyanite_vaf_tb,$(FAULT_DIR)/obj,$(FAULT_SOURCES)) > $(FAULT_DIR)/build.log 2>&1 \
 	    || { grep -m 10 '%Error' $(FAULT_DIR)/build.log; exit 1; }
 	$(FAULT_DIR)/obj/kyanite_vaf_tb $(BENCH_ARGS_reset_mem) +period_ns=$(BENCH_PERIOD) > $(FAULT_DIR)/reset_mem.log 2>&1 || true
 	@verdict=$$(grep -v -e '^- ' -e '^FIGURE ' $(FAULT_DIR)/reset_mem.log | tail -n 1); \
