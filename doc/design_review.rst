@@ -172,10 +172,13 @@ RTL as it stands, each slice holds on average 2.94 of its 3 result places in
 the position merger, 2.33 of its 4 miss registers and 15.56 of the fetch
 queue's 32 entries are busy, and every lookup allocates a miss register at its
 first try. The result places bind first, each held about 53 cycles from the
-grant to the merge. In copies of the RTL with 6 and 12 result places per
-slice (what-if variants of the probe, not the design) the figure rises only
-to 15.95 and 16.18 bytes per cycle. Lookups then find all four miss
-registers of their slice busy and retry at their turn in the replay queue
+grant to the merge. The probe, since reduced to the design as built, gave
+the same figures again. Before that, on commit 61cd45b, copies
+of the RTL with 6 and 12 result places per slice were measured for
+comparison. These copies were not the design and have since been removed
+from the repository. The figure rose only to 15.95 and 16.18 bytes per
+cycle. Lookups then found all four miss
+registers of their slice busy and retried at their turn in the replay queue
 (132 and 166 retries), while a miss register is held about 46 cycles, the
 round trip plus the block's own miss and fill latency. Four miss registers
 per slice so held allow at most 32 lines in 46 cycles, about 22 bytes per

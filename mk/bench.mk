@@ -54,11 +54,17 @@ bench: $(BENCH_PROGRAM)
 cases:
 	python3 tests/cases/make_cases.py
 
-# Occupancy probe of the streaming run (outside CI): what bounds the miss
-# bandwidth, on the RTL as it stands and with more result places per slice.
+# Occupancy probe of the streaming run (outside CI)
+PROBE_DIR     := $(BUILD)/probe_miss_bandwidth
+
 probe-miss-bandwidth:
-	python3 probe/miss_bandwidth.py $(BENCH_DIR)/probe_miss_bandwidth 2 $(SIMULATOR_BUILD) \
-	    | tee $(BENCH_DIR)/probe_miss_bandwidth.txt; exit $${PIPESTATUS[0]}
+	@mkdir -p $(PROBE_DIR)
+	$(call BENCH_BUILD,kyanite_vaf_tb,$(PROBE_DIR)/obj,$(BENCH_SOURCES) probe/vaf_probe_miss_bandwidth.sv) \
+	    > $(PROBE_DIR)/build.log 2>&1 || { grep -m 10 '%Error' $(PROBE_DIR)/build.log; exit 1; }
+	$(PROBE_DIR)/obj/kyanite_vaf_tb $(BENCH_ARGS_streaming) +period_ns=$(BENCH_PERIOD) \
+	    > $(PROBE_DIR)/streaming.log 2>&1 || true
+	python3 probe/miss_bandwidth.py $(PROBE_DIR)/streaming.log | tee $(PROBE_DIR)/figures.txt; \
+	    exit $${PIPESTATUS[0]}
 
 # ----------------------------------------------------------------------------
 # Staging pointer assertions seen to fail

@@ -2,12 +2,7 @@
 // vaf_probe_miss_bandwidth.sv    Occupancy probe of the streaming run
 // ============================================================================
 
-// Bound into the testbench by probe/miss_bandwidth.py only, never into the
-// bench that the sign-off command runs. Over the streaming run's measuring
-// window it averages, per clk_mem cycle, the position merger's reserved
-// result places, the busy miss registers and the replay queue entries of each
-// slice and the fetch queue's entries, and counts each slice lookup by its
-// outcome.
+// Bound by make probe-miss-bandwidth alone, never into the sign-off bench.
 module vaf_probe_miss_bandwidth;
 
     longint cycles   = 0;
