@@ -102,7 +102,7 @@ module kyanite_vaf_tb;
     end
 
     // ------------------------------------------------------------------------
-    // Resets held for RESET_CYCLES edges of both clocks
+    // Resets of both clocks
     // ------------------------------------------------------------------------
     logic   rst_mem_n = 1'b0;
     logic   rst_shd_n = 1'b0;
@@ -441,7 +441,7 @@ module kyanite_vaf_tb;
         end
     end
 
-    // A run stops shortly after its first error, unless +keep_going asks for the whole run.
+    // Early stop, unless +keep_going
     initial begin
         wait (total_errors > 0);
         repeat (20) @(posedge clk_mem);
@@ -486,7 +486,7 @@ module kyanite_vaf_tb;
         wait_accepted(phase_start[name]);
     endtask
 
-    // Everything owed so far has left the block and no read is in flight.
+    // Wait until quiet
     task automatic drain();
         int settled;
         settled = 0;
@@ -508,14 +508,14 @@ module kyanite_vaf_tb;
         note_link_base();
     endtask
 
-    // Time from the last clk_shd edge to the given time, in ps
+    // clk_shd phase in ps
     function automatic int shd_phase_ps(input realtime at);
         real periods;
         periods = (at - SHD_OFFSET) / SHD_PERIOD;
         return int'((periods - $floor(periods)) * SHD_PERIOD * 1000.0);
     endfunction
 
-    // Memory-side reset asserted at the first clk_mem edge that lies in the given step of a clk_shd period.
+    // Memory-side reset at a clk_shd phase step
     task automatic reset_memory_side_at_phase(input int step, input int steps, output int phase);
         int low;
         int high;
@@ -538,7 +538,7 @@ module kyanite_vaf_tb;
         note_link_base();
     endtask
 
-    // Link beats at the end of the last memory-side reset, from which the staging pointers count again
+    // Link beats at the last memory-side reset
     int link_base [8];
 
     task automatic note_link_base();
@@ -547,7 +547,7 @@ module kyanite_vaf_tb;
         end
     endtask
 
-    // Every link has sent the beats that leave its staging pointers where the case put them.
+    // Staging pointers where the case put them
     task automatic check_pointer_beats();
         for (int link = 0; link < 8; link++) begin
             if (link_delivered[link] - link_base[link] != pointer_beats[link]) begin
@@ -610,7 +610,7 @@ module kyanite_vaf_tb;
         end
     endtask
 
-    // Elements per clk_mem cycle at the binner port between two element counts of a phase.
+    // Binner port rate
     task automatic measure_positions(input string window, input string next_phase, output real rate);
         int     base;
         int     first;
@@ -631,7 +631,7 @@ module kyanite_vaf_tb;
         $display("window %s: %0d elements in %0d clk_mem cycles", window, delivered - first, cycle - first_cycle);
     endtask
 
-    // Link beats per clk_shd cycle over all eight links between two beat counts of a phase.
+    // Rate of all links
     task automatic measure_varyings(input string window, input string next_phase, output real rate);
         int     base;
         int     first;
@@ -652,7 +652,7 @@ module kyanite_vaf_tb;
         $display("window %s: %0d beats in %0d clk_shd cycles", window, link_total - first, shd_cycle - first_cycle);
     endtask
 
-    // One packet at a time into an empty block, for latencies without contention.
+    // Single packets into an empty block
     task automatic single_packets(input int first, input int last);
         for (int packet = first; packet < last; packet++) begin
             packet_limit = packet + 1;
@@ -662,7 +662,7 @@ module kyanite_vaf_tb;
         end
     endtask
 
-    // The packets before the second group at once, then the second group a fixed time later, then a drain.
+    // Two groups a fixed time apart
     task automatic timed_packets(input int second, input int delay, input int last);
         packet_limit = second;
         wait_accepted(second);
@@ -672,7 +672,7 @@ module kyanite_vaf_tb;
         drain();
     endtask
 
-    // The given number of link beats on one link after the packet being accepted, in cycles of each clock.
+    // Link delay of one packet
     task automatic link_delay(input int packet, input int link, input int count, output int mem_delay,
                               output int shd_delay);
         realtime start;
@@ -801,7 +801,7 @@ module kyanite_vaf_tb;
     endtask
 
     task automatic run_backpressure();
-        // link 0 has had no credit since reset and gets some only after link 1 has delivered
+        // Link 0 held until link 1 delivers
         packet_limit = phase_start["pressure"];
         do begin
             @(negedge clk_shd);
@@ -827,8 +827,7 @@ module kyanite_vaf_tb;
         credit_limit[2] = 63;
         credit_limit[5] = 63;
 
-        // Links 1 and 7 without credit until more beats are owed to each than its credits and staging buffer
-        // cover, so both slices must stop at a full buffer, lose no entry and send nothing without a credit.
+        // Links 1 and 7 starved past their buffers
         packet_limit = phase_start["starve"];
         wait_accepted(phase_start["starve"]);
         credit_limit[1] = 0;
@@ -850,8 +849,7 @@ module kyanite_vaf_tb;
         credit_limit[7] = 4;
     endtask
 
-    // Memory-side reset swept over the cycles around the staging write and link beat of one vertex, then
-    // asserted at every phase of clk_shd with every staging pointer away from zero.
+    // Memory-side reset sweeps
     task automatic run_reset_mem();
         int mem_delay;
         int shd_delay;
@@ -866,7 +864,7 @@ module kyanite_vaf_tb;
             reset_memory_side();
         end
 
-        // Buffers drained and credits left over, so no link may send anything until the stream restarts.
+        // Sweep with drained buffers
         for (int step = 0; step < POINTER_STEPS; step++) begin
             packet_limit = phase_start["drained"];
             wait_accepted(phase_start["drained"]);
@@ -876,8 +874,7 @@ module kyanite_vaf_tb;
             $display("pointer sweep, buffers drained: rst_mem_n asserted %0d ps after a clk_shd edge", phase);
         end
 
-        // Beats still in the buffers. Link 5 spends its credits and then holds the rest of its beats, while
-        // the other links go on sending.
+        // Sweep with beats still buffered
         for (int step = 0; step < FULL_STEPS; step++) begin
             credit_limit[5] = 0;
             wait_accepted(phase_start["drained"]);
@@ -894,7 +891,7 @@ module kyanite_vaf_tb;
         packet_limit = NO_LIMIT;
     endtask
 
-    // Shader-side reset swept over the cycles of one vertex crossing to its link, a block at a time.
+    // Shader-side reset sweep
     task automatic run_reset_shd();
         int mem_delay;
         int shd_delay;
@@ -925,8 +922,7 @@ module kyanite_vaf_tb;
         mem_cycles(12);
         reset_both_sides();
 
-        // rst_shd_n asserted in the last clk_shd cycles of a memory-side reset and just after its release, each
-        // time after every link has delivered its tile
+        // rst_shd_n around a memory-side release
         for (int step = 0; step < OVERLAP_STEPS; step++) begin
             wait_accepted(phase_start["end"]);
             drain();
@@ -934,7 +930,7 @@ module kyanite_vaf_tb;
         end
     endtask
 
-    // A memory-side reset once the whole stream has drained, after which the stream starts over.
+    // Memory-side reset after a full drain
     task automatic run_config_inval();
         run_to("end");
         drain();
@@ -942,9 +938,8 @@ module kyanite_vaf_tb;
         packet_limit = NO_LIMIT;
     endtask
 
-    // Two clk_shd resets while the deferred reads of the first tile are held at the L2. The binning lookups
-    // ahead of them drain first, so each slice's deferred lookups take the replay queue entries that the case
-    // planned for them.
+    // Two clk_shd resets over held deferred reads. The binning lookups ahead of them drain first, so that each
+    // slice's deferred lookups take the replay queue entries that the case planned for them.
     task automatic run_reset_epoch();
         run_to("held");
         drain();
@@ -956,9 +951,7 @@ module kyanite_vaf_tb;
         reset_shader_side();
     endtask
 
-    // Merges against returning reads, tag rows of sets that several lines use and lines that differ only in
-    // address bit 35, one packet at a time, then misses timed against the fills of the miss registers, then
-    // invalidates right behind missing lookups.
+    // Protocol corner cases
     task automatic run_protocol();
         int mem_delay;
         int shd_delay;
@@ -972,7 +965,7 @@ module kyanite_vaf_tb;
         latency_enable = 1'b0;
         single_packets(phase_start["unlock_warm"], phase_start["unlock_first0"]);
 
-        // The new line of each step follows its crossing attribute by a fixed time
+        // Unlock steps
         for (int step = 0; phase_start.exists($sformatf("unlock_first%0d", step)); step++) begin
             first = phase_start[$sformatf("unlock_first%0d", step)];
             if (step > 0) begin
@@ -985,11 +978,11 @@ module kyanite_vaf_tb;
         end
         single_packets(phase_start["alias"], phase_start["fourth_first"]);
 
-        // The slow line is looked up again once the three fast misses ahead of it have been written
+        // Slow line looked up again
         timed_packets(phase_start["fourth_again"], FOURTH_DELAY, phase_start["fourth_check"]);
         single_packets(phase_start["fourth_check"], phase_start["forward_miss0"]);
 
-        // The new line of each step follows the miss in the next set by a fixed time
+        // Forwarding steps
         for (int step = 0; phase_start.exists($sformatf("forward_miss%0d", step)); step++) begin
             first = phase_start[$sformatf("forward_check%0d", step)];
             timed_packets(phase_start[$sformatf("forward_new%0d", step)], FORWARD_DELAY, first);
@@ -997,7 +990,7 @@ module kyanite_vaf_tb;
                                   ? phase_start[$sformatf("forward_miss%0d", step + 1)] : phase_start["locked_setup0"]);
         end
 
-        // The new line of each step follows the crossing attributes by a fixed time
+        // Locked merge steps
         for (int step = 0; phase_start.exists($sformatf("locked_setup%0d", step)); step++) begin
             first = phase_start[$sformatf("locked_setup%0d", step)];
             single_packets(first, phase_start[$sformatf("locked_first%0d", step)]);
@@ -1007,7 +1000,7 @@ module kyanite_vaf_tb;
         end
         single_packets(phase_start["restore"], phase_start["invalidate"]);
 
-        // Binning lookups of slice 7 may delay each lookup of a deferred vertex of slice 7 by one cycle at most.
+        // Contention on slice 7
         run_to("contention");
         drain();
         packet_limit = phase_start["alternation"];
@@ -1019,9 +1012,8 @@ module kyanite_vaf_tb;
             verdict(1);
         end
 
-        // Deferred lookups of slices 6 and 7 right behind three binning lookups to slice 7. The third binning
-        // lookup meets slice 7's deferred lookup after a binning grant, so the alternation grants the deferred
-        // one at once, level with slice 6.
+        // Pass alternation on slice 7. Its deferred lookup meets the third binning lookup right after a binning
+        // grant, so it must be granted level with slice 6's.
         drain();
         single_packets(phase_start["alternation"], phase_start["alternation0"]);
         lag_max = 0;
@@ -1052,7 +1044,7 @@ module kyanite_vaf_tb;
             @(negedge clk_mem);
         end while (!position_complete || !links_complete || outstanding != 0 || idx_valid === 1'b1);
 
-        // nothing more may come out
+        // No late output
         mem_cycles(300);
         if (!position_complete || !links_complete) begin
             $display("ERROR end: output arrived after the expected streams had completed");

@@ -219,7 +219,7 @@ module vaf_tb_l2_model (
         end
 
         if (!rst_mem_n) begin
-            // the AXI reset drops every read, and the stream starts over on the old image
+            // AXI reset drops every read
             if (!reset_q) begin
                 memory = initial_memory;
                 poisoned = initial_poisoned;

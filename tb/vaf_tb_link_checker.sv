@@ -174,8 +174,8 @@ module vaf_tb_link_checker #(
         $fclose(file);
     endtask
 
-    // Index stream on clk_mem: tiles, descriptors and the vertices of this link. Whatever the clk_shd side
-    // reads is stored by <= from working copies, so no process on an edge sees it half updated.
+    // Index stream on clk_mem. Whatever the clk_shd side reads is stored by <= from working copies, so no
+    // process on an edge sees it half updated.
     always @(posedge clk_mem) begin
         int count;
         int place;
@@ -354,7 +354,7 @@ module vaf_tb_link_checker #(
         latency_max_ps <= latency_worst_ps;
         shd_errors <= shd_failures;
 
-        // credits for the next cycle, the first one as soon as the reset ends
+        // Credits for the next cycle
         outstanding = credits - beats;
         random_state = advance(random_state);
         vry_credit <= shd_armed && shd_reset_next_n && outstanding < credit_limit
