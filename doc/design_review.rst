@@ -226,7 +226,10 @@ with one more proved equivalent by the command. Its four survivors:
   copy) fails with ``ERROR alternation: link 7 beat 1 clk_shd cycles after link 6, over 0``.
   A version of the phase that printed every trial saw the lag of one clk_shd
   cycle in 22 of 24 trials on the mutant and in none on the RTL. The
-  command's draw has not been run again on this testbench.
+  command's draw of the top on commit 262a6ed (``--only mutants``, four
+  jobs, 1,700 s) then caught survivor 92 in the protocol run on the same
+  message, and with it 29 of 30 mutants over all modules and 19 of 20 in
+  control logic (one more proved equivalent). Survivors 14 and 106 remain.
 * Survivor 106 loads slice 0's second lookup stage registers in every cycle
   instead of only behind a valid lookup. By a reading of the RTL, which is an
   argument and not a proof, every reader of those registers is qualified by
