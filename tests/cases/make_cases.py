@@ -436,6 +436,7 @@ def misses():
         pending_invalid_way(case)
         refill_after_invalidate(case)
         replace_after_retry(case)
+        reread_after_allocation(case)
     case.phase("end")
     case.write()
 
@@ -916,6 +917,48 @@ def replace_after_retry(case):
     case.config(BINNING, 0, second, RETRY_STRIDE, 0, FP32, 3)
     case.phase("retry_check")
     case.beats(BINNING, vertices)
+
+REREAD_SETS = (11, 43, 75, 107)
+
+
+def reread_after_allocation(case):
+    """Two lines in both ways of one set, the first in way 0, then a vertex whose deferred attributes are a slow
+    miss in another set, the two lines and a new line of the set, with the first line rewritten in the L2 ahead of
+    it. The two lines hit out of order behind the slow miss and so move the replacement state back to way 0, where
+    the new line is allocated with a slower fill. Once the slow miss is filled, the first line is looked up in
+    order and must miss, since its way has been given to the new line, and return the rewritten data from the
+    L2. The lines fall in sets 11, 43, 75 and 107 of each slice, one set at a time."""
+    base = 0x0095_0000_0000
+    first = (base, 16, 0, 16)
+    second = (base + 0x4_0000, 16, 0, 16)
+    newer = (base + 0x8_0000, 16, 0, 16)
+    ahead = (base + 0xC_0000, 16, 0x60, 16)
+    # One invalidate ahead of all four sets, because the L2 takes a rewrite that a later invalidate follows only
+    # after that invalidate.
+    case.invalidate()
+    for attribute in range(1, 4):
+        case.disable(BINNING, attribute)
+    for set_number in REREAD_SETS:
+        vertices = [128 * (lane ^ set_number) + lane for lane in range(8)]
+        assert all(cache_set((base + 16 * vertex) >> 4) == set_number for vertex in vertices)
+        assert all(cache_set((ahead[0] + 16 * vertex + ahead[2]) >> 4) != set_number for vertex in vertices)
+        case.touch_vertices([first, second, newer, ahead], vertices)
+        for vertex in vertices:
+            for region, delay in ((first, 10), (second, 10), (newer, 200), (ahead, 60)):
+                case.note(f"delay {(region[0] + 16 * vertex + region[2]) >> 5:09x} {delay}")
+
+        case.phase(f"reread_set{set_number}")
+        for region in (first, second):
+            case.config(BINNING, 0, region[0], 16, 0, FP32, 3)
+            case.beats(BINNING, vertices)
+        for vertex in vertices:
+            case.rewrite((first[0] + 16 * vertex) >> 5)
+        for attribute, (address, stride, offset, size) in enumerate([ahead, first, second, newer]):
+            case.config(DEFERRED, attribute, address, stride, offset, FP32, 3)
+        case.beats(DEFERRED, vertices)
+    for attribute in range(1, 4):
+        case.disable(DEFERRED, attribute)
+
 
 FORWARD_DELAYS = range(27, 39)
 
