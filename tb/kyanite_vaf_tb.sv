@@ -847,6 +847,84 @@ module kyanite_vaf_tb;
         mem_cycles(300);
         credit_limit[1] = 63;
         credit_limit[7] = 4;
+        staging_capacity();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Staging capacity against the read pointer
+    // ------------------------------------------------------------------------
+
+    // Slice 4 fills its staging buffer behind a link without credit twice, its link stopping two beats further on
+    // the second time, so that bit 1 of the staging read pointer differs. The beats owed to link 4 at the stop must
+    // be the same both times. The link's credits are topped up before each step, and the packets after the first
+    // CAPACITY_BURST come one every CAPACITY_GAP cycles, so that no grant is on its way to the slice when its last
+    // entry is claimed.
+    localparam int CAPACITY_LINK   = 4;
+    localparam int CAPACITY_STEPS  = 2;
+    localparam int CAPACITY_BURST  = 150;
+    localparam int CAPACITY_GAP    = 8;
+    localparam int CAPACITY_SETTLE = 200;
+
+    task automatic staging_capacity();
+        int owed [CAPACITY_STEPS];
+        int position [CAPACITY_STEPS];
+        int step_end;
+        int last_accepted;
+        int last_delivered;
+        int still;
+        int gap;
+        for (int step = 0; step < CAPACITY_STEPS; step++) begin
+            run_to($sformatf("capacity%0d", step));
+            drain();
+            repeat (2 * credit_limit[CAPACITY_LINK]) @(posedge clk_shd);
+            credit_limit[CAPACITY_LINK] = 0;
+            step_end = phase_start[step + 1 < CAPACITY_STEPS ? $sformatf("capacity%0d", step + 1) : "end"];
+            packet_limit = phase_start[$sformatf("capacity%0d", step)] + CAPACITY_BURST;
+
+            still = 0;
+            gap = 0;
+            last_accepted = accepted;
+            last_delivered = link_delivered[CAPACITY_LINK];
+            while (still < CAPACITY_SETTLE) begin
+                mem_cycles(1);
+                window_reachable("capacity");
+                if (accepted == step_end) begin
+                    $display("ERROR capacity: step %0d took every packet, so the buffer of slice %0d never filled",
+                             step, CAPACITY_LINK);
+                    verdict(1);
+                end
+                if (accepted == packet_limit) begin
+                    gap = gap + 1;
+                    if (gap >= CAPACITY_GAP) begin
+                        packet_limit = packet_limit + 1;
+                        gap = 0;
+                    end
+                end
+                if (accepted != last_accepted || link_delivered[CAPACITY_LINK] != last_delivered) begin
+                    still = 0;
+                    last_accepted = accepted;
+                    last_delivered = link_delivered[CAPACITY_LINK];
+                end else begin
+                    still = still + 1;
+                end
+            end
+            owed[step] = link_pending[CAPACITY_LINK];
+            position[step] = (link_delivered[CAPACITY_LINK] - link_base[CAPACITY_LINK]) % 4;
+            $display("capacity: step %0d, %0d beats owed to link %0d, beat count %0d modulo 4", step, owed[step],
+                     CAPACITY_LINK, position[step]);
+            credit_limit[CAPACITY_LINK] = 63;
+        end
+        if ((position[1] - position[0] + 4) % 4 != 2) begin
+            $display("ERROR capacity: link %0d stopped at beat counts %0d and %0d modulo 4, not two apart",
+                     CAPACITY_LINK, position[0], position[1]);
+            verdict(1);
+        end
+        if (owed[1] != owed[0]) begin
+            $display("ERROR capacity: %0d beats owed to link %0d at the first stop, %0d at the second", owed[0],
+                     CAPACITY_LINK, owed[1]);
+            verdict(1);
+        end
+        packet_limit = NO_LIMIT;
     endtask
 
     // Memory-side reset sweeps

@@ -546,6 +546,9 @@ def config_invalidate():
     case.write()
 
 
+CAPACITY_STEP_VERTICES = 214
+
+
 def backpressure():
     case = Case("backpressure", 17)
     varying_base = 0x0033_0000_0000
@@ -588,6 +591,18 @@ def backpressure():
         case.beat(DEFERRED, [slice_number + 8 * 40])
         for group in range(3):
             case.beat(DEFERRED, [slice_number + 8 * (41 + 4 * group + lane) for lane in range(4)])
+
+    # Deferred vertices of slice 4 with one attribute and one index a packet while its link has no credit, in two
+    # steps of 214 vertices, so that the staging read pointer stops two entries further on at the second step. All
+    # of them read one line, so that no miss is in flight when the slice stops taking requests.
+    capacity_vertices = [4 + 8 * number for number in range(64, 64 + 2 * CAPACITY_STEP_VERTICES)]
+    case.config(DEFERRED, 0, varying_base, 0, 0, FP32, 3)
+    case.disable(DEFERRED, 1)
+    case.disable(DEFERRED, 2)
+    for step in range(2):
+        case.phase(f"capacity{step}")
+        for vertex in capacity_vertices[step * CAPACITY_STEP_VERTICES:(step + 1) * CAPACITY_STEP_VERTICES]:
+            case.beat(DEFERRED, [vertex])
     case.phase("end")
     case.write()
 
