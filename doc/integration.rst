@@ -179,13 +179,15 @@ listed below.
 Point                          Bound           Measured     Figure of the run
 =============================  ==============  ===========  ==========================
 binner port (binning pass)     13 cycles       13           ``hit_latency_cycles``
-staging write (deferred pass)  13 cycles       pending      ``deferred_hit_latency_cycles``
+staging write (deferred pass)  13 cycles       12           ``deferred_hit_latency_cycles``
 link port (deferred pass)      16.48 cycles    16.11        ``deferred_latency_clk_mem``
 =============================  ==============  ===========  ==========================
 
-The workload run reports the staging write as ``deferred_hit_latency_cycles``,
-whose figure is pending. The link port figure of 16.11 cycles is from the
-workload run of commit 1bf688c. A miss adds the L2
+The staging write figure of 12 cycles is the latest of the 160 deferred hits
+of the workload run (9 for the first attribute of a vertex), measured by a
+monitor that only ``make bench`` compiles, first on commit 4cd7f71. The link
+port figure of 16.11 cycles is from the workload run of commit 1bf688c, and
+the same run on the RTL of commit 4cd7f71 gave it again. A miss adds the L2
 round trip and the block's own miss and fill latency (Kyanite-VAF Design
 Specification, Section 3.3).
 
