@@ -20,6 +20,7 @@ include mk/bench.mk
 include mk/checks.mk
 include mk/flow.mk
 include mk/model.mk
+include mk/prove.mk
 include mk/signoff.mk
 
 SIGNOFF       = signoff run
@@ -31,6 +32,7 @@ help:
 	@echo "make bench        testbench runs on the RTL"
 	@echo "make cases        test cases and their expected streams"
 	@echo "make model        protocol models (outside CI)"
+	@echo "make prove-survivors  equivalence proofs of surviving mutants (outside CI)"
 	@echo "make probe-miss-bandwidth  what bounds the streaming run's miss bandwidth"
 	@echo "make synth        synthesis of both levels"
 	@echo "make place        floorplan and placement of both levels"
