@@ -203,8 +203,9 @@ with one more proved equivalent by the command. Its four survivors:
 * Survivor 14 inverts bit 1 of the decoder's quiet-cycle increment. From 0
   the counter then steps 0, 3, 6, 5, 4 instead of 0, 1, 2, 3, 4. It is reset
   to 0 by the same condition in both designs and read only in comparisons
-  with 4, which both reach after the same four steps and neither earlier, so
-  the mutant is equivalent by this enumeration.
+  with 4, which both reach after the same four steps and neither earlier. The
+  decoder with this change is proved equivalent to the RTL (proof ``top_14``
+  below).
 * Survivor 92 keeps slice 7's last-pass register from seeing binning grants,
   so after its first deferred grant slice 7 gives every tie to the binning
   pass. Only the order of grants changes. The contention phase of the
@@ -230,10 +231,11 @@ with one more proved equivalent by the command. Its four survivors:
   jobs, 1,700 s) then caught survivor 92 in the protocol run on the same
   message, and with it 29 of 30 mutants over all modules and 19 of 20 in
   control logic (one more proved equivalent). Survivors 14 and 106 remain.
-* Survivor 106 loads slice 0's second lookup stage registers in every cycle
-  instead of only behind a valid lookup. By a reading of the RTL, which is an
-  argument and not a proof, every reader of those registers is qualified by
-  a valid or touch bit that is set only in the cycle after a valid lookup.
+* Survivor 106 loads slice 0's ``l2_ways_pending_q`` in every cycle instead
+  of only behind a valid lookup. Every reader of that register is qualified
+  by ``l2_valid_q``, which is set only in the cycle after a valid lookup, and
+  the cache part with this change is proved equivalent to the RTL (proof
+  ``top_106`` below).
 * Survivor 109 lets slice 6 write one set's replacement bit from any lookup
   of that set in the second stage, not only from a hit. The misses run's
   phase ``replace_after_retry`` (added after run r17) now checks that case in
@@ -259,26 +261,74 @@ where a pending bit that a fill never cleared made the third line evict the
 second, which the L2 model then saw read twice. The draw then caught 27 of
 30 and 18 of 20.
 
-Five survivors remain. By a reading of the RTL, which is an argument and not
-a proof, three of them cannot change a port
-in any cycle:
+Of the five survivors that then remained, two are now caught by the
+testbench and three are still only argued.
+
+* Bit 1 of the staging read pointer's binary copy held at 0 makes the free
+  count two entries too low while that pointer bit is set, so the slice stops
+  taking deferred requests early. The backpressure run now ends by filling
+  the staging buffer of slice 4 twice behind a link without credit, its link
+  stopping two beats further on the second time, and requires the same number
+  of beats owed at both stops (134 on the RTL at each of nine seeds tried).
+  With the change made by hand in a copy of the RTL, the first stop owed 132
+  and the run failed. The run takes 12,300 clk_mem cycles instead of 10,189.
+* A valid bit kept set between a way's allocation and its fill lets a lookup
+  hit the old line. Phases ``reread_set11`` to ``reread_set107`` of the
+  misses run load two lines into both ways of sets 11, 43, 75 and 107 of
+  every slice, rewrite the first in the L2, and then look it up in order
+  while a slow fill of a new line holds its way, so the lookup must miss and
+  return the rewritten data. With the change made by hand in set 75, way 0
+  (the drawn mutant), the misses run failed on the first link beat of set
+  75. The phases lengthened the misses run to 45,235 clk_mem cycles.
+
+The three that remain are argued from the RTL:
 
 * a bit of the read pointer synchronizer's reset value, which makes the free
-  count too high by 15 for the one cycle after the staging buffer leaves
-  reset, while both pointers are zero and the free count is far above the
-  level at which ``req_ready`` falls;
+  count too high by 15 for one cycle after the staging buffer leaves reset,
+  while both pointers are zero and the free count is far above the level at
+  which ``req_ready`` falls;
 * the kept-line check kept strict after a squashed lookup, which differs only
   in a cycle where the next lookup is out of order and fails in both designs;
-* a replay queue entry pushed as issued being marked ready, a state that is
-  read only while the replay pointer rests on the entry, which it never does
-  in the following cycle.
+* a replay queue entry (entry 15) pushed as issued being marked ready, a
+  state that is read only while the replay pointer rests on the entry, which
+  it never does in the following cycle.
 
-Two change only timing or L2 traffic. A bit of the staging read pointer's
-binary copy held at 0 makes the free count two entries too low while that
-pointer bit is set, so deferred requests stall early; the count could wrap
-only if it were 0 at such a step, and a phase that keeps one slice's buffer
-full behind a one-credit link saw it never fall below 2. That rests on the
-top's grant delay after ``req_ready`` falls and is not a proof. A valid bit
-kept set between a way's allocation and its fill lets a lookup hit the old
-line, whose tag and data the fill rewrites together in one cycle, so the hit
-returns correct data and only saves one L2 read.
+Proofs of these three (``slice_9`` on the whole slice with both clocks free,
+``slice_27`` and ``slice_102`` on the cache part) gave no answer within
+the 1,800 s that ``dprove`` allows its PDR step, so they are not counted as
+equivalent, and these three survivors stay listed as argued only.
+
+5.1 Equivalence Proofs
+----------------------
+
+``make prove-survivors`` (outside CI) proves a mutant equivalent to the RTL
+with Yosys and ABC. Both are read with the mutant written into a copy of its
+file, a miter of the two is built, and ABC's ``dprove`` (register
+correspondence, induction and PDR) must show that no input sequence from a
+start of zeros makes an output differ, which is the sign-off command's own
+standard. Two changes, made alike on both sides, keep the miter small. The
+SRAM and register file wrappers are cut out at pins that count only while
+the macro is enabled, and the read data becomes an input that both sides
+share. Registers behind a clock gate become registers with the gate's enable,
+which is what the gate does at a rising edge. Two control mutants, which are
+not equivalent, must end in a counterexample, so the target also shows that
+the miter can fail.
+
+The proofs below were run with four jobs on the RTL of commit 4d4a784, the
+default set taking 343 s. A proof gives its counterexample or its verdict in
+``build/prove/NAME/prove.log``. An undecided proof runs only when named in
+``PROVE_NAMES``.
+
+================  =========================  ==================  ==============  =======
+Proof             Change                     Module              Result          Time
+================  =========================  ==================  ==============  =======
+``top_106``       top survivor 106           vaf_slice_cache     equivalent      343 s
+``top_14``        top survivor 14            vaf_top_decoder     equivalent      14 s
+``control_idle``  ``req_idle`` raised with   vaf_slice_cache     frame 2         136 s
+                  a request in its input
+                  register
+``control_14``    quiet count stepping by 2  vaf_top_decoder     frame 4         6 s
+``slice_9``       slice survivor 9           kyanite_vaf_slice   undecided       2,491 s
+``slice_27``      slice survivor 27          vaf_slice_cache     undecided       2,535 s
+``slice_102``     slice survivor 102         vaf_slice_cache     undecided       2,534 s
+================  =========================  ==================  ==============  =======
