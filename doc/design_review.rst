@@ -271,7 +271,7 @@ testbench and three are still only argued.
   stopping two beats further on the second time, and requires the same number
   of beats owed at both stops (134 on the RTL at each of nine seeds tried).
   With the change made by hand in a copy of the RTL, the first stop owed 132
-  and the run failed. The run takes 12,300 clk_mem cycles instead of 10,189.
+  and the run failed. The run takes 12,488 clk_mem cycles instead of 10,189.
 * A valid bit kept set between a way's allocation and its fill lets a lookup
   hit the old line. Phases ``reread_set11`` to ``reread_set107`` of the
   misses run load two lines into both ways of sets 11, 43, 75 and 107 of
