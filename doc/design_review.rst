@@ -230,7 +230,8 @@ with one more proved equivalent by the command. Its four survivors:
   command's draw of the top on commit 262a6ed (``--only mutants``, four
   jobs, 1,700 s) then caught survivor 92 in the protocol run on the same
   message, and with it 29 of 30 mutants over all modules and 19 of 20 in
-  control logic (one more proved equivalent). Survivors 14 and 106 remain.
+  control logic (one more proved equivalent). Survivors 14 and 106 remained,
+  and both are now proved equivalent.
 * Survivor 106 loads slice 0's ``l2_ways_pending_q`` in every cycle instead
   of only behind a valid lookup. Every reader of that register is qualified
   by ``l2_valid_q``, which is set only in the cycle after a valid lookup, and
