@@ -43,3 +43,5 @@ r19c,2026-12-25 07:10,kyanite_vaf,cts,154c66f (trunk after the trees; four threa
 r19d,2026-12-25 07:02,kyanite_vaf,cts,154c66f (as r19c with a band root buffer; four threads),58106,0.6,0.0,,,11.8,,,,,,r19_clock_trunk.rst
 r19e,2026-12-25 07:06,kyanite_vaf,cts,154c66f (clk_shd trunk only; four threads),58106,2.6,0.0,,,12.0,,,,,,r19_clock_trunk.rst
 r19f,2026-12-25 07:18,kyanite_vaf,cts,154c66f (clk_shd trunk fixed; four threads),58106,2.4,0.0,,,12.0,,,,,,r19_clock_trunk.rst
+r22,2026-12-25 08:29,kyanite_vaf_slice,route,c160372 (clean checkout; make signoff --release; four threads),16726,11.1,0.0,79.4,0.0,9.6,0,0,6125,63,15.0,r22_release_runs.rst
+r22,2026-12-25 08:29,kyanite_vaf,route,c160372 (clean checkout; make signoff --release; four threads),57928,13.7,0.0,149.1,0.0,13.1,0,0,97824,70,19.1,r22_release_runs.rst
