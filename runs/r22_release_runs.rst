@@ -81,6 +81,9 @@ Every own check passed:
    slice_channels PASS: 10 channels from 11.34 to 11.99 um, limit 12 um
    check_views PASS kyanite_vaf: abstract and 6 timing views
 
+``make handoff`` on the same build then wrote the 28 hand-off files of both
+levels in 4 s, and ``sha256sum -c manifest.sha256`` accepted every one.
+
 4. CI
 =====
 
