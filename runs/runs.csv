@@ -45,3 +45,5 @@ r19e,2026-12-25 07:06,kyanite_vaf,cts,154c66f (clk_shd trunk only; four threads)
 r19f,2026-12-25 07:18,kyanite_vaf,cts,154c66f (clk_shd trunk fixed; four threads),58106,2.4,0.0,,,12.0,,,,,,r19_clock_trunk.rst
 r22,2026-12-25 08:29,kyanite_vaf_slice,route,c160372 (clean checkout; make signoff --release; four threads),16726,11.1,0.0,79.4,0.0,9.6,0,0,6125,63,15.0,r22_release_runs.rst
 r22,2026-12-25 08:29,kyanite_vaf,route,c160372 (clean checkout; make signoff --release; four threads),57928,13.7,0.0,149.1,0.0,13.1,0,0,97824,70,19.1,r22_release_runs.rst
+r23,2026-12-25 11:07,kyanite_vaf_slice,route,c160372 (clean checkout; make signoff --record; four threads),16726,11.1,0.0,79.4,0.0,9.6,0,0,6125,63,15.0,r23_release_signoff.rst
+r23,2026-12-25 11:07,kyanite_vaf,route,c160372 (clean checkout; make signoff --record; four threads),57928,13.7,0.0,149.1,0.0,13.1,0,0,97824,70,19.1,r23_release_signoff.rst

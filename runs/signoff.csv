@@ -6,19 +6,19 @@ kyanite_vaf,bench_miss_bytes_per_clk_mem,14.22
 kyanite_vaf,bench_positions_per_clk_mem,2
 kyanite_vaf,bench_pow2_hit_rate,0.922
 kyanite_vaf,bench_varyings_per_clk_shd,8
-kyanite_vaf,cell_area_um2,16845.1
+kyanite_vaf,cell_area_um2,16927.4
 kyanite_vaf,core_area_um2,138956
 kyanite_vaf,die_area_um2,140670
 kyanite_vaf,excepted_endpoints,36
 kyanite_vaf,exceptions,6
-kyanite_vaf,hold_slack_ns,0.012322
+kyanite_vaf,hold_slack_ns,0.013072
 kyanite_vaf,max_delays_ns,0.714
 kyanite_vaf,period_ns,0.714
-kyanite_vaf,power_mw,440.986
-kyanite_vaf,setup_slack_ns,0.020304
-kyanite_vaf,synth_cells,58098
-kyanite_vaf,timed_endpoints,82038
-kyanite_vaf,wire_length_um,1.44358e+06
+kyanite_vaf,power_mw,440.575
+kyanite_vaf,setup_slack_ns,0.0196
+kyanite_vaf,synth_cells,57920
+kyanite_vaf,timed_endpoints,82086
+kyanite_vaf,wire_length_um,1.48382e+06
 kyanite_vaf_slice,bench_crossing_varyings_per_clk_shd,5.168
 kyanite_vaf_slice,bench_deferred_latency_clk_mem,16.11
 kyanite_vaf_slice,bench_hit_latency_cycles,13
