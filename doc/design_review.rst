@@ -135,7 +135,7 @@ The cases of the second review are listed below.
      - A clk_mem reset alone clears the staging write pointer while the clk_shd side still samples it, so an empty buffer can look full and send an old entry.
      - high
      - None needed: the write pointer is frozen on reset entry and clears only once the read side is seen in reset, while its synchronizer is held, and this handshake lies within the minimum reset length.
-     - ``reset_mem`` (pointers left at values that flip four to eight Gray bits, rst_mem_n alone at the minimum length, stepped over a whole clk_shd period, with drained and with full buffers); the staging pointer assertion, which only ``make bench`` compiles because the sign-off command's bench may not reach inside the design, seen to fail by ``make bench-fault-staging``
+     - ``reset_mem`` (pointers left at values that flip four to eight Gray bits, rst_mem_n alone at the minimum length, stepped over a whole clk_shd period, with drained and with full buffers); the staging buffer's own write and read pointer assertions in its RTL, which every testbench build compiles, seen to fail on a write pointer that clears too early (``make bench-fault-staging`` and a fault of each level's sign-off configuration)
 
 4. Results of the Covering Runs
 ===============================

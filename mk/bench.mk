@@ -72,19 +72,16 @@ probe-miss-bandwidth:
 
 # A copy of the staging buffer whose write pointer clears at the first edge of
 # rst_mem_n, without waiting for the read side, must fail the memory-side reset
-# run on the write pointer assertion.
+# run on the buffer's own write pointer assertion.
 FAULT_DIR      ?= $(BUILD)/bench_fault
-FAULT_FILES    := rtl/vaf_slice_staging.sv rtl/vaf_slice_link.sv
-FAULT_SOURCES   = $(filter-out $(FAULT_FILES),$(BENCH_SOURCES)) $(addprefix $(FAULT_DIR)/,$(notdir $(FAULT_FILES)))
-FAULT_CLEAR    := if (!rst_mem_n || read_reset_seen) begin
+FAULT_PATCH    := scripts/faults/staging_write_pointer_early_clear.patch
+FAULT_FILE     := rtl/vaf_slice_staging.sv
+FAULT_SOURCES   = $(filter-out $(FAULT_FILE),$(BENCH_SOURCES)) $(FAULT_DIR)/$(notdir $(FAULT_FILE))
 FAULT_MESSAGE  := staging write pointer .* while its clk_shd synchronizer was out of reset
 
 bench-fault-staging:
 	@mkdir -p $(FAULT_DIR)
-	cp $(FAULT_FILES) $(FAULT_DIR)/
-	sed -i 's/if (read_reset_seen) begin/$(FAULT_CLEAR)/' $(FAULT_DIR)/vaf_slice_staging.sv
-	@grep -qF '$(FAULT_CLEAR)' $(FAULT_DIR)/vaf_slice_staging.sv \
-	    || { echo "bench-fault-staging: the write pointer clear was not found"; exit 1; }
+	patch -s -p1 -o - $(FAULT_FILE) < $(FAULT_PATCH) > $(FAULT_DIR)/$(notdir $(FAULT_FILE))
 	$(call BENCH_BUILD,kyanite_vaf_tb,$(FAULT_DIR)/obj,$(FAULT_SOURCES)) > $(FAULT_DIR)/build.log 2>&1 \
 	    || { grep -m 10 '%Error' $(FAULT_DIR)/build.log; exit 1; }
 	$(FAULT_DIR)/obj/kyanite_vaf_tb $(BENCH_ARGS_reset_mem) +period_ns=$(BENCH_PERIOD) > $(FAULT_DIR)/reset_mem.log 2>&1 || true

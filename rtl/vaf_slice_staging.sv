@@ -277,4 +277,55 @@ module vaf_slice_staging (
         .vry_credit         (vry_credit)
     );
 
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+
+    // A Gray pointer may change in more than one bit only while the
+    // synchronizer that samples it in the other clock is held, at the edge of
+    // that clock before the change and at the edge after it. The checks start
+    // once both resets have been seen low and then high, because the state
+    // powers up random. These registers feed only the assertions, so
+    // synthesis removes them.
+    logic check_mem_reset_seen = 1'b0;
+    logic check_mem_released   = 1'b0;
+    logic check_shd_reset_seen = 1'b0;
+    logic check_shd_released   = 1'b0;
+    logic check_armed          = 1'b0;
+    logic write_sync_reset_q   = 1'b0;
+    logic read_sync_reset_q    = 1'b0;
+    logic write_sync_reset;
+    logic write_sync_held;
+    logic read_sync_held;
+
+    assign write_sync_reset = !rst_shd_n || read_reset;
+
+    always_ff @(posedge clk_mem) begin
+        check_mem_reset_seen <= check_mem_reset_seen || !rst_mem_n;
+        check_mem_released   <= check_mem_reset_seen && rst_mem_n;
+        check_armed          <= check_armed || (check_mem_released && check_shd_released);
+        read_sync_reset_q    <= write_hold;
+    end
+
+    always_ff @(posedge clk_shd) begin
+        check_shd_reset_seen <= check_shd_reset_seen || !rst_shd_n;
+        check_shd_released   <= check_shd_reset_seen && rst_shd_n;
+        write_sync_reset_q   <= write_sync_reset;
+    end
+
+    assign write_sync_held = write_sync_reset_q && write_sync_reset;
+    assign read_sync_held  = read_sync_reset_q && write_hold;
+
+    write_pointer_jump : assert property (
+        @(posedge clk_mem) disable iff (!check_armed)
+        ($countones(write_pointer_gray_q ^ $past(write_pointer_gray_q)) > 1) |-> $past(write_sync_held)
+    ) else $error("staging write pointer %h became %h in clk_mem while its clk_shd synchronizer was out of reset",
+                  $past(write_pointer_gray_q), write_pointer_gray_q);
+
+    read_pointer_jump : assert property (
+        @(posedge clk_shd) disable iff (!check_armed)
+        ($countones(read_pointer_gray ^ $past(read_pointer_gray)) > 1) |-> $past(read_sync_held)
+    ) else $error("staging read pointer %h became %h in clk_shd while its clk_mem synchronizer was out of reset",
+                  $past(read_pointer_gray), read_pointer_gray);
+
 endmodule

@@ -158,8 +158,9 @@ needs   = ["build/flow/kyanite_vaf/final.def", "build/flow/kyanite_vaf/views/kya
            "build/flow/kyanite_vaf/views/kyanite_vaf_typical_shift.lib",
            "build/flow/kyanite_vaf/views/kyanite_vaf_fast_shift.lib"]
 
+# The staging buffer's own pointer assertion, inside each slice, must stop
+# the memory-side reset run when the write pointer clears before the read
+# side is held.
 [[fault]]
-name    = "staging_pointer_cleared_on_reset"
-build   = "sed -i 's/if (read_reset_seen) begin/if (!rst_mem_n || read_reset_seen) begin/' rtl/vaf_slice_staging.sv"
-command = "make bench"
-says    = "write_pointer_jump"
+patch = "scripts/faults/staging_write_pointer_early_clear.patch"
+fails = "bench"

@@ -162,3 +162,13 @@ build   = "tclsh scripts/faults/drop_upper_rows.tcl build/flow/kyanite_vaf_slice
 command = "make check-slice-utilization"
 says    = "slice_utilization FAIL"
 needs   = ["build/flow/kyanite_vaf_slice/final.def"]
+
+# -----------------------------------------------------------------------------
+# Bench faults
+# -----------------------------------------------------------------------------
+
+# The staging buffer's own pointer assertion must stop the memory-side reset
+# run when the write pointer clears before the read side is held.
+[[fault]]
+patch = "scripts/faults/staging_write_pointer_early_clear.patch"
+fails = "bench"
