@@ -52,86 +52,97 @@ help:
 # CI is one make graph that runs up to CI_JOBS steps side by side. Each check
 # starts as soon as what it judges is built, and each layout stage keeps
 # THREADS threads, so that its DEF repeats exactly. The mutant draw starts
-# first, because its netlist preparation alone takes about 20 minutes.
-# CI_STEP appends each step's times to $(CI_DIR)/steps.csv.
+# first, because its netlist preparation alone takes about 20 minutes. The
+# layout stages and the top's routing check, which runs its DRC strips one
+# after another, form the longest chain, so every other step runs at a lower
+# CPU priority. CI_STEP appends each step's times to $(CI_DIR)/steps.csv.
 CI_JOBS          ?= 8
 ROUTED_TOP_JOBS  ?= 8
 CI_STEP           = scripts/ci_step.sh $(CI_DIR)/steps.csv
+CI_LOW            = nice -n 10
 
 ci-reference:
-	$(CI_STEP) reference python3 model/kyanite_vaf_model.py --self-test
+	$(CI_STEP) reference $(CI_LOW) python3 model/kyanite_vaf_model.py --self-test
 
 ci-config:
-	$(CI_STEP) config $(MAKE) check-config
+	$(CI_STEP) config $(CI_LOW) $(MAKE) check-config
 
 ci-function-slice:
-	$(CI_STEP) function_slice $(SIGNOFF) $(SLICE_CONFIG) -j $(THREADS) --only lock,design,bench \
+	$(CI_STEP) function_slice $(CI_LOW) $(SIGNOFF) $(SLICE_CONFIG) -j $(THREADS) --only lock,design,bench \
 	    --out $(CI_DIR)/function_slice
 
 ci-function-top: ci-function-slice
-	$(CI_STEP) function_top $(SIGNOFF) $(TOP_CONFIG) -j $(THREADS) --only lock,design,bench \
+	$(CI_STEP) function_top $(CI_LOW) $(SIGNOFF) $(TOP_CONFIG) -j $(THREADS) --only lock,design,bench \
 	    --out $(CI_DIR)/function_top
 
 ci-function: ci-function-slice ci-function-top
 
 ci-bench: ci-function-top
-	$(CI_STEP) bench $(MAKE) bench
+	$(CI_STEP) bench $(CI_LOW) $(MAKE) bench
 
 ci-bench-fault: ci-bench
-	$(CI_STEP) bench_fault $(MAKE) bench-fault-staging
+	$(CI_STEP) bench_fault $(CI_LOW) $(MAKE) bench-fault-staging
 
 # The mutant draw and coverage take every module of both levels, so they
 # run at the top.
 ci-mutants:
-	$(CI_STEP) mutants $(SIGNOFF) $(TOP_CONFIG) -j $(MUTANT_JOBS) --only mutants --out $(CI_DIR)/mutants_top
+	$(CI_STEP) mutants $(CI_LOW) $(SIGNOFF) $(TOP_CONFIG) -j $(MUTANT_JOBS) --only mutants \
+	    --out $(CI_DIR)/mutants_top
 
 ci-coverage: ci-bench-fault
-	$(CI_STEP) coverage $(SIGNOFF) $(TOP_CONFIG) -j $(THREADS) --only coverage --out $(CI_DIR)/coverage_top
+	$(CI_STEP) coverage $(CI_LOW) $(SIGNOFF) $(TOP_CONFIG) -j $(THREADS) --only coverage \
+	    --out $(CI_DIR)/coverage_top
 
 # Constraints and taps of each placed level
 ci-early: ci-early-slice ci-early-top
 
 ci-early-slice: $(SLICE_DIR)/place.def
-	$(CI_STEP) early_slice $(SIGNOFF) $(SLICE_CONFIG) -j $(THREADS) --early $(SLICE_DIR)/place.def \
+	$(CI_STEP) early_slice $(CI_LOW) $(SIGNOFF) $(SLICE_CONFIG) -j $(THREADS) --early $(SLICE_DIR)/place.def \
 	    --out $(CI_DIR)/early_slice
 
 ci-early-top: $(TOP_DIR)/place.def
-	$(CI_STEP) early_top $(SIGNOFF) $(TOP_CONFIG) -j $(THREADS) --early $(TOP_DIR)/place.def --out $(CI_DIR)/early_top
+	$(CI_STEP) early_top $(CI_LOW) $(SIGNOFF) $(TOP_CONFIG) -j $(THREADS) --early $(TOP_DIR)/place.def \
+	    --out $(CI_DIR)/early_top
 
 ci-floorplan: $(SLICE_DIR)/place.def $(TOP_DIR)/place.def $(SLICE_LEF)
-	$(CI_STEP) floorplan $(MAKE) check-floorplan
+	$(CI_STEP) floorplan $(CI_LOW) $(MAKE) check-floorplan
 
 # Router markers, opens and shorts, and slack at every corner and mode of the
-# routed levels, each failing unless signoff/pending lists it. The top's run
-# is the longest step after its layout, so it gets more cores.
+# routed levels, each failing unless signoff/pending lists it. The top's two
+# checks run apart, so that the routing check keeps its cores.
 ci-routed: ci-routed-slice ci-routed-top
 
 ci-routed-slice: $(SLICE_FINAL)
-	$(CI_STEP) routed_slice $(SIGNOFF) $(SLICE_CONFIG) -j $(THREADS) --only routing,slack \
+	$(CI_STEP) routed_slice $(CI_LOW) $(SIGNOFF) $(SLICE_CONFIG) -j $(THREADS) --only routing,slack \
 	    --out $(CI_DIR)/routed_slice
 
-ci-routed-top: $(TOP_FINAL) $(SLICE_LEF) $(SLICE_LIBS)
-	$(CI_STEP) routed_top $(SIGNOFF) $(TOP_CONFIG) -j $(ROUTED_TOP_JOBS) --only routing,slack \
-	    --out $(CI_DIR)/routed_top
+ci-routed-top: ci-routing-top ci-slack-top
+
+ci-routing-top: $(TOP_FINAL) $(SLICE_LEF) $(SLICE_LIBS)
+	$(CI_STEP) routing_top $(SIGNOFF) $(TOP_CONFIG) -j $(THREADS) --only routing --out $(CI_DIR)/routing_top
+
+ci-slack-top: $(TOP_FINAL) $(SLICE_LEF) $(SLICE_LIBS)
+	$(CI_STEP) slack_top $(CI_LOW) $(SIGNOFF) $(TOP_CONFIG) -j $(ROUTED_TOP_JOBS) --only slack \
+	    --out $(CI_DIR)/slack_top
 
 # Equivalence of each routed netlist with the RTL
 ci-equiv-slice: $(SLICE_FINAL)
-	$(CI_STEP) equiv_slice $(MAKE) equiv-slice
+	$(CI_STEP) equiv_slice $(CI_LOW) $(MAKE) equiv-slice
 
 ci-equiv-top: $(TOP_FINAL) $(SLICE_LIB)
-	$(CI_STEP) equiv_top $(MAKE) equiv-top
+	$(CI_STEP) equiv_top $(CI_LOW) $(MAKE) equiv-top
 
 ci-withdrawn-macro: $(SLICE_FINAL) $(TOP_FINAL)
-	$(CI_STEP) withdrawn_macro $(MAKE) check-withdrawn-macro
+	$(CI_STEP) withdrawn_macro $(CI_LOW) $(MAKE) check-withdrawn-macro
 
 ci-flow: flow-ci
 	@true
 
-# The top's routed run and the mutant draw come first, as the longest steps
-# of their chains.
-CI_STEPS = ci-mutants ci-routed-top ci-equiv-top ci-routed-slice ci-equiv-slice ci-early-top ci-early-slice \
-           ci-floorplan ci-withdrawn-macro ci-flow ci-reference ci-config ci-function-slice ci-function-top \
-           ci-bench ci-bench-fault ci-coverage
+# The mutant draw and the top's routing check come first, as the longest
+# steps of their chains.
+CI_STEPS = ci-mutants ci-routing-top ci-slack-top ci-equiv-top ci-routed-slice ci-equiv-slice \
+           ci-early-top ci-early-slice ci-floorplan ci-withdrawn-macro ci-flow ci-reference ci-config \
+           ci-function-slice ci-function-top ci-bench ci-bench-fault ci-coverage
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -142,7 +153,7 @@ ci:
 
 .PHONY: help ci ci-reference ci-config ci-function ci-function-slice ci-function-top ci-bench ci-bench-fault
 .PHONY: ci-mutants ci-coverage ci-early ci-early-slice ci-early-top ci-floorplan ci-routed ci-routed-slice
-.PHONY: ci-routed-top ci-equiv-slice ci-equiv-top ci-withdrawn-macro ci-flow
+.PHONY: ci-routed-top ci-routing-top ci-slack-top ci-equiv-slice ci-equiv-top ci-withdrawn-macro ci-flow
 
 # ----------------------------------------------------------------------------
 # Sign-off
