@@ -644,4 +644,8 @@ the mutant check runs in CI at the top.
 
 The RTL is frozen at commit cd82975, the fix of the varying walker's room
 check. From then on an RTL change needs a reason from a report, a review or
-a failing test, and the reason is recorded in runs/.
+a failing test, and the reason is recorded in runs/. Commit e466f2b moved the
+staging buffer's Gray pointer assertions from a bound testbench checker into
+the buffer's RTL, because the sign-off command's bench may not reach inside
+the design. Both levels' synthesized netlists and routed DEFs stayed byte for
+byte the same (run r24).

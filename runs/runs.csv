@@ -49,3 +49,5 @@ r23,2026-12-25 11:07,kyanite_vaf_slice,route,c160372 (clean checkout; make signo
 r23,2026-12-25 11:07,kyanite_vaf,route,c160372 (clean checkout; make signoff --record; four threads),57928,13.7,0.0,149.1,0.0,13.1,0,0,97824,70,19.1,r23_release_signoff.rst
 r24,2026-12-25 17:38,kyanite_vaf_slice,route,9021589 (clean checkout; .ci/run in 1705 s; four threads),16726,11.1,0.0,79.4,0.0,9.6,0,0,6125,63,15.0,r24_ci_time.rst
 r24,2026-12-25 17:38,kyanite_vaf,route,9021589 (clean checkout; .ci/run in 1705 s; four threads),57928,13.7,0.0,149.1,0.0,13.1,0,0,97824,70,19.1,r24_ci_time.rst
+r25,2026-12-25 17:47,kyanite_vaf_slice,route,9021589 (clean checkout; make signoff --release; four threads),16726,11.1,0.0,79.4,0.0,9.6,0,0,6125,63,15.0,r25_release_1_0_1.rst
+r25,2026-12-25 17:47,kyanite_vaf,route,9021589 (clean checkout; make signoff --release; four threads),57928,13.7,0.0,149.1,0.0,13.1,0,0,97824,70,19.1,r25_release_1_0_1.rst
