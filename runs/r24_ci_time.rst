@@ -23,9 +23,10 @@ r24c        9021589  1,705 s      as r24b, with the top's routing check alone
 ==========  =======  ===========  ==========================================
 
 Run r24a is slower than the 2,378 s of the clean run of commit bdccb0f
-(run r22), because a sign-off routing check of the top at ``-j 12`` ran
-beside it from 1,712 s to 2,790 s. Its flow stages ran before that and
-are not affected. The routed DEFs and synthesized netlists of all three
+(run r22), because other runs shared the machine with it: sign-off runs of
+the slice at four and two cores from 240 s to 725 s, and a routing check of
+the top at ``-j 12`` from 1,678 s to its end. Its step times are therefore
+an upper bound. Runs r24b and r24c ran alone. The routed DEFs and synthesized netlists of all three
 runs are byte for byte those of release 1.0 (run r23), at both levels.
 
 2. Where the Time Went (r24a)
