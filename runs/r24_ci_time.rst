@@ -20,6 +20,7 @@ r24a        65b0efe  2,702 s      two chains, each step after the last
 r24b        c71ea89  2,336 s      one make graph, each check after its input
 r24c        9021589  1,705 s      as r24b, with the top's routing check alone
                                   at normal CPU priority
+r24d        2eabfb7  1,544 s      as r24c, after the records of release 1.0.1
 ==========  =======  ===========  ==========================================
 
 Run r24a is slower than the 2,378 s of the clean run of commit bdccb0f
@@ -103,12 +104,15 @@ Total                          2,702               1,705
 In run r24b the top's routing check took 1,605 s (from 726 s), because
 its strips shared the cores with the mutant runs and six timing sessions
 at the same priority. At a lower priority for those, run r24c's routing
-check took 1,064 s, and its strips 1.2 to 1.6 minutes each.
+check took 1,064 s, and its strips 1.2 to 1.6 minutes each. Run r24d,
+whose tree differs from r24c's only in documents, run records and a
+comment, took 1,544 s, with the routing check at 956 s and the mutant draw
+at 1,438 s.
 
 5. What Is Left
 ===============
 
-CI now takes 28.4 minutes, within the aim of 30. Two chains bound it and
+CI now takes 26 to 28.4 minutes, within the aim of 30. Two chains bound it and
 no change of schedule shortens them further: the layout stages to the top's
 final DEF (640 s) followed by the top's routing check (1,064 s), and the
 mutant draw (1,532 s). The first is fixed by the four threads at which each
