@@ -76,19 +76,28 @@ check miss_protocol_rewrite vaf_miss_protocol.m pass \
 check miss_idle_counts_port vaf_miss_protocol.m pass \
     's/^  SLICE_IDLE_COUNTS_PORT : false;/  SLICE_IDLE_COUNTS_PORT : true;/; s/^  QUIET_CYCLES           : 1;/  QUIET_CYCLES           : 0;/; /^liveness/,$d'
 
+# Three entries let a miss reach the compare while a refused merge allocates,
+# which the available count of two entries prevents.
+three_entries='s/^  ENTRIES   : 2; /  ENTRIES   : 3; /'
+check miss_protocol_three_entries vaf_miss_protocol.m pass \
+    "$three_entries; /^liveness/,\$d"
+
 # Miss protocol, each design rule removed in turn
 check miss_no_refusal_in_write vaf_miss_protocol.m \
     'a busy miss register is in exactly one place' \
     's/^  REFUSE_IN_WRITE_CYCLE : true;/  REFUSE_IN_WRITE_CYCLE : false;/'
 check miss_forward_decision vaf_miss_protocol.m \
     'one live entry per block' \
-    's/^  FORWARD_WRITTEN_ENTRY : true;/  FORWARD_WRITTEN_ENTRY : false;/'
+    "$three_entries; s/^  FORWARD_WRITTEN_ENTRY : true;/  FORWARD_WRITTEN_ENTRY : false;/"
 check miss_no_quiet_cycle vaf_miss_protocol.m \
     'invalidate with a miss' \
     's/^  QUIET_CYCLES           : 1;/  QUIET_CYCLES           : 0;/'
 check miss_rewrite_early vaf_miss_protocol.m \
     'fill carries data of another read' \
     's/^  REWRITE_ENABLED       : false;/  REWRITE_ENABLED       : true;/; s/^  REWRITE_AFTER_RESULTS : true;/  REWRITE_AFTER_RESULTS : false;/; /^liveness/,$d'
+check miss_pick_without_count vaf_miss_protocol.m \
+    'no free fetch queue entry for a miss' \
+    's/^  AVAILABLE_COUNT : true;/  AVAILABLE_COUNT : false;/'
 
 # Slice pipeline. A run ends once its requests are done, so the end state
 # stutters; progress is checked by the liveness property instead.
@@ -96,6 +105,15 @@ options="--deadlock-detection off"
 check slice_pipeline vaf_slice_pipeline.m pass
 check slice_pipeline_epoch vaf_slice_pipeline.m pass \
     's/^  RESETS            : 0;/  RESETS            : 2;/; s/^  REQUESTS  : 3; /  REQUESTS  : 2; /'
+
+# One miss register, so an op can find a way free and no register; four
+# lines, so a third line can take the register that the head waits for.
+one_register='s/^  REGISTERS : 2; /  REGISTERS : 1; /'
+retry="$one_register; s/^  LINES     : 3; /  LINES     : 4; /; s/^  DEFERRED  : true; /  DEFERRED  : false;/"
+check slice_pipeline_retry vaf_slice_pipeline.m pass "$retry"
+check slice_pipeline_retry_passes vaf_slice_pipeline.m pass "$one_register"
+check slice_pipeline_retry_four vaf_slice_pipeline.m pass \
+    "$retry; s/^  REQUESTS  : 3; /  REQUESTS  : 4; /; /^liveness/,\$d"
 
 # Slice pipeline, each design rule removed in turn
 check pipeline_stale_other_half vaf_slice_pipeline.m \
@@ -113,7 +131,22 @@ check pipeline_no_forward_hit vaf_slice_pipeline.m \
     's/^      forward_hit := slice.forward.valid;/      forward_hit := false;/'
 check pipeline_lost_wakeup vaf_slice_pipeline.m \
     'liveness property "every request completes" violated' \
-    's/^        state := (writing \& writer = match) ? READY : WAIT_MISS;/        state := WAIT_MISS;/'
+    's/^  DEFERRED  : true; /  DEFERRED  : false;/; s/^        state := (writing \& writer = match) ? READY : WAIT_MISS;/        state := WAIT_MISS;/'
+check pipeline_no_place_check vaf_slice_pipeline.m \
+    'binning result completed without a place' \
+    's/^  PLACE_CHECK       : true;/  PLACE_CHECK       : false;/'
+check pipeline_head_not_first vaf_slice_pipeline.m \
+    'head passed over for a freed miss register' \
+    "$retry; s/^  HEAD_FIRST        : true;/  HEAD_FIRST        : false;/"
+check pipeline_retry_no_recheck vaf_slice_pipeline.m \
+    'retry issued an entry that is not READY' \
+    "$retry; s/^  RETRY_RECHECK     : true;/  RETRY_RECHECK     : false;/"
+check pipeline_retry_no_squash vaf_slice_pipeline.m \
+    'resolve for an entry that is not waiting for it' \
+    "$retry; s/^    if failed \\& (replaying | retrying) then/    if failed \\& replaying then/"
+check pipeline_retry_lost_wakeup vaf_slice_pipeline.m \
+    'liveness property "every request completes" violated' \
+    "$retry; s/^        state := writing ? READY : WAIT_FREE;/        state := (writing \\& resolve.in_order) ? READY : WAIT_FREE;/"
 
 echo "model: $passes passed, $failures failed"
 [ $failures -eq 0 ]

@@ -9,7 +9,7 @@
 const
   SLICES    : 2;
   REGISTERS : 2;    -- miss registers of slice 0, slice 1 has one
-  ENTRIES   : 3;    -- fetch queue entries, one per miss register
+  ENTRIES   : 2;    -- fetch queue entries, fewer than the miss registers
   BLOCKS    : 2;
   LINES     : 3;    -- lines 0 and 1 are the halves of block 0, line 2 is in block 1
   REWRITTEN : 0;    -- the block that the memory rewrite changes
@@ -20,6 +20,12 @@ const
 
   -- A merge is refused when the entry's R beat is accepted in the write cycle.
   REFUSE_IN_WRITE_CYCLE : true;
+
+  -- A miss is picked only while the count of available entries (neither
+  -- valid nor promised to a picked miss) is above zero, and a pick takes one.
+  -- A join in the write stage gives it back, and so does a freed entry from
+  -- the next cycle.
+  AVAILABLE_COUNT : true;
 
   -- req_idle counts the slice's own stages only, as the memory side's idle
   -- flag counts its miss inputs. The top issues an invalidate once everything
@@ -132,6 +138,7 @@ type
     memory      : array [block_t] of version_t;
     rewritten   : boolean;
     stale       : boolean;
+    available   : 0..ENTRIES;
     side_idle   : boolean;
     quiet       : 0..QUIET_CYCLES;
   end;
@@ -199,7 +206,7 @@ begin
   undefine read.block;
 end;
 
--- slice 1 has a single miss register, so three entries serve both slices
+-- slice 1 has a single miss register, so three miss registers share two entries
 function present(s: slice_t; r: register_t): boolean;
 begin
   return s = 0 | r = 0;
@@ -218,6 +225,18 @@ begin
   count := 0;
   for r: register_t do
     if queue[r].valid then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function free_entries(var state: system_t): 0..ENTRIES;
+var count: 0..ENTRIES;
+begin
+  count := 0;
+  for e: entry_t do
+    if state.entry[e].state = FREE then
       count := count + 1;
     end;
   end;
@@ -366,6 +385,7 @@ begin
   end;
   now.rewritten := false;
   now.stale := false;
+  now.available := ENTRIES;
   now.side_idle := true;
   now.quiet := 0;
 end;
@@ -399,11 +419,13 @@ var
   position  : 0..REGISTERS;
   line      : line_t;
   slice     : slice_t;
+  joined    : boolean;
 begin
   next := now;
   beat := false;
   written := false;
   refused := false;
+  joined := false;
 
   -- R beat and return router
   if answer < ENTRIES then
@@ -458,6 +480,7 @@ begin
             end;
           end;
           next.entry[now.write.match].waiters[miss.slice][miss.register] := true;
+          joined := true;
         end;
       end;
       if !now.write.hit | refused then
@@ -508,15 +531,21 @@ begin
     clear_stage(next.write);
   end;
 
-  -- per-slice miss queues, one miss per cycle round robin
+  -- per-slice miss queues, one miss per cycle round robin, while an entry
+  -- is available
   chosen := false;
-  for k: slice_t do
-    if !chosen then
-      pick := (now.turn + k) % SLICES;
-      if now.collected[pick][0].valid then
-        chosen := true;
+  if !AVAILABLE_COUNT | now.available > 0 then
+    for k: slice_t do
+      if !chosen then
+        pick := (now.turn + k) % SLICES;
+        if now.collected[pick][0].valid then
+          chosen := true;
+        end;
       end;
     end;
+  end;
+  if AVAILABLE_COUNT then
+    next.available := now.available - (chosen ? 1 : 0) + (joined ? 1 : 0) + (beat ? 1 : 0);
   end;
   if chosen then
     next.compare.valid := true;
@@ -690,6 +719,10 @@ invariant "one live entry per block"
     (e != f & now.entry[e].state != FREE & now.entry[f].state != FREE)
       -> now.entry[e].block != now.entry[f].block
   endforall endforall;
+
+invariant "the available count is the free entries not promised to a picked miss"
+  AVAILABLE_COUNT
+    -> now.available = free_entries(now) - (now.compare.valid ? 1 : 0) - (now.write.valid ? 1 : 0);
 
 invariant "a busy miss register is in exactly one place, a free one in none"
   forall s: slice_t do forall r: register_t do

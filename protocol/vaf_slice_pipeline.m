@@ -12,6 +12,7 @@ const
   QUEUE     : 4;    -- replay queue entries
   RESERVE   : 2;    -- entries kept free while req_ready is high
   REQUESTS  : 3;    -- requests of the run, so no queue index is used twice
+  DEFERRED  : true; -- requests of the deferred pass as well as binning ones
 
   -- A miss register keeps the newest copy of the other way's tag half: at
   -- allocation from the write of this cycle, then the write of the last
@@ -31,6 +32,18 @@ const
   -- dropped, besides the epoch compare at completion.
   DROP_ON_EPOCH_CHANGE : true;
 
+  -- The retry port issues the entry that it chose in the last cycle only if
+  -- the entry is still READY with the retry flag.
+  RETRY_RECHECK     : true;
+
+  -- While the head waits for a miss register, no other op allocates one.
+  HEAD_FIRST        : true;
+
+  -- Result places of the position merger, counted in the slice. A binning
+  -- op completes only with a free place.
+  PLACES            : 1;
+  PLACE_CHECK       : true;
+
   NO_LINE        : LINES;
   INVAL_COMMAND  : 2 * (LINES + LINES - 1) + 1;
   ASSERT_COMMAND : INVAL_COMMAND + 1;
@@ -46,7 +59,8 @@ type
   pass_t     : 0..1;
   sequence_t : 0..REQUESTS;
   command_t  : 0..LAST_COMMAND;
-  fill_choice_t : 0..3;            -- bit r: a fill for miss register r
+  fill_choice_t : 0..2*REGISTERS-1; -- bit r: a fill for miss register r
+  places_t   : -1..PLACES + 1;     -- one beyond each end, for the invariant
 
   row_t : array [way_t] of tag_t;
 
@@ -67,6 +81,7 @@ type
     drop    : boolean;
     state   : entry_state_t;
     wait    : register_t;
+    retry   : boolean;
   end;
 
   input_t : record
@@ -134,12 +149,19 @@ type
     miss  : array [register_t] of boolean;
   end;
 
+  retry_pick_t : record
+    valid : boolean;
+    entry : entry_t;
+  end;
+
   slice_t : record
     input        : input_t;
     queue        : array [entry_t] of entry_rec_t;
     head         : pointer_t;
     tail         : pointer_t;
     replay       : pointer_t;
+    retry_pick   : retry_pick_t;     -- retry port register
+    head_waits   : boolean;          -- the head waits for a miss register
     lookup       : lookup_t;
     resolve      : resolve_t;
     miss         : array [register_t] of miss_register_t;
@@ -154,6 +176,7 @@ type
     last_done    : boolean;
     last_retired : boolean;
     fill         : fill_t;
+    places       : places_t;         -- free result places
     ready        : array [pass_t] of boolean;
     idle         : boolean;
     epoch        : boolean;          -- deferred_epoch
@@ -168,6 +191,8 @@ type
     invalidated : boolean;
     resets      : 0..RESETS;
     hold        : boolean;           -- deferred grants held after a clk_shd reset
+    merged      : 0..REQUESTS;       -- binning results whose place is not back
+    head_lacked : boolean;           -- the head's last resolve lacked a miss register
   end;
 
 var
@@ -249,6 +274,12 @@ begin
   undefine fill.miss;
 end;
 
+procedure clear_retry_pick(var pick: retry_pick_t);
+begin
+  pick.valid := false;
+  undefine pick.entry;
+end;
+
 function kept_of(pass: pass_t): pass_t;
 begin
   return KEPT_PER_PASS ? pass : 0;
@@ -284,9 +315,12 @@ begin
        & (forall r: register_t do !slice.miss[r].busy endforall);
 end;
 
-function allowed(command: command_t; fill: fill_choice_t): boolean;
+function allowed(command: command_t; fill: fill_choice_t; returned: boolean): boolean;
 var request: request_t;
 begin
+  if returned & top.merged = 0 then
+    return false;
+  end;
   for r: register_t do
     if (fill / (r = 0 ? 1 : 2)) % 2 = 1 then
       if !slice.miss[r].busy | slice.miss[r].filled then
@@ -310,7 +344,7 @@ begin
   else
     request := request_of(command);
     return top.sent < REQUESTS & slice.ready[request.pass]
-         & !(request.pass = 1 & top.hold);
+         & !(request.pass = 1 & top.hold) & (request.pass = 1 -> DEFERRED);
   end;
 end;
 
@@ -327,10 +361,16 @@ begin
     undefine slice.queue[e].request;
     undefine slice.queue[e].state;
     undefine slice.queue[e].wait;
+    slice.queue[e].retry := false;
   end;
   slice.head := 0;
   slice.tail := 0;
   slice.replay := 0;
+  clear_retry_pick(slice.retry_pick);
+  slice.head_waits := false;
+  slice.places := PLACES;
+  top.merged := 0;
+  top.head_lacked := false;
   clear_lookup(slice.lookup);
   clear_resolve(slice.resolve);
   for r: register_t do
@@ -371,10 +411,12 @@ end;
 -- Each cycle the top sends nothing, a request (pass, line, crossing) or an
 -- invalidate, or the clk_shd reset as seen in clk_mem asserts or releases.
 -- Fills arrive for busy miss registers, in any order and after any delay.
+-- The merger and binner give back the place of one binning result, one or
+-- more cycles after it completed.
 
-ruleset command : command_t; fill : fill_choice_t do
+ruleset command : command_t; fill : fill_choice_t; returned : boolean do
 rule "cycle"
-  allowed(command, fill)
+  allowed(command, fill, returned)
 ==>
 var
   next        : slice_t;
@@ -397,6 +439,7 @@ var
   dropped     : boolean;
   -- L0
   replaying   : boolean;
+  retrying    : boolean;
   issuing     : boolean;
   op_entry    : entry_t;
   op          : request_t;
@@ -415,6 +458,8 @@ var
   way_free    : array [way_t] of boolean;
   victim      : way_t;
   allocate    : boolean;
+  lacks       : boolean;
+  blocked     : boolean;
   take_lock   : boolean;
   state       : entry_state_t;
 begin
@@ -501,13 +546,22 @@ begin
         if !lookup.first then
           complete := in_order
                     & (lookup.reads_ram -> hit_any)
-                    & (lookup.uses_kept -> (!lookup.predicted | slice.last_done));
+                    & (lookup.uses_kept -> (!lookup.predicted | slice.last_done))
+                    & ((PLACE_CHECK & request.pass = 0) -> slice.places > 0);
         else
           first_done := in_order & hit_any;
         end;
         failed := !complete & !first_done;
       end;
     end;
+  end;
+
+  -- a binning result takes a result place
+  if complete & request.pass = 0 then
+    if slice.places <= 0 then
+      error "binning result completed without a place";
+    end;
+    top.merged := top.merged + 1;
   end;
 
   dropped := false;
@@ -562,10 +616,13 @@ begin
       end;
       next.queue[owner].valid := false;
       next.queue[owner].drop := false;
+      next.queue[owner].retry := false;
       undefine next.queue[owner].request;
       undefine next.queue[owner].state;
       undefine next.queue[owner].wait;
       next.head := slice.head + 1;
+      next.head_waits := false;
+      top.head_lacked := false;
       next.last_done := true;
       next.last_retired := true;
     end;
@@ -602,17 +659,42 @@ begin
   -- L0: RAM slot, kept-line prediction, queue push
   -- --------------------------------------------------------------------------
 
+  -- write op, then replay, then retry, then the input register
   replaying := false;
+  retrying := false;
   issuing := false;
   if !writing then
     if slice.replay < slice.tail then
       if slice.queue[slice.replay].valid & slice.queue[slice.replay].state = READY then
-        replaying := true;
+        -- a binning head is held while no result place is free
+        replaying := !(slice.replay = slice.head & slice.places <= 0
+                       & slice.queue[slice.replay].request.pass = 0);
         op_entry := slice.replay;
         op := slice.queue[slice.replay].request;
       end;
     end;
-    if !replaying & slice.input.valid & !slice.input.inval then
+    if !replaying & slice.retry_pick.valid then
+      alias entry: slice.queue[slice.retry_pick.entry] do
+        if RETRY_RECHECK then
+          retrying := entry.valid & entry.retry;
+          if retrying then
+            retrying := entry.state = READY;
+          end;
+        else
+          retrying := true;
+        end;
+        if retrying then
+          if !entry.valid then
+            error "retry issued an entry that is not READY";
+          elsif entry.state != READY then
+            error "retry issued an entry that is not READY";
+          end;
+          op_entry := slice.retry_pick.entry;
+          op := entry.request;
+        end;
+      end;
+    end;
+    if !replaying & !retrying & slice.input.valid & !slice.input.inval then
       issuing := true;
       op_entry := slice.tail;
       op := slice.input.request;
@@ -620,20 +702,27 @@ begin
   end;
 
   clear_lookup(next.lookup);
-  if replaying | issuing then
-    predicted := slice.lookup.valid & !slice.lookup.squash & in_order
-               & kept_of(slice.queue[slice.lookup.entry].request.pass) = kept_of(op.pass);
-    if predicted then
-      kept_pred := slice.lookup.read_line = op.line;
+  if replaying | retrying | issuing then
+    if retrying then
+      -- the retry reads its first line from the RAM
+      predicted := false;
+      kept_pred := false;
     else
-      kept_pred := slice.kept[kept_of(op.pass)].valid;
-      if kept_pred then
-        kept_pred := slice.kept[kept_of(op.pass)].line = op.line;
+      predicted := slice.lookup.valid & !slice.lookup.squash & in_order
+                 & kept_of(slice.queue[slice.lookup.entry].request.pass) = kept_of(op.pass);
+      if predicted then
+        kept_pred := slice.lookup.read_line = op.line;
+      else
+        kept_pred := slice.kept[kept_of(op.pass)].valid;
+        if kept_pred then
+          kept_pred := slice.kept[kept_of(op.pass)].line = op.line;
+        end;
       end;
     end;
     first := op.cross & !kept_pred;
     next.lookup.valid := true;
-    if failed & replaying then
+    -- a replay or retry of the entry that fails in L1 now is squashed
+    if failed & (replaying | retrying) then
       next.lookup.squash := owner = op_entry;
     end;
     next.lookup.entry := op_entry;
@@ -645,9 +734,23 @@ begin
     next.lookup.sampled := slice.valid;
     next.lookup.head_match[0] := op_entry = slice.head;
     next.lookup.head_match[1] := op_entry = slice.head + 1;
-    if replaying & !first then
+    if (replaying | retrying) & !first then
       next.queue[op_entry].state := ISSUED;
+    end;
+    if replaying & !first then
       next.replay := slice.replay + 1;
+    end;
+  end;
+
+  -- retry port: the oldest READY entry with the retry flag, other than the
+  -- replay pointer's, for the next cycle
+  clear_retry_pick(next.retry_pick);
+  for e: entry_t do
+    if !next.retry_pick.valid & slice.queue[e].valid & e != slice.replay then
+      if slice.queue[e].retry & slice.queue[e].state = READY then
+        next.retry_pick.valid := true;
+        next.retry_pick.entry := e;
+      end;
     end;
   end;
 
@@ -658,6 +761,7 @@ begin
     end;
     next.queue[slice.tail].valid := true;
     next.queue[slice.tail].request := slice.input.request;
+    next.queue[slice.tail].retry := false;
     undefine next.queue[slice.tail].wait;
     if issuing & !first then
       next.queue[slice.tail].state := ISSUED;
@@ -723,6 +827,9 @@ begin
         victim := way_free[1] ? 1 : 0;
       end;
       allocate := !present & !merge & (way_free[0] | way_free[1]) & free;
+      lacks := !present & !merge & (way_free[0] | way_free[1]) & !free;
+      blocked := allocate & HEAD_FIRST & slice.head_waits & !resolve.in_order;
+      allocate := allocate & !blocked;
 
       if present then
         state := READY;
@@ -730,6 +837,9 @@ begin
         state := (writing & writer = match) ? READY : WAIT_MISS;
       elsif allocate then
         state := WAIT_MISS;
+      elsif lacks | blocked then
+        -- retry flag, whether or not the op is the head's
+        state := writing ? READY : WAIT_FREE;
       elsif resolve.in_order & !writing then
         state := WAIT_FREE;
       else
@@ -739,6 +849,16 @@ begin
         error "resolve for an entry that is not waiting for it";
       end;
       next.queue[resolve.entry].state := state;
+      next.queue[resolve.entry].retry := lacks | blocked;
+
+      -- the head waits for a miss register; the oldest gets the next one
+      if resolve.in_order then
+        if lacks & top.head_lacked then
+          error "head passed over for a freed miss register";
+        end;
+        top.head_lacked := lacks;
+        next.head_waits := HEAD_FIRST & lacks;
+      end;
       if state = WAIT_MISS then
         next.queue[resolve.entry].wait := merge ? match : free_index;
       end;
@@ -802,6 +922,12 @@ begin
       end;
     end;
   end;
+  -- result places: one taken by a binning completion, one given back
+  next.places := slice.places - ((complete & request.pass = 0) ? 1 : 0) + (returned ? 1 : 0);
+  if returned then
+    top.merged := top.merged - 1;
+  end;
+
   if fill = 0 then
     clear_fill(next.fill);
   else
@@ -906,6 +1032,15 @@ invariant "no two miss registers wait for one line"
 
 invariant "a line is never both valid and pending"
   forall w: way_t do !(slice.valid[w] & slice.pending[w]) endforall;
+
+invariant "the replay pointer lies between the head and the tail"
+  slice.head <= slice.replay & slice.replay <= slice.tail;
+
+invariant "free result places stay between zero and their maximum"
+  slice.places >= 0 & slice.places <= PLACES;
+
+invariant "every result place is free or held by a completed binning result"
+  slice.places + top.merged = PLACES;
 
 liveness "every request completes"
   top.finished = REQUESTS;
