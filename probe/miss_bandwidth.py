@@ -10,9 +10,10 @@ LOG is the streaming run of the testbench with the occupancy probe bound in.
 import re
 import sys
 
-FIGURES = ["reads_per_cycle", "reserved_places_per_slice", "busy_miss_registers_per_slice",
+FIGURES = ["reads_per_cycle", "tickets_per_slice", "taken_places_per_slice", "busy_miss_registers_per_slice",
            "replay_entries_per_slice", "fetch_queue_entries"]
-OUTCOMES = r"^PROBE lookups (\d+) hit (\d+) merge (\d+) allocate (\d+) wait_free (\d+) retry (\d+)$"
+OUTCOMES = (r"^PROBE lookups (\d+) hit (\d+) merge (\d+) allocate (\d+) no_register (\d+) other (\d+)"
+            r" retry_issues (\d+)$")
 
 
 def fail(text):
@@ -41,7 +42,7 @@ def main():
     match = re.search(OUTCOMES, text, re.M)
     if not match:
         fail("no lookup outcome counts")
-    rows.append(("lookups all/hit/merge/allocate/wait_free/retry", "/".join(match.groups())))
+    rows.append(("lookups all/hit/merge/allocate/no_register/other/retry_issues", "/".join(match.groups())))
 
     for name, value in rows:
         print(f"{name:48s} {value}")

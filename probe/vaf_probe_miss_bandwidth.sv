@@ -6,7 +6,8 @@
 module vaf_probe_miss_bandwidth;
 
     longint cycles   = 0;
-    longint reserved = 0;
+    longint tickets  = 0;
+    longint places   = 0;
     longint busy     = 0;
     longint replay   = 0;
     longint entries  = 0;
@@ -16,6 +17,7 @@ module vaf_probe_miss_bandwidth;
     longint merges   = 0;
     longint allocs   = 0;
     longint waits    = 0;
+    longint others   = 0;
     longint retries  = 0;
 
     logic in_window;
@@ -35,7 +37,9 @@ module vaf_probe_miss_bandwidth;
     for (genvar s = 0; s < 8; s++) begin : g_slice
         always @(negedge kyanite_vaf_tb.clk_mem) begin
             if (in_window) begin
-                reserved += kyanite_vaf_tb.dut.u_position_merger.reserved_q[s];
+                tickets  += kyanite_vaf_tb.dut.u_position_merger.tickets_q[s];
+                places   += 3 - kyanite_vaf_tb.dut.g_slice[s].u_slice.u_cache.place_count_q;
+                retries  += kyanite_vaf_tb.dut.g_slice[s].u_slice.u_cache.issue_retry;
                 busy     += $countones(kyanite_vaf_tb.dut.g_slice[s].u_slice.u_cache.miss_busy);
                 replay   += kyanite_vaf_tb.dut.g_slice[s].u_slice.u_cache.u_queue.used;
                 if (kyanite_vaf_tb.dut.g_slice[s].u_slice.u_cache.update_valid) begin
@@ -46,10 +50,10 @@ module vaf_probe_miss_bandwidth;
                         merges++;
                     end else if (kyanite_vaf_tb.dut.g_slice[s].u_slice.u_cache.resolve_alloc) begin
                         allocs++;
-                    end else if (kyanite_vaf_tb.dut.g_slice[s].u_slice.u_cache.update_state == 2'd3) begin
+                    end else if (kyanite_vaf_tb.dut.g_slice[s].u_slice.u_cache.resolve_no_register) begin
                         waits++;
                     end else begin
-                        retries++;
+                        others++;
                     end
                 end
             end
@@ -62,12 +66,13 @@ module vaf_probe_miss_bandwidth;
         end else begin
             $display("PROBE cycles %0d", cycles);
             $display("PROBE reads_per_cycle %.3f", real'(reads) / real'(cycles));
-            $display("PROBE reserved_places_per_slice %.2f", real'(reserved) / real'(cycles) / 8.0);
+            $display("PROBE tickets_per_slice %.2f", real'(tickets) / real'(cycles) / 8.0);
+            $display("PROBE taken_places_per_slice %.2f", real'(places) / real'(cycles) / 8.0);
             $display("PROBE busy_miss_registers_per_slice %.2f", real'(busy) / real'(cycles) / 8.0);
             $display("PROBE replay_entries_per_slice %.2f", real'(replay) / real'(cycles) / 8.0);
             $display("PROBE fetch_queue_entries %.2f", real'(entries) / real'(cycles));
-            $display("PROBE lookups %0d hit %0d merge %0d allocate %0d wait_free %0d retry %0d",
-                     lookups, hits, merges, allocs, waits, retries);
+            $display("PROBE lookups %0d hit %0d merge %0d allocate %0d no_register %0d other %0d retry_issues %0d",
+                     lookups, hits, merges, allocs, waits, others, retries);
         end
     end
 

@@ -181,8 +181,9 @@ module kyanite_vaf (
     logic [7:0]        binning_grant;
     logic [7:0]        binning_place;
 
-    // Merger result places per slice
+    // Merger result places and binning tickets per slice
     localparam int RESULT_DEPTH = 3;
+    localparam int TICKETS      = 8;
 
     vaf_top_position_generator #(
         .RESULT_DEPTH (RESULT_DEPTH)
@@ -303,9 +304,11 @@ module kyanite_vaf (
 
     logic [7:0]        res_valid;
     logic [7:0][127:0] res_data;
+    logic [7:0][1:0]   res_credit;
 
     vaf_top_position_merger #(
-        .RESULT_DEPTH (RESULT_DEPTH)
+        .RESULT_DEPTH (RESULT_DEPTH),
+        .TICKETS      (TICKETS)
     ) u_position_merger (
         .clk           (clk_mem),
         .rst_n         (merger_rst_n),
@@ -317,6 +320,7 @@ module kyanite_vaf (
         .binning_place (binning_place),
         .res_valid     (res_valid),
         .res_data      (res_data),
+        .res_credit    (res_credit),
         .pos_valid     (pos_valid),
         .pos_ready     (pos_ready),
         .pos_mask      (pos_mask),
@@ -329,9 +333,9 @@ module kyanite_vaf (
 
     logic [7:0]        miss_valid;
     logic [7:0][34:0]  miss_block;
-    logic [7:0][1:0]   miss_id;
+    logic [7:0][2:0]   miss_id;
     logic [7:0]        fill_valid;
-    logic [7:0][3:0]   fill_miss;
+    logic [7:0][5:0]   fill_miss;
     logic [7:0]        fill_error;
     logic [255:0]      fill_data_west;
     logic [255:0]      fill_data_east;
@@ -399,6 +403,7 @@ module kyanite_vaf (
             .fill_data  (s[1] ? fill_data_east : fill_data_west),
             .res_valid  (res_valid[s]),
             .res_data   (res_data[s]),
+            .res_credit (res_credit[s]),
             .vry_valid  (slice_vry_valid[s]),
             .vry_data   (slice_vry_data[s]),
             .vry_credit (slice_vry_credit[s]),

@@ -24,15 +24,16 @@ module kyanite_vaf_slice #(
 
     output logic         miss_valid,
     output logic [34:0]  miss_block,
-    output logic [1:0]   miss_id,
+    output logic [2:0]   miss_id,
 
     input  logic         fill_valid,
-    input  logic [3:0]   fill_miss,
+    input  logic [5:0]   fill_miss,
     input  logic         fill_error,
     input  logic [255:0] fill_data,
 
     output logic         res_valid,
     output logic [127:0] res_data,
+    input  logic [1:0]   res_credit,
 
     output logic         vry_valid,
     output logic [127:0] vry_data,
@@ -109,7 +110,8 @@ module kyanite_vaf_slice #(
         .deferred_reset (deferred_reset),
         .staging_free   (staging_free),
         .staging_stale  (staging_stale),
-        .unpack_busy    (unpack_busy)
+        .unpack_busy    (unpack_busy),
+        .place_return   (res_credit)
     );
 
     // ------------------------------------------------------------------------

@@ -23,10 +23,10 @@ module vaf_slice_cache #(
 
     output logic         miss_valid,
     output logic [34:0]  miss_block,
-    output logic [1:0]   miss_id,
+    output logic [2:0]   miss_id,
 
     input  logic         fill_valid,
-    input  logic [3:0]   fill_miss,
+    input  logic [5:0]   fill_miss,
     input  logic         fill_error,
     input  logic [255:0] fill_data,
 
@@ -43,7 +43,9 @@ module vaf_slice_cache #(
     input  logic         deferred_reset,
     input  logic [7:0]   staging_free,
     input  logic         staging_stale,
-    input  logic         unpack_busy
+    input  logic         unpack_busy,
+
+    input  logic [1:0]   place_return
 );
 
     // ------------------------------------------------------------------------
@@ -53,6 +55,11 @@ module vaf_slice_cache #(
     localparam int QUEUE_DEPTH   = 16;
     localparam int INDEX_WIDTH   = 4;
     localparam int REQUEST_WIDTH = 48;
+    localparam int MISS_COUNT    = 6;
+    localparam int MISS_WIDTH    = 3;
+
+    // Result places of this slice in the position merger
+    localparam int PLACES = 3;
 
     // Request fields
     localparam int FIELD_PASS   = 47;
@@ -126,17 +133,17 @@ module vaf_slice_cache #(
     // Miss registers and line buffers
     // ------------------------------------------------------------------------
 
-    logic         alloc_valid;
-    logic [1:0]   alloc_index;
-    logic [35:0]  alloc_line;
-    logic         alloc_way;
-    logic [29:0]  alloc_other;
-    logic [3:0]   miss_busy;
-    logic [35:0]  miss_line [4];
-    logic [3:0]   miss_way;
-    logic         fill_pending;
-    logic         write_valid;
-    logic [1:0]   write_index;
+    logic                  alloc_valid;
+    logic [MISS_WIDTH-1:0] alloc_index;
+    logic [35:0]           alloc_line;
+    logic                  alloc_way;
+    logic [29:0]           alloc_other;
+    logic [MISS_COUNT-1:0] miss_busy;
+    logic [35:0]           miss_line [MISS_COUNT];
+    logic [MISS_COUNT-1:0] miss_way;
+    logic                  fill_pending;
+    logic                  write_valid;
+    logic [MISS_WIDTH-1:0] write_index;
     logic [6:0]   write_set;
     logic         write_way;
     logic [35:0]  write_line;
@@ -144,7 +151,10 @@ module vaf_slice_cache #(
     logic [29:0]  write_other;
     logic [127:0] write_data;
 
-    vaf_slice_miss_registers u_miss (
+    vaf_slice_miss_registers #(
+        .COUNT       (MISS_COUNT),
+        .INDEX_WIDTH (MISS_WIDTH)
+    ) u_miss (
         .clk_mem      (clk_mem),
         .rst_mem_n    (rst_mem_n),
         .scan_en      (scan_en),
@@ -192,7 +202,13 @@ module vaf_slice_cache #(
     logic                     update_valid;
     logic [INDEX_WIDTH-1:0]   update_index;
     logic [1:0]               update_state;
-    logic [1:0]               update_miss;
+    logic [MISS_WIDTH-1:0]    update_miss;
+    logic                     update_retry;
+    logic                     issue_retry;
+    logic                     retry_ready;
+    logic [INDEX_WIDTH-1:0]   retry_index;
+    logic [35:0]              retry_line;
+    logic                     retry_pass;
     logic [INDEX_WIDTH-1:0]   head_index;
     logic [INDEX_WIDTH-1:0]   tail_index;
     logic                     replay_ready;
@@ -206,7 +222,9 @@ module vaf_slice_cache #(
         .PASS_BIT      (FIELD_PASS),
         .EPOCH_BIT     (FIELD_EPOCH),
         .DEPTH         (QUEUE_DEPTH),
-        .INDEX_WIDTH   (INDEX_WIDTH)
+        .INDEX_WIDTH   (INDEX_WIDTH),
+        .LINE_BIT      (FIELD_LINE),
+        .MISS_WIDTH    (MISS_WIDTH)
     ) u_queue (
         .clk_mem        (clk_mem),
         .rst_mem_n      (rst_mem_n),
@@ -223,8 +241,10 @@ module vaf_slice_cache #(
         .update_index   (update_index),
         .update_state   (update_state),
         .update_miss    (update_miss),
+        .update_retry   (update_retry),
         .wake_valid     (write_valid),
         .wake_miss      (write_index),
+        .retry_issue    (issue_retry),
         .drop_deferred  (epoch_change),
         .current_epoch  (deferred_epoch),
         .head_index     (head_index),
@@ -233,6 +253,10 @@ module vaf_slice_cache #(
         .replay_index   (replay_index),
         .replay_request (replay_request),
         .replay_drop    (replay_drop),
+        .retry_ready    (retry_ready),
+        .retry_index    (retry_index),
+        .retry_line     (retry_line),
+        .retry_pass     (retry_pass),
         .stale_deferred (queue_stale),
         .used           (queue_used),
         .empty          (queue_empty)
@@ -284,6 +308,7 @@ module vaf_slice_cache #(
 
     logic                   l1_valid_q;
     logic                   l1_squash_q;
+    logic                   l1_retry_q;
     logic [INDEX_WIDTH-1:0] l1_entry_q;
     logic                   l1_pass_q;
     logic                   l1_epoch_q;
@@ -324,6 +349,7 @@ module vaf_slice_cache #(
     // L0: RAM slot and kept-line prediction (edge 4 -> 5)
     // ------------------------------------------------------------------------
 
+    logic                     replay_go;
     logic                     issue_replay;
     logic                     issue_new;
     logic                     op_valid;
@@ -345,18 +371,25 @@ module vaf_slice_cache #(
     logic [1:0]               candidate_cross;
     logic [1:0]               candidate_kept;
     logic [6:0]               candidate_set  [2];
+    logic [6:0]               retry_set;
+    logic                     place_hold;
 
-    assign issue_replay = !write_valid && !space_block_q && replay_ready;
-    assign issue_new    = !write_valid && !space_block_q && !replay_ready && in_valid_q;
-    assign op_valid     = issue_replay || issue_new;
+    // RAM slot order: fill write, replay, retry, new lookup. A retry reads
+    // only its first line and never completes, so it needs no kept-line
+    // prediction and leaves the replay pointer where it is.
+    assign replay_go    = replay_ready && !place_hold;
+    assign issue_replay = !write_valid && !space_block_q && replay_go;
+    assign issue_retry  = !write_valid && !space_block_q && !replay_go && retry_ready;
+    assign issue_new    = !write_valid && !space_block_q && !replay_go && !retry_ready && in_valid_q;
+    assign op_valid     = issue_replay || issue_retry || issue_new;
     assign op_request   = issue_replay ? replay_request : in_request_q;
     assign op_drop      = issue_replay ? replay_drop : in_drop_q;
-    assign op_entry     = issue_replay ? replay_index : tail_index;
+    assign op_entry     = issue_replay ? replay_index : (issue_retry ? retry_index : tail_index);
 
-    assign op_pass  = op_request[FIELD_PASS];
-    assign op_line  = op_request[FIELD_LINE +: 36];
-    assign op_cross = op_request[FIELD_CROSS];
-    assign op_count = op_request[FIELD_COUNT +: 2];
+    assign op_pass  = issue_retry ? retry_pass : op_request[FIELD_PASS];
+    assign op_line  = issue_retry ? retry_line : op_request[FIELD_LINE +: 36];
+    assign op_cross = op_request[FIELD_CROSS] && !issue_retry;
+    assign op_count = issue_retry ? 2'd0 : op_request[FIELD_COUNT +: 2];
 
     // An in-order op in L1 sets its pass's kept line at the coming edge, so
     // its line stands in for the kept line.
@@ -392,8 +425,10 @@ module vaf_slice_cache #(
         end
     end
 
-    assign kept_pred     = issue_replay ? candidate_kept[1] : candidate_kept[0];
-    assign op_set        = issue_replay ? candidate_set[1] : candidate_set[0];
+    assign retry_set = retry_line[6:0] ^ retry_line[13:7];
+
+    assign kept_pred     = issue_replay ? candidate_kept[1] : (candidate_kept[0] && !issue_retry);
+    assign op_set        = issue_replay ? candidate_set[1] : (issue_retry ? retry_set : candidate_set[0]);
     assign op_first      = op_cross && !kept_pred;
     assign op_reads_ram  = op_cross || !kept_pred;
     assign op_two_cycles = ({1'b0, op_count} + 3'd1) > 3'(UNPACK_LANES);
@@ -463,6 +498,7 @@ module vaf_slice_cache #(
     always_ff @(posedge clk_mem) begin
         if (op_valid) begin
             l1_entry_q        <= op_entry;
+            l1_retry_q        <= issue_retry;
             l1_pass_q         <= op_pass;
             l1_epoch_q        <= op_request[FIELD_EPOCH];
             l1_drop_q         <= op_drop || (epoch_change && op_pass);
@@ -494,6 +530,7 @@ module vaf_slice_cache #(
     logic         kept_ok;
     logic         main_complete;
     logic         first_done;
+    logic         place_free;
 
     assign l1_in_order = last_retired_q ? l1_head_match1_q : l1_head_match0_q;
 
@@ -521,9 +558,10 @@ module vaf_slice_cache #(
     assign uses_kept = !l1_first_q && l1_kept_pred_q;
     assign kept_ok   = !l1_pred_from_l1_q || last_done_q;
 
-    assign main_complete = l1_valid_q && !l1_squash_q && !l1_first_q && l1_in_order
-                        && (!l1_reads_ram_q || l1_hit) && (!uses_kept || kept_ok);
-    assign first_done    = l1_valid_q && !l1_squash_q && l1_first_q && l1_in_order && l1_hit;
+    assign main_complete = l1_valid_q && !l1_squash_q && !l1_retry_q && !l1_first_q && l1_in_order
+                        && (!l1_reads_ram_q || l1_hit) && (!uses_kept || kept_ok)
+                        && (l1_pass_q || place_free);
+    assign first_done    = l1_valid_q && !l1_squash_q && !l1_retry_q && l1_first_q && l1_in_order && l1_hit;
     assign l1_fail       = l1_valid_q && !l1_squash_q && !main_complete && !first_done;
 
     assign retire       = main_complete;
@@ -545,6 +583,36 @@ module vaf_slice_cache #(
         end else begin
             last_done_q    <= main_complete || first_done;
             last_retired_q <= main_complete;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Result places
+    // ------------------------------------------------------------------------
+
+    // A binning result takes its merger place when it completes here, and the
+    // merger returns the places of the results that it takes. A head that
+    // finds none is not replayed until one is back.
+    logic [1:0] place_return_q;
+    logic [1:0] place_count_q;
+    logic       place_take;
+    logic       place_wait_q;
+    logic       head_no_place;
+
+    assign place_free    = (place_count_q != 2'd0);
+    assign place_take    = main_complete && !l1_pass_q;
+    assign head_no_place = l1_valid_q && !l1_squash_q && !l1_retry_q && l1_in_order && !l1_pass_q && !place_free;
+    assign place_hold    = place_wait_q && !place_free;
+
+    always_ff @(posedge clk_mem) begin
+        if (!rst_mem_n) begin
+            place_return_q <= 2'd0;
+            place_count_q  <= 2'(PLACES);
+            place_wait_q   <= 1'b0;
+        end else begin
+            place_return_q <= place_return;
+            place_count_q  <= place_count_q - 2'(place_take) + place_return_q;
+            place_wait_q   <= head_no_place || place_hold;
         end
     end
 
@@ -635,8 +703,8 @@ module vaf_slice_cache #(
     // L2: miss resolve, allocation and lock (edge 6 -> 7)
     // ------------------------------------------------------------------------
 
-    logic [3:0]  miss_match;
-    logic [1:0]  match_index;
+    logic [MISS_COUNT-1:0] miss_match;
+    logic [MISS_WIDTH-1:0] match_index;
     logic        fwd_match;
     logic [1:0]  ways_pending;
     logic [1:0]  ways_valid;
@@ -644,33 +712,39 @@ module vaf_slice_cache #(
     logic [1:0]  ways_free;
     logic        victim;
     logic        miss_free;
-    logic [1:0]  free_index;
+    logic        miss_room;
+    logic        head_wait_q;
+    logic [MISS_WIDTH-1:0] free_index;
     logic        resolve_present;
     logic        resolve_merge;
     logic        resolve_alloc;
+    logic        resolve_no_register;
     logic [29:0] newest_half [2];
     logic [29:0] newest_other;
 
     always_comb begin
-        for (int index = 0; index < 4; index++) begin
+        for (int index = 0; index < MISS_COUNT; index++) begin
             miss_match[index] = miss_busy[index] && (miss_line[index] == l2_line_q);
         end
     end
 
     always_comb begin
-        match_index = 2'd0;
-        free_index  = 2'd0;
-        for (int index = 3; index >= 0; index--) begin
+        match_index = '0;
+        free_index  = '0;
+        for (int index = MISS_COUNT - 1; index >= 0; index--) begin
             if (miss_match[index]) begin
-                match_index = index[1:0];
+                match_index = MISS_WIDTH'(index);
             end
             if (!miss_busy[index]) begin
-                free_index = index[1:0];
+                free_index = MISS_WIDTH'(index);
             end
         end
     end
 
     assign miss_free = !(&miss_busy);
+
+    // While the head waits for a free miss register, only the head takes one.
+    assign miss_room = miss_free && (l2_in_order_q || !head_wait_q);
     assign fwd_match = fwd_valid_q && (fwd_line_q == l2_line_q);
 
     // Set state, corrected for edge 6
@@ -741,7 +815,10 @@ module vaf_slice_cache #(
 
     assign resolve_present = !l2_reads_ram_q || l2_hit_q || fwd_match;
     assign resolve_merge   = !resolve_present && (|miss_match);
-    assign resolve_alloc   = !resolve_present && !(|miss_match) && (|ways_free) && miss_free;
+    assign resolve_alloc   = !resolve_present && !(|miss_match) && (|ways_free) && miss_room;
+
+    // Would allocate, but finds no miss register
+    assign resolve_no_register = !resolve_present && !(|miss_match) && (|ways_free) && !miss_room;
 
     // Newest copy of the row
     always_comb begin
@@ -773,7 +850,7 @@ module vaf_slice_cache #(
             update_state = (write_valid && (write_index == match_index)) ? STATE_READY : STATE_WAIT_MISS;
         end else if (resolve_alloc) begin
             update_state = STATE_WAIT_MISS;
-        end else if (l2_in_order_q && !write_valid) begin
+        end else if ((resolve_no_register || l2_in_order_q) && !write_valid) begin
             update_state = STATE_WAIT_FREE;
         end else begin
             update_state = STATE_READY;
@@ -782,6 +859,17 @@ module vaf_slice_cache #(
 
     assign update_valid = l2_valid_q;
     assign update_index = l2_entry_q;
+    assign update_retry = resolve_no_register;
+
+    always_ff @(posedge clk_mem) begin
+        if (!rst_mem_n) begin
+            head_wait_q <= 1'b0;
+        end else if (l2_valid_q && l2_in_order_q) begin
+            head_wait_q <= resolve_no_register;
+        end else if (retire) begin
+            head_wait_q <= 1'b0;
+        end
+    end
 
     always_ff @(posedge clk_mem) begin
         if (!rst_mem_n) begin

@@ -2,29 +2,32 @@
 // vaf_slice_miss_registers.sv    Miss registers, line buffers and fill input
 // ============================================================================
 
-module vaf_slice_miss_registers (
+module vaf_slice_miss_registers #(
+    parameter int COUNT       = 6,
+    parameter int INDEX_WIDTH = 3
+) (
     input  logic         clk_mem,
     input  logic         rst_mem_n,
     input  logic         scan_en,
 
     input  logic         fill_valid,
-    input  logic [3:0]   fill_miss,
+    input  logic [COUNT-1:0] fill_miss,
     input  logic         fill_error,
     input  logic [255:0] fill_data,
 
     input  logic         alloc_valid,
-    input  logic [1:0]   alloc_index,
+    input  logic [INDEX_WIDTH-1:0] alloc_index,
     input  logic [35:0]  alloc_line,
     input  logic         alloc_way,
     input  logic [29:0]  alloc_other,
 
-    output logic [3:0]   busy,
-    output logic [35:0]  line [4],
-    output logic [3:0]   way,
+    output logic [COUNT-1:0] busy,
+    output logic [35:0]  line [COUNT],
+    output logic [COUNT-1:0] way,
     output logic         fill_pending,
 
     output logic         write_valid,
-    output logic [1:0]   write_index,
+    output logic [INDEX_WIDTH-1:0] write_index,
     output logic [6:0]   write_set,
     output logic         write_way,
     output logic [35:0]  write_line,
@@ -38,7 +41,7 @@ module vaf_slice_miss_registers (
     // ------------------------------------------------------------------------
 
     logic         fill_valid_q;
-    logic [3:0]   fill_miss_q;
+    logic [COUNT-1:0] fill_miss_q;
     logic         fill_error_q;
     logic [255:0] fill_data_q;
     logic         fill_clk;
@@ -46,7 +49,7 @@ module vaf_slice_miss_registers (
     always_ff @(posedge clk_mem) begin
         if (!rst_mem_n) begin
             fill_valid_q <= 1'b0;
-            fill_miss_q  <= 4'd0;
+            fill_miss_q  <= '0;
             fill_error_q <= 1'b0;
         end else begin
             fill_valid_q <= fill_valid;
@@ -72,17 +75,17 @@ module vaf_slice_miss_registers (
     // Register state
     // ------------------------------------------------------------------------
 
-    logic [3:0]   filled_q;
-    logic [3:0]   poison_q;
-    logic [6:0]   set_q   [4];
-    logic [28:0]  tag_q   [4];
-    logic [29:0]  other_q [4];
-    logic [127:0] data_q  [4];
-    logic [3:0]   take_fill;
-    logic [3:0]   buffer_clk;
+    logic [COUNT-1:0] filled_q;
+    logic [COUNT-1:0] poison_q;
+    logic [6:0]       set_q   [COUNT];
+    logic [28:0]      tag_q   [COUNT];
+    logic [29:0]      other_q [COUNT];
+    logic [127:0]     data_q  [COUNT];
+    logic [COUNT-1:0] take_fill;
+    logic [COUNT-1:0] buffer_clk;
 
     always_comb begin
-        for (int index = 0; index < 4; index++) begin
+        for (int index = 0; index < COUNT; index++) begin
             take_fill[index] = fill_valid_q && fill_miss_q[index] && busy[index] && !filled_q[index];
         end
     end
@@ -92,16 +95,16 @@ module vaf_slice_miss_registers (
     // ------------------------------------------------------------------------
 
     // Fill write owns the RAM slot
-    logic [3:0] write_request;
+    logic [COUNT-1:0] write_request;
 
     assign write_request = busy & filled_q;
     assign write_valid   = |write_request;
 
     always_comb begin
-        write_index = 2'd0;
-        for (int index = 3; index >= 0; index--) begin
+        write_index = '0;
+        for (int index = COUNT - 1; index >= 0; index--) begin
             if (write_request[index]) begin
-                write_index = index[1:0];
+                write_index = INDEX_WIDTH'(index);
             end
         end
     end
@@ -119,16 +122,16 @@ module vaf_slice_miss_registers (
 
     always_ff @(posedge clk_mem) begin
         if (!rst_mem_n) begin
-            busy     <= 4'd0;
-            filled_q <= 4'd0;
-            poison_q <= 4'd0;
+            busy     <= '0;
+            filled_q <= '0;
+            poison_q <= '0;
         end else begin
-            for (int index = 0; index < 4; index++) begin
-                if (alloc_valid && (alloc_index == index[1:0])) begin
+            for (int index = 0; index < COUNT; index++) begin
+                if (alloc_valid && (alloc_index == INDEX_WIDTH'(index))) begin
                     busy[index]     <= 1'b1;
                     filled_q[index] <= 1'b0;
                     poison_q[index] <= 1'b0;
-                end else if (write_valid && (write_index == index[1:0])) begin
+                end else if (write_valid && (write_index == INDEX_WIDTH'(index))) begin
                     busy[index]     <= 1'b0;
                     filled_q[index] <= 1'b0;
                 end else if (take_fill[index]) begin
@@ -140,8 +143,8 @@ module vaf_slice_miss_registers (
     end
 
     always_ff @(posedge clk_mem) begin
-        for (int index = 0; index < 4; index++) begin
-            if (alloc_valid && (alloc_index == index[1:0])) begin
+        for (int index = 0; index < COUNT; index++) begin
+            if (alloc_valid && (alloc_index == INDEX_WIDTH'(index))) begin
                 line[index]  <= alloc_line;
                 set_q[index] <= alloc_line[6:0] ^ alloc_line[13:7];
                 tag_q[index] <= alloc_line[35:7];
@@ -153,10 +156,10 @@ module vaf_slice_miss_registers (
     // A busy register of the same set keeps the tag just written into the
     // other way, so its own row write later carries the newest copy.
     always_ff @(posedge clk_mem) begin
-        for (int index = 0; index < 4; index++) begin
-            if (alloc_valid && (alloc_index == index[1:0])) begin
+        for (int index = 0; index < COUNT; index++) begin
+            if (alloc_valid && (alloc_index == INDEX_WIDTH'(index))) begin
                 other_q[index] <= alloc_other;
-            end else if (write_valid && (write_index != index[1:0]) && busy[index] && (set_q[index] == write_set)) begin
+            end else if (write_valid && (write_index != INDEX_WIDTH'(index)) && busy[index] && (set_q[index] == write_set)) begin
                 other_q[index] <= write_tag;
             end
         end
@@ -166,7 +169,7 @@ module vaf_slice_miss_registers (
     // Line buffers
     // ------------------------------------------------------------------------
 
-    for (genvar index = 0; index < 4; index++) begin : g_buffer
+    for (genvar index = 0; index < COUNT; index++) begin : g_buffer
         vaf_clock_gate u_buffer_gate (
             .clk       (clk_mem),
             .enable    (take_fill[index]),

@@ -8,12 +8,13 @@ module vaf_top_fetch_queue (
     input  logic              rst_port_n,
     input  logic              scan_en,
 
+    output logic              pick_allowed,
     input  logic              pick_valid,
     input  logic [34:0]       pick_block,
-    input  logic [4:0]        pick_waiter,
+    input  logic [5:0]        pick_waiter,
 
     input  logic [31:0]       return_entry,
-    output logic [31:0]       return_mask,
+    output logic [47:0]       return_mask,
 
     output logic              axi_arvalid,
     input  logic              axi_arready,
@@ -26,16 +27,28 @@ module vaf_top_fetch_queue (
     localparam int ENTRIES = 32;
     localparam int COPIES  = 4;
     localparam int GROUP   = ENTRIES / COPIES;
+    localparam int WAITERS = 48;
+
+    // Available entries
+    logic [5:0]               available;
+    logic [5:0]               available_less;
+    logic [5:0]               available_more;
+    logic [5:0]               available_more_two;
+    logic [5:0]               available_next;
+    logic                     give_join;
+    logic                     give_free;
+    logic                     step_down;
+    logic                     step_hold;
 
     // Entry state
     logic [ENTRIES-1:0]       entry_valid;
     logic [34:0]              entry_block [ENTRIES];
-    logic [31:0]              entry_mask  [ENTRIES];
+    logic [WAITERS-1:0]       entry_mask  [ENTRIES];
 
     // Compare stage
     logic                     compare_valid;
     logic [34:0]              compare_block [COPIES];
-    logic [4:0]               compare_waiter;
+    logic [5:0]               compare_waiter;
     logic [ENTRIES-1:0]       closing;
     logic [ENTRIES-1:0]       match;
     logic                     same_block;
@@ -43,7 +56,7 @@ module vaf_top_fetch_queue (
     // Merge stage
     logic                     merge_valid;
     logic [34:0]              merge_block;
-    logic [4:0]               merge_waiter;
+    logic [5:0]               merge_waiter;
     logic [ENTRIES-1:0]       merge_match;
     logic                     merge_same;
     logic [ENTRIES-1:0]       last_target;
@@ -55,7 +68,7 @@ module vaf_top_fetch_queue (
     logic [ENTRIES-1:0]       first_free;
     logic [ENTRIES-1:0]       allocate;
     logic [4:0]               allocate_id;
-    logic [31:0]              waiter_bit;
+    logic [WAITERS-1:0]       waiter_bit;
 
     // Read address queue
     logic [4:0]               issue_id [ENTRIES];
@@ -69,6 +82,47 @@ module vaf_top_fetch_queue (
     logic [4:0]               issue_head;
     logic [ENTRIES-1:0]       issue_select;
     logic [34:0]              issue_block;
+
+    // ------------------------------------------------------------------------
+    // Available entries
+    // ------------------------------------------------------------------------
+
+    // The count holds the entries that are neither valid nor promised to a
+    // pick in the compare or merge stage. A miss that joins an entry gives
+    // its promise back at the merge stage, and a freed entry gives one back
+    // at the edge that clears it.
+    assign give_join = merge_valid && join_hit;
+    assign give_free = return_entry != '0;
+
+    assign available_less     = available - 6'd1;
+    assign available_more     = available + 6'd1;
+    assign available_more_two = available + 6'd2;
+
+    always_comb begin
+        case ({pick_valid, give_join, give_free})
+            3'b100:  available_next = available_less;
+            3'b001,
+            3'b010,
+            3'b111:  available_next = available_more;
+            3'b011:  available_next = available_more_two;
+            default: available_next = available;
+        endcase
+    end
+
+    // The allow flag is decoded from the present count and the step, which
+    // keeps the adders and the zero compare off its path.
+    assign step_down = pick_valid && !give_join && !give_free;
+    assign step_hold = pick_valid ? give_join != give_free : !give_join && !give_free;
+
+    always_ff @(posedge clk_mem) begin
+        if (!rst_n) begin
+            available    <= 6'(ENTRIES);
+            pick_allowed <= 1'b1;
+        end else begin
+            available    <= available_next;
+            pick_allowed <= !(available == 6'd1 && step_down) && !(available == 6'd0 && step_hold);
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Compare stage
@@ -151,7 +205,7 @@ module vaf_top_fetch_queue (
         end
     end
 
-    assign waiter_bit = 32'd1 << merge_waiter;
+    assign waiter_bit = WAITERS'(1) << merge_waiter;
 
     always_ff @(posedge clk_mem) begin
         if (merge_valid) begin
@@ -172,9 +226,9 @@ module vaf_top_fetch_queue (
     end
 
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-        logic        entry_clk;
-        logic [34:0] stored_block;
-        logic [31:0] stored_mask;
+        logic               entry_clk;
+        logic [34:0]        stored_block;
+        logic [WAITERS-1:0] stored_mask;
 
         // The gate opens for the lowest free entry whether or not the miss
         // joins another entry, which keeps the join decision off the enable
@@ -301,6 +355,15 @@ module vaf_top_fetch_queue (
     // Free entry for every allocation
     assert property (@(posedge clk_mem) disable iff (!rst_n || !rst_port_n) (merge_valid && !join_hit) |-> free_entry != '0)
         else $error("fetch queue has no free entry");
+
+    assert property (@(posedge clk_mem) disable iff (!rst_n || !rst_port_n) available <= 6'(ENTRIES))
+        else $error("available entry count above %0d", ENTRIES);
+
+    assert property (@(posedge clk_mem) disable iff (!rst_n || !rst_port_n) pick_valid |-> available != '0)
+        else $error("pick with no available entry");
+
+    assert property (@(posedge clk_mem) disable iff (!rst_n || !rst_port_n) pick_allowed == (available != '0))
+        else $error("pick allow flag differs from the count");
 
     assert property (@(posedge clk_mem) disable iff (!rst_n || !rst_port_n) $onehot0(join_entry))
         else $error("miss joins more than one entry");

@@ -22,11 +22,11 @@ module vaf_top_memory_side (
     // Slice misses
     input  logic [7:0]        miss_valid,
     input  logic [7:0][34:0]  miss_block,
-    input  logic [7:0][1:0]   miss_id,
+    input  logic [7:0][2:0]   miss_id,
 
     // Slice fills
     output logic [7:0]        fill_valid,
-    output logic [7:0][3:0]   fill_miss,
+    output logic [7:0][5:0]   fill_miss,
     output logic [7:0]        fill_error,
     output logic [255:0]      fill_data_west,
     output logic [255:0]      fill_data_east,
@@ -36,11 +36,12 @@ module vaf_top_memory_side (
     output logic              port_open
 );
 
+    logic                     pick_allowed;
     logic                     pick_valid;
     logic [34:0]              pick_block;
-    logic [4:0]               pick_waiter;
+    logic [5:0]               pick_waiter;
     logic [31:0]              return_entry;
-    logic [31:0]              return_mask;
+    logic [47:0]              return_mask;
     logic                     collect_empty;
     logic                     fetch_empty;
     logic                     return_empty;
@@ -50,17 +51,18 @@ module vaf_top_memory_side (
     // ------------------------------------------------------------------------
 
     vaf_top_miss_collect u_miss_collect (
-        .clk_mem     (clk_mem),
-        .rst_n       (rst_n),
-        .rst_port_n  (rst_port_n),
-        .scan_en     (scan_en),
-        .miss_valid  (miss_valid),
-        .miss_block  (miss_block),
-        .miss_id     (miss_id),
-        .pick_valid  (pick_valid),
-        .pick_block  (pick_block),
-        .pick_waiter (pick_waiter),
-        .empty       (collect_empty)
+        .clk_mem      (clk_mem),
+        .rst_n        (rst_n),
+        .rst_port_n   (rst_port_n),
+        .scan_en      (scan_en),
+        .miss_valid   (miss_valid),
+        .miss_block   (miss_block),
+        .miss_id      (miss_id),
+        .pick_allowed (pick_allowed),
+        .pick_valid   (pick_valid),
+        .pick_block   (pick_block),
+        .pick_waiter  (pick_waiter),
+        .empty        (collect_empty)
     );
 
     vaf_top_fetch_queue u_fetch_queue (
@@ -68,6 +70,7 @@ module vaf_top_memory_side (
         .rst_n        (rst_n),
         .rst_port_n   (rst_port_n),
         .scan_en      (scan_en),
+        .pick_allowed (pick_allowed),
         .pick_valid   (pick_valid),
         .pick_block   (pick_block),
         .pick_waiter  (pick_waiter),

@@ -10,27 +10,34 @@ module vaf_top_miss_collect (
 
     input  logic [7:0]        miss_valid,
     input  logic [7:0][34:0]  miss_block,
-    input  logic [7:0][1:0]   miss_id,
+    input  logic [7:0][2:0]   miss_id,
 
+    input  logic              pick_allowed,
     output logic              pick_valid,
     output logic [34:0]       pick_block,
-    output logic [4:0]        pick_waiter,
+    output logic [5:0]        pick_waiter,
     output logic              empty
 );
 
     localparam int SLICES = 8;
-    localparam int DEPTH  = 4;
+    localparam int DEPTH  = 6;
 
     logic [34:0]              entry_block [SLICES][DEPTH];
-    logic [1:0]               entry_id    [SLICES][DEPTH];
-    logic [2:0]               write_pointer [SLICES];
-    logic [2:0]               read_pointer  [SLICES];
-    logic [2:0]               write_next    [SLICES];
-    logic [2:0]               read_next     [SLICES];
+    logic [2:0]               entry_id    [SLICES][DEPTH];
+
+    // Lap bit over an index that counts 0 to 5
+    logic [3:0]               write_pointer [SLICES];
+    logic [3:0]               read_pointer  [SLICES];
+    logic [3:0]               write_step    [SLICES];
+    logic [3:0]               read_step     [SLICES];
+    logic [3:0]               write_next    [SLICES];
+    logic [3:0]               read_next     [SLICES];
+
     logic [SLICES-1:0]        pending;
     logic [SLICES-1:0]        full;
     logic [34:0]              head_block [SLICES];
-    logic [1:0]               head_id    [SLICES];
+    logic [2:0]               head_id    [SLICES];
+    logic [5:0]               head_waiter [SLICES];
 
     logic [SLICES-1:0]        priority_mask;
     logic [SLICES-1:0]        masked_pending;
@@ -48,11 +55,11 @@ module vaf_top_miss_collect (
         for (genvar k = 0; k < DEPTH; k++) begin : g_entry
             logic        entry_clk;
             logic [34:0] stored_block;
-            logic [1:0]  stored_id;
+            logic [2:0]  stored_id;
 
             vaf_clock_gate u_gate (
                 .clk       (clk_mem),
-                .enable    (miss_valid[s] && write_pointer[s][1:0] == k),
+                .enable    (miss_valid[s] && write_pointer[s][2:0] == k),
                 .scan_en   (scan_en),
                 .gated_clk (entry_clk)
             );
@@ -66,8 +73,10 @@ module vaf_top_miss_collect (
             assign entry_id[s][k]    = stored_id;
         end
 
-        assign write_next[s] = write_pointer[s] + {2'd0, miss_valid[s]};
-        assign read_next[s]  = read_pointer[s] + {2'd0, grant[s]};
+        assign write_step[s] = (write_pointer[s][2:0] == 3'(DEPTH - 1)) ? {~write_pointer[s][3], 3'd0} : write_pointer[s] + 4'd1;
+        assign read_step[s]  = (read_pointer[s][2:0] == 3'(DEPTH - 1)) ? {~read_pointer[s][3], 3'd0} : read_pointer[s] + 4'd1;
+        assign write_next[s] = miss_valid[s] ? write_step[s] : write_pointer[s];
+        assign read_next[s]  = (grant[s] && pick_allowed) ? read_step[s] : read_pointer[s];
 
         // The non-empty flag is a register of its own, since it starts the
         // round-robin pick.
@@ -83,11 +92,12 @@ module vaf_top_miss_collect (
             end
         end
 
-        assign full[s]       = write_pointer[s] == {~read_pointer[s][2], read_pointer[s][1:0]};
-        assign head_block[s] = entry_block[s][read_pointer[s][1:0]];
-        assign head_id[s]    = entry_id[s][read_pointer[s][1:0]];
+        assign full[s]        = write_pointer[s] == {~read_pointer[s][3], read_pointer[s][2:0]};
+        assign head_block[s]  = entry_block[s][read_pointer[s][2:0]];
+        assign head_id[s]     = entry_id[s][read_pointer[s][2:0]];
+        assign head_waiter[s] = 6'(DEPTH * s) + 6'(head_id[s]);
 
-        // Four misses at most
+        // Six misses at most
         assert property (@(posedge clk_mem) disable iff (!rst_n || !rst_port_n) full[s] |-> !miss_valid[s])
             else $error("miss queue %0d overflow", s);
     end
@@ -128,18 +138,20 @@ module vaf_top_miss_collect (
     // Picked miss
     // ------------------------------------------------------------------------
 
+    // Block and waiter follow the grant whether or not the fetch queue takes
+    // a pick, which keeps the allow flag off the data path.
     always_comb begin
         pick_block  = '0;
         pick_waiter = '0;
         for (int s = 0; s < SLICES; s++) begin
             if (grant[s]) begin
                 pick_block  = pick_block | head_block[s];
-                pick_waiter = pick_waiter | {3'(s), head_id[s]};
+                pick_waiter = pick_waiter | head_waiter[s];
             end
         end
     end
 
-    assign pick_valid = pending != '0;
+    assign pick_valid = pending != '0 && pick_allowed;
     assign empty      = pending == '0;
 
 endmodule

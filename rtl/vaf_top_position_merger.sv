@@ -4,6 +4,7 @@
 
 module vaf_top_position_merger #(
     parameter int RESULT_DEPTH = 3,
+    parameter int TICKETS      = 8,
     parameter int RECORD_DEPTH = 16
 ) (
     input  logic                  clk,
@@ -15,13 +16,14 @@ module vaf_top_position_merger #(
     input  logic [17:0]           record_data,
     output logic                  record_ready,
 
-    // Reservations
+    // Tickets
     input  logic [7:0]            binning_grant,
     output logic [7:0]            binning_place,
 
-    // Slice results (edge 9 to 10)
+    // Slice results (edge 9 to 10) and places given back
     input  logic [7:0]            res_valid,
     input  logic [7:0][127:0]     res_data,
+    output logic [7:0][1:0]       res_credit,
 
     // Binner port (edge 11)
     output logic                  pos_valid,
@@ -31,7 +33,7 @@ module vaf_top_position_merger #(
 );
 
     localparam int RECORD_POINTER = $clog2(RECORD_DEPTH);
-    localparam int RESERVE_WIDTH  = $clog2(RESULT_DEPTH + 1);
+    localparam int TICKET_WIDTH   = $clog2(TICKETS + 1);
 
     // ------------------------------------------------------------------------
     // Order record
@@ -129,6 +131,7 @@ module vaf_top_position_merger #(
         ) u_fifo (
             .clk          (clk),
             .rst_n        (rst_n),
+            .rst_port_n   (rst_port_n),
             .push_valid   (res_valid[s]),
             .push_data    (res_data[s]),
             .first_valid  (first_valid[s]),
@@ -259,24 +262,35 @@ module vaf_top_position_merger #(
     end
 
     // ------------------------------------------------------------------------
-    // Reservations
+    // Tickets and places
     // ------------------------------------------------------------------------
 
-    logic [7:0][RESERVE_WIDTH-1:0] reserved_q;
+    // A ticket only bounds the binning lookups of a slice in flight. The
+    // slice takes the result's place when the lookup completes, so a miss
+    // holds no place through the L2 round trip.
+    logic [7:0][TICKET_WIDTH-1:0] tickets_q;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            reserved_q <= '0;
+            tickets_q <= '0;
         end else begin
             for (int s = 0; s < 8; s++) begin
-                reserved_q[s] <= reserved_q[s] + RESERVE_WIDTH'(binning_grant[s]) - RESERVE_WIDTH'(pop_count[s]);
+                tickets_q[s] <= tickets_q[s] + TICKET_WIDTH'(binning_grant[s]) - TICKET_WIDTH'(pop_count[s]);
             end
         end
     end
 
     always_comb begin
         for (int s = 0; s < 8; s++) begin
-            binning_place[s] = (reserved_q[s] != RESERVE_WIDTH'(RESULT_DEPTH));
+            binning_place[s] = (tickets_q[s] != TICKET_WIDTH'(TICKETS));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            res_credit <= '0;
+        end else begin
+            res_credit <= pop_count;
         end
     end
 

@@ -7,6 +7,7 @@ module vaf_top_result_fifo #(
 ) (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         rst_port_n,
 
     input  logic         push_valid,
     input  logic [127:0] push_data,
@@ -70,6 +71,12 @@ module vaf_top_result_fifo #(
             count_q <= count_q + COUNT_WIDTH'(landed_q) - COUNT_WIDTH'(pop_count);
         end
     end
+
+    // The slice counts the places, so a result never lands on a full buffer.
+    // The check is off while either reset is low, since the branch reset
+    // powers up unknown and follows the port reset.
+    assert property (@(posedge clk) disable iff (!rst_n || !rst_port_n) !(landed_q && (count_q == COUNT_WIDTH'(DEPTH))))
+        else $error("binning result with no free place");
 
     // Free entry takes res_data every cycle
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry

@@ -15,10 +15,10 @@ module vaf_top_return_router (
     input  logic [1:0]        axi_rresp,
 
     output logic [31:0]       return_entry,
-    input  logic [31:0]       return_mask,
+    input  logic [47:0]       return_mask,
 
     output logic [7:0]        fill_valid,
-    output logic [7:0][3:0]   fill_miss,
+    output logic [7:0][5:0]   fill_miss,
     output logic [7:0]        fill_error,
     output logic [255:0]      fill_data_west,
     output logic [255:0]      fill_data_east,
@@ -26,7 +26,8 @@ module vaf_top_return_router (
     output logic              empty
 );
 
-    localparam int SLICES = 8;
+    localparam int SLICES  = 8;
+    localparam int WAITERS = 6;
 
     logic                     return_valid;
     logic                     return_clk;
@@ -92,8 +93,8 @@ module vaf_top_return_router (
             fill_miss  <= '0;
         end else begin
             for (int s = 0; s < SLICES; s++) begin
-                fill_valid[s] <= return_mask[4*s +: 4] != '0;
-                fill_miss[s]  <= return_mask[4*s +: 4];
+                fill_valid[s] <= return_mask[WAITERS*s +: WAITERS] != '0;
+                fill_miss[s]  <= return_mask[WAITERS*s +: WAITERS];
             end
         end
     end
