@@ -88,10 +88,13 @@ set_output_delay {*}$mem_clock -min 0   $miss_outputs
 set_input_delay  {*}$mem_clock -max 500 $fill_inputs
 set_input_delay  {*}$mem_clock -min 0   $fill_inputs
 
-# Binning results (clk_mem)
+# Binning results and returned places (clk_mem)
 set res_outputs [get_ports {res_valid res_data*}]
+set res_inputs  [get_ports res_credit*]
 set_output_delay {*}$mem_clock -max 500 $res_outputs
 set_output_delay {*}$mem_clock -min 0   $res_outputs
+set_input_delay  {*}$mem_clock -max 500 $res_inputs
+set_input_delay  {*}$mem_clock -min 0   $res_inputs
 
 # Varying credit link (clk_shd)
 set vry_inputs  [get_ports vry_credit]

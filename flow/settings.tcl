@@ -10,8 +10,10 @@
 # specification's 63%. Its width exceeds its height by half of the top's
 # band height less the channel's share, so that four columns and two rows
 # give a 2:1 top with that band under them. The plan's band of 45 um left
-# the top's logic at 34% of the die over routing capacity (run r05); 80 um
-# brings it to 2%.
+# the top's logic at 34% of the die over routing capacity (run r05), and
+# 80 um brought it to 2%. Release 1.1's slice needs 9.4% more core, so the
+# band is lowered to 64 um: the slice becomes squarer and keeps its width,
+# and the top keeps its outline.
 set slice(utilization)     0.63
 # Cells, taps and macros over the core on the routed slice, as sign-off
 # measures it. Clock tree, hold and timing repair, port buffers and taps
@@ -21,7 +23,7 @@ set slice(utilization)     0.63
 # growth of 1.21 here).
 set slice(cell_growth)     1.25
 set slice(core_margin)     1.08
-set slice(band_height)     80.0
+set slice(band_height)     64.0
 set slice(channel)         12.0
 set slice(width_excess)    [expr {($slice(band_height) - $slice(channel) / 2.0) / 2.0}]
 
