@@ -564,7 +564,8 @@ proc clock_root {iterm} {
 }
 
 # Scan inputs of flops and slices reached from a net through buffers and
-# inverters only (hold buffers may sit in a chain), and output ports on the way
+# inverters only (hold buffers may sit in a chain, and repair may use a clock
+# inverter there), and output ports on the way
 proc chain_sinks {net} {
     set found {}
     set pending [list $net]
@@ -591,7 +592,7 @@ proc chain_sinks {net} {
                 lappend found [list flop $inst]
             } elseif {$master eq "kyanite_vaf_slice" && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
                 lappend found [list block $inst $bit]
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal]} {
                         lappend pending [$output getNet]
