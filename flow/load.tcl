@@ -124,7 +124,7 @@ proc routing_layers {} {
     set_routing_layers -signal $::place(min_layer)-$::place(max_layer,$::level) \
         -clock $::place(clock_min_layer)-$::place(max_layer,$::level)
     set_global_routing_layer_adjustment $::place(min_layer)-$::place(max_layer,$::level) \
-        $::place(layer_adjustment)
+        $::place(layer_adjustment,$::level)
 }
 
 # ----------------------------------------------------------------------------

@@ -119,7 +119,14 @@ set place(min_layer)       M2
 set place(max_layer,kyanite_vaf_slice) M6
 set place(max_layer,kyanite_vaf)       M7
 set place(clock_min_layer) M4
-set place(layer_adjustment) 0.25
+# Global routing derates every layer by this share. The top's band of 64.8
+# um holds its logic at about 50% density, and at 0.25 its first global
+# route saw 4,150 tracks over the derated capacity where all real tracks
+# were free, mostly in the channel between the rows. Repair then chased the
+# detours' delays (-653 ps), and the incremental route failed (run r27).
+# At 0.15 the top routes, with 520 tracks over at placement.
+set place(layer_adjustment,kyanite_vaf_slice) 0.25
+set place(layer_adjustment,kyanite_vaf)       0.15
 
 # Electrical repair aims this share below the slew limit at the top, where
 # sign-off's extraction read the scan enable's long nets up to 20% slower
