@@ -79,8 +79,8 @@ The findings of the first review are listed below.
    * - 10
      - The miss path could not reach 32 bytes per clk_mem cycle.
      - medium
-     - 32-byte misses with a half mask, 256-bit fills into line buffers, 32 entries.
-     - ``streaming`` (FIGURE miss_bytes_per_clk_mem)
+     - 32-byte misses with a half mask, 256-bit fills into line buffers, 32 entries. Release 1.1: result places taken at completion, six miss registers per slice, a fetch queue that can be full, and retries after a miss register is written (Section 4).
+     - ``streaming`` (FIGURE miss_bytes_per_clk_mem, 26.95 in run r26); protocol models (Kyanite-VAF Design Specification, Section 7.1)
    * - 11
      - Band routing demand at the top exceeds the M4 and M6 tracks of a 34 um band.
      - medium
@@ -162,29 +162,45 @@ crossing varyings per clk_shd (layouts)    5.168         none            7
 miss bytes per clk_mem (streaming)         14.22         about 29        10
 =========================================  ============  ==============  ========
 
-The miss bandwidth of finding 10 is not met. With one new block for every
-vertex and a fixed L2 round trip of 32 cycles, the block moves 14.22 bytes
-per cycle, against about 29 that the fetch queue allows at that round trip
-(Kyanite-VAF Design Specification, Section 3.3). The occupancy probe of the streaming run (``make
-probe-miss-bandwidth``, on the frozen RTL of commit cd82975 and the testbench
-of commit 998af29) shows what binds it. On the
-RTL as it stands, each slice holds on average 2.94 of its 3 result places in
+The miss bandwidth of finding 10 was not met by release 1.0. With one new
+block for every vertex and a fixed L2 round trip of 32 cycles, the block
+moved 14.22 bytes per cycle, against about 29 that the fetch queue allows at
+that round trip (Kyanite-VAF Design Specification, Section 3.3). The
+occupancy probe of the streaming run (``make probe-miss-bandwidth``, on the
+frozen RTL of commit cd82975 and the testbench of commit 998af29) showed
+what bound it. Each slice held on average 2.94 of its 3 result places in
 the position merger, 2.33 of its 4 miss registers and 15.56 of the fetch
-queue's 32 entries are busy, and every lookup allocates a miss register at its
-first try. The result places bind first, each held about 53 cycles from the
-grant to the merge. The probe, since reduced to the design as built, gave
-the same figures again. Before that, on commit 61cd45b, copies
-of the RTL with 6 and 12 result places per slice were measured for
-comparison. These copies were not the design and have since been removed
-from the repository. The figure rose only to 15.95 and 16.18 bytes per
-cycle. Lookups then found all four miss
-registers of their slice busy and retried at their turn in the replay queue
-(132 and 166 retries), while a miss register is held about 46 cycles, the
-round trip plus the block's own miss and fill latency. Four miss registers
-per slice so held allow at most 32 lines in 46 cycles, about 22 bytes per
-cycle, whatever the places. Full rate at a 32-cycle round trip therefore needs
-more result places, more miss registers per slice than the plan's four, and a
-retry that follows a freed miss register. This stays open.
+queue's 32 entries were busy, and every lookup allocated a miss register at
+its first try. The result places bound first, each held about 53 cycles
+from the grant to the merge. Copies of the RTL with 6 and 12 result places
+per slice, measured on commit 61cd45b and since removed, reached only 15.95
+and 16.18 bytes per cycle. Lookups then found all four miss registers of
+their slice busy and were tried again only at their turn in the replay
+queue (132 and 166 retries), while a miss register is held about 46
+cycles. Four miss registers per slice so held allow at most about 22 bytes
+per cycle.
+
+Release 1.1 changed the design on these figures. A binning lookup now takes
+its result place when it completes, not at its grant, so a miss holds no
+place through the round trip; the grant needs one of eight tickets of the
+slice, which hold no storage. Each slice has six miss registers, the fetch
+queue keeps a count of its available entries because the 48 registers can
+now fill its 32, and a request that found every miss register busy is looked
+up again, out of order, once one is written. With the locked testbench the
+streaming run moves 26.95 bytes per cycle, 92% of the fetch queue's bound,
+with 29.47 of its 32 entries and 5.58 of each slice's 6 miss registers busy
+(run r26). The protocol models were extended with the new rules before the
+RTL change and show them free of deadlock and of lost or doubled fills
+(Kyanite-VAF Design Specification, Section 7.1).
+
+Taking the place at completion changes one promise. Requests of both
+passes complete in one order in a slice, so while the binner is stalled and
+a slice's three places are full, a binning lookup at the head of that slice
+holds the deferred lookups behind it. Keeping the old promise with the new
+rate would need a result place for each of the eight tickets, five more
+128-bit places per slice, which the top's cell ceiling does not allow. The
+integration notes state the rule that follows for the binner (Kyanite-VAF
+Integration Notes, Section 5).
 
 The hit latency of 13 cycles is the worst of 84 measured elements, which
 include line-crossing positions and the last index of a beat, and leaves no
@@ -194,6 +210,37 @@ floorplan, and it meets timing at placement in the slice.
 
 5. Mutants
 ==========
+
+Release 1.1 changed the RTL text of the slice's miss registers and replay
+queue, so the draws moved there. With the locked testbench of release 1.0,
+the top's draw on commit a7dd4b6 caught 29 of 30 mutants over all modules
+and 18 of 20 in control logic, and the slice's draw caught 23 of 30 over all
+modules, under its bar of 26, and passed its control draw (runs r27 and
+r27a). The slice's survivors 9 and 27 are those argued below (27 is the
+replay queue entry pushed as issued and marked ready, numbered 102 before).
+Its five new survivors lie in the miss path of release 1.1:
+
+* 5, 16 and 30 change which queued request the retry port takes and when
+  (the retry flag read as set, every pushed request flagged, and the oldest
+  candidate missed by one place). A retry never completes, so results and
+  their order stay the same and only the miss bandwidth moves, which no run
+  bounds. A bound of 26.0 bytes per cycle on the streaming run would catch
+  them.
+* 4 holds bit 32 of a miss register's line at 0, so a second miss of one
+  slice to a line whose address bit 36 is set takes the other way as well.
+  Both ways then hold the same bytes, and no run sees it. Two misses from one
+  slice to such a line, with a check that a line is in one way only, would
+  catch it.
+* 23 lets miss register 1's poison bit follow the error of every later fill.
+  It changes the result only when an error beat for register 1 is followed by
+  a good beat to the same slice before register 1 is written, which no run
+  makes. A run that does so would catch it.
+
+These tests land after release 1.1, and ``signoff/pending`` lists the
+slice's draw. The top's control survivor 92 holds the state update of one
+replay queue entry of slice 6. Its effect has not been traced yet, and it is
+listed here as not understood. Survivors 16 and 106 of the top are the
+survivors 14 and 106 proved equivalent below.
 
 The sign-off command's mutant check of the top, on the RTL and testbench of
 commit 2c8cf99 (the whole run of run r17), caught 29 of the 30 mutants drawn

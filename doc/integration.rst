@@ -152,6 +152,14 @@ outside reset. A response with ``RRESP`` of SLVERR or DECERR is delivered to
 the shaders and the binner as four quiet NaNs for every attribute that uses
 the line, until the line is invalidated or replaced. EXOKAY is taken as OKAY.
 
+Under misses the port keeps its 32 IDs busy. The slices hold 48 misses
+between them, so a miss may wait at the top for a free ID, and the port then
+issues a new read in the cycle after an R beat frees one. With one new block
+for every vertex and a fixed round trip of 32 cycles the block moves 26.95
+bytes per ``clk_mem`` cycle, with 29.5 of the 32 fetch queue entries busy on
+average (run r26). A longer round trip lowers the rate in proportion, since the 32 IDs
+bind.
+
 5. Software Rules
 =================
 
@@ -165,6 +173,13 @@ at the next tile-start packet.
 A shader receiver may make its credits on one link depend on beats of another
 link only within the vertices that the block can buffer ahead. The staging
 buffer of each link holds 128 beats.
+
+The binner must not hold ``pos_ready`` low while it waits for the deferred
+pass. A binning lookup takes its result place only when it completes, so
+while ``pos_ready`` is low and a slice's three places are full, a binning
+lookup of that slice waits at the head of its queue and holds the deferred
+lookups behind it (Kyanite-VAF Design Specification, Section 3.2). The
+deferred pass resumes as soon as the binner takes results again.
 
 6. Latency
 ==========

@@ -91,13 +91,14 @@ req_ready             out    2       clk_mem    bit 0 binning, bit 1 deferred ma
 req_idle              out    1       clk_mem    no request, miss or fill in the slice
 miss_valid            out    1       clk_mem    one pulse per new miss
 miss_block            out    35      clk_mem    32-byte block (address bits 39:5)
-miss_id               out    2       clk_mem    miss register that waits for the block
+miss_id               out    3       clk_mem    miss register that waits for the block (0 to 5)
 fill_valid            in     1       clk_mem    fill beat for this slice
-fill_miss             in     4       clk_mem    miss registers that this beat completes
+fill_miss             in     6       clk_mem    miss registers that this beat completes
 fill_error            in     1       clk_mem    the L2 answered with an error
 fill_data             in     256     clk_mem    the 32-byte block
 res_valid             out    1       clk_mem    binning result valid
 res_data              out    128     clk_mem    unpacked attribute
+res_credit            in     2       clk_mem    result places given back (0 to 2 per cycle)
 vry_valid             out    1       clk_shd    link beat valid
 vry_data              out    128     clk_shd    unpacked attribute
 vry_credit            in     1       clk_shd    one credit returned per cycle high
@@ -120,9 +121,16 @@ loses a request and never needs a ready on the lookup itself.
 ``req_ready[1]`` is high only while the staging buffer has a free entry for
 every deferred request already in the slice and in flight, and no deferred
 request of an older epoch is still inside the slice (Section 6.3). The top
-reserves the place of each binning result in the position merger before it
-grants the lookup. A result therefore always has a place when it is made, and
-the shared pipeline of a slice never waits for a consumer.
+sends a binning request only with one of the slice's eight tickets, which it
+gets back when the position merger takes the result. The result's place, one
+of the slice's three places in the merger, is taken by the slice when the
+lookup completes. The slice counts its free places from three after reset,
+takes one for each binning result, and adds the ``res_credit`` count that the
+merger returns for the results that it takes. A binning result is made only
+while a place is free, so ``res_valid`` never finds the merger's places full.
+A binning request that finds no place waits in the slice, and requests of
+both passes behind it wait with it (Kyanite-VAF Design Specification,
+Section 3.2).
 
 ``req_inval`` is sent only after every slice has reported ``req_idle`` for
 four consecutive cycles with no request sent, because ``req_idle`` lags a
@@ -132,10 +140,11 @@ all valid bits, both kept lines and the replacement bits in one cycle.
 3.2 Miss and Fill Channels
 --------------------------
 
-A slice has four miss registers, so at most four of its misses are waiting at
-any time. The top holds a four-entry queue for each slice and the fetch queue
-has 32 entries, one for each miss register of the block, so the miss channel
-needs no back-pressure. A miss register is freed only after its fill has been
+A slice has six miss registers, so at most six of its misses are waiting at
+any time. The top holds a six-entry queue for each slice, so the miss channel
+needs no back-pressure. The fetch queue has 32 entries for the 48 miss
+registers, and a miss waits in its slice's queue at the top while the fetch
+queue is full. A miss register is freed only after its fill has been
 written, and a fill beat names by ``fill_miss`` exactly the miss registers
 that its fetch queue entry collected from this slice. Each miss register
 receives exactly one fill.

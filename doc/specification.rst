@@ -140,7 +140,7 @@ Position generator     Four lanes, so every index of a binning beat gets its add
 Varying generator      One descriptor read per cycle, shared by the eight slices' walkers, which
                        step through the enabled attributes of one vertex each.
 Dual-pass arbiter      Grants each slice one lookup per cycle, position or varying, alternating
-                       when both wait, and only with the result's place reserved.
+                       when both wait, a binning lookup only with a ticket of its slice.
 Deferred fetch queue   32 entries of 32-byte blocks; merges misses from any slice; one AXI read
                        per entry with ``arid`` equal to the entry number.
 Return router          Takes R beats in any ID order and broadcasts each with its waiter mask on
@@ -183,21 +183,47 @@ never stops the other links.
 A configuration packet is followed by three cycles in which no index beat
 leaves the decoder, so that the walk registers hold the new descriptors.
 
-3.2 Arbitration and Result Reservation
---------------------------------------
+3.2 Arbitration and Result Places
+---------------------------------
 
-Every lookup is granted only after the place of its result has been reserved:
-a position merger place for a binning lookup (three for each slice) and a
-staging buffer entry for a deferred lookup. The shared pipeline of a slice therefore never waits for a
-consumer, and a stalled binner or link never blocks the other pass. A slice's
-``req_ready`` carries its deferred reservation and its replay-queue room, and
-the top holds the position merger's reservation itself.
+A deferred lookup is granted only after its staging buffer entry has been
+reserved, so a stalled link never blocks the other pass. A binning lookup is
+granted only with one of the eight tickets of its slice, which the position
+merger gives back when it takes the result. The ticket bounds the binning
+lookups of a slice in flight and holds no storage. The result's place, one of
+three 128-bit places for each slice in the position merger, is taken by the
+slice when the lookup completes, so a lookup that misses holds no place
+through the L2 round trip.
+
+The slice keeps the count of its free places, three after reset. A binning
+lookup completes only while the count is above zero and takes one place, and
+the merger returns the number of results of the slice that it takes in each
+cycle (0 to 2) on ``res_credit``. A binning lookup at the head of the slice's
+queue that finds no free place waits like a lookup that waits for a line, and
+the replay of the head is held until a place comes back. Results complete in
+order in each slice, so the slice of the oldest element that the merger still
+waits for holds no result younger than that element. Its places are then
+free, and the oldest element always completes.
+
+Requests of both passes complete in one order in a slice. While the binner
+is stalled and a slice's places are full, a binning lookup of that slice
+that reaches the head waits there, and the deferred lookups behind it wait
+with it until the binner takes results again. A stalled binner can therefore
+hold the deferred pass of a slice behind the binning lookups already granted
+to it, at most eight. A slice's ``req_ready`` carries its deferred reservation
+and its replay-queue room, and the top holds the tickets itself.
 
 3.3 Deferred Fetch Queue
 ------------------------
 
-A slice has four miss registers, so the block has 32, and the queue has one
-entry for each. An entry is therefore always free when a miss arrives. A new
+A slice has six miss registers, so the block has 48, and the queue has 32
+entries. A miss waits in its slice's six-entry miss queue at the top while
+the fetch queue is full. The queue keeps a count of its available entries,
+those neither valid nor promised to a miss in the compare or write stage. A
+miss is taken from the miss queues only while the count is above zero, and
+takes one. A miss that joins an existing entry gives its one back at the write
+stage, and an entry freed by its R beat gives one back from the next cycle.
+An allocation therefore always finds a free entry. A new
 miss is compared against every entry in one cycle and merged into, or
 allocated, in the next. The address register that feeds the 32 comparators is
 replicated, and the entry written and the entry freed in the cycle before are
@@ -206,25 +232,31 @@ beat is accepted and is not allocated again until the cycle after it is
 freed. A miss whose match is lost this way allocates a new entry.
 
 The AXI port's full rate is 32 bytes per ``clk_mem`` cycle (44.8 GB/s,
-matching 5,600 MT/s on a 64-bit LPDDR5 channel). The queue holds each entry
-from its allocation until its R beat is accepted, which is the L2 round trip
-plus the cycles from allocation to the AR handshake, about 35 cycles at a
-round trip of 32. Its 32 entries of 32 bytes therefore carry at most about
-29 bytes per cycle (32 x 32 / 35 = 29.3), and that bound is the figure
-against which the miss bandwidth is measured. Two other limits bind first.
-A position lookup is granted only with a
-result place reserved in the position merger, three for each slice, and each
-place is held from the grant to the merge. A miss register is held for the
-round trip plus the block's own miss and fill latency (five cycles from a
-slice's miss pulse to ``axi_arvalid``, two from the R handshake to the slice's
-fill input, and the slice's own write), about 46 cycles in all at a round trip
-of 32, so the 32 miss registers of the slices allow at most about 22 bytes per
-cycle there. The testbench's ``streaming`` run, with one new block for every
-vertex and a fixed round trip of 32 cycles, measures 14.22 bytes per cycle at
-commit 1bf688c, against the queue's bound of about 29. Its occupancy probe
-(``make probe-miss-bandwidth``) finds the result places full and the miss
-registers half used. The miss bandwidth is an open item of the design (Kyanite-VAF Design
-Review, Section 4).
+matching 5,600 MT/s on a 64-bit LPDDR5 channel). Each resource that a miss
+holds bounds the miss bandwidth. The bounds at an L2 round trip of 32 cycles,
+for one new 32-byte block for every vertex, are listed below.
+
+======================  =====================  ==========================  =================
+Resource                Count                  Held for                    Bound (bytes/cy)
+======================  =====================  ==========================  =================
+Fetch queue entries     32                     about 35 cycles             29.3
+Miss registers          6 per slice, 48        about 46 cycles             33.4
+Binning tickets         8 per slice, 64        about 53 cycles             38.6
+Result places           3 per slice            from completion to merge    none on misses
+======================  =====================  ==========================  =================
+
+An entry is held from its allocation until its R beat is accepted, which is
+the round trip plus the cycles from allocation to the AR handshake. A miss
+register is held for the round trip plus the block's own miss and fill latency
+(five cycles from a slice's miss pulse to ``axi_arvalid``, two from the R
+handshake to the slice's fill input, and the slice's own write). A ticket is
+held from the grant to the merge. The fetch queue therefore binds, at
+32 x 32 / 35 = 29.3 bytes per cycle, and that bound is the figure against
+which the miss bandwidth is measured. The testbench's ``streaming`` run, with
+a fixed round trip of 32 cycles, measures 26.95 bytes per cycle, 92% of the
+bound (run r26). A lookup that finds every miss register of its slice busy
+waits until one is written and is then looked up again out of order
+(Section 4.2), so the miss registers stay busy while lookups wait.
 
 4. Slice
 ========
@@ -263,7 +295,7 @@ tag RAM is written.
 4.2 Misses, Fills and Replay
 ----------------------------
 
-A miss allocates one of four miss registers, marks the victim way pending and
+A miss allocates one of six miss registers, marks the victim way pending and
 sends the 32-byte block and its miss register number to the fetch queue. A
 miss that finds both ways of its set pending or locked takes no way yet. It
 leaves the pipeline into the replay queue like any other waiting request, so
@@ -274,6 +306,19 @@ lookup when they replay, and replays win the RAM slot over new lookups. A
 line filled for one of those later requests can therefore be replaced before
 that request replays. The request then misses again and reads the line anew,
 which costs a read but never returns other data.
+
+A request behind a waiting request is looked up once as it arrives, if the
+RAM slot is free, and a miss then allocates its miss register at once, out
+of order, so that the misses of a slice overlap. The RAM slot goes to a fill
+write first, then to the replay pointer, then to a retry, then to a new
+request. A retry is an out-of-order lookup of a queued request of one of two
+kinds: one that arrived while replays held the RAM slot, and one that found
+every miss register busy, after a miss register has been written. The oldest
+such request is chosen a cycle ahead. A retry reads only its first line,
+never completes and leaves the replay pointer where it is. It only starts the
+miss early, and the request completes later in order. While the oldest
+request of the slice waits for a free miss register, no other request takes
+one, so the oldest always gets the next register written.
 
 A fill beat names the miss registers that it completes. Each takes its
 16-byte half into its own line buffer, so a fill never waits, and the line is
@@ -387,18 +432,21 @@ the channel's 12 um instead of letting them cross the south row on M7, and
 the first global route of the top overflowed there. The channel between the
 rows may take repeaters, pipeline flip-flops and clock buffers.
 
-The sizes follow from synthesis. A slice synthesizes to about 16,700 cells,
-half of the plan's estimate at every lane count. Its core is sized for 63%
+The sizes follow from synthesis. A slice synthesizes to about 19,400 cells,
+about 57% of the plan's estimate. Its core is sized for 63%
 utilization of the routed layout, counted as cells, taps and macros over the
 core area. The clock tree, repair buffers, port buffers and taps add about
-25% to the synthesized cell area, so the core is 118.48 by 81.54 um. The
+25% to the synthesized cell area, so the core is 118.31 by 89.37 um. The
 band height of a 2:1 top with four columns, two rows, 12 um channels and
 6 um edges is twice the amount by which the slice's width exceeds its
 height, plus a few um, so a wide and low slice gives a tall band. The top's
-shared units synthesize to about 58,000 cells, so the slice aspect is chosen
-for a band of about 80 um instead of the plan's 45 um. After the slices are
-snapped to the cell sites and rows, the top is 530.55 by 265.14 um with a
-band of 79.92 um.
+shared units synthesize to about 60,700 cells. Release 1.0's slice was
+118.48 by 81.54 um with a band of 79.92 um. Release 1.1's slice needs 9.4%
+more core for its six miss registers and retry port, so its aspect is chosen
+for a band of about 64 um and it keeps its width. After the slices are
+snapped to the cell sites and rows, the top is 529.90 by 264.87 um
+(140,355 um2) with a band of 64.80 um, and the slice is 120.47 by 91.53 um
+(11,027 um2).
 
 Inside a slice the five cache macros form a cluster around a vertical spine
 that holds the input register, the tag compare and the way and bank
@@ -485,6 +533,9 @@ macro pin, so the top must reach the eight slice pins within about 16 ps.
 After routing, every slice clk_mem pin reached more than 12 ps after the
 earliest gets a BUFx12f leaf and its nets are routed again. On the layouts
 of run r16 the flat skew is 55.0 ps on clk_mem and 54.0 ps on clk_shd.
+Release 1.1's layouts miss the clk_mem figure: the top reaches the eight
+slice pins over about 30 ps, and flat skew is 75.3 ps (run r27). The item is
+open in ``signoff/pending``.
 
 6.4 Scan Chains
 ---------------
@@ -607,6 +658,47 @@ repeats as an input sequence where the rule is visible at the ports.
      - A request that waits on the miss register being written in the same
        cycle becomes ready.
      - The request waits forever.
+   * - M5
+     - A miss is picked only while the fetch queue's available count is above
+       zero (release 1.1).
+     - Two slices fill both entries, a third miss's merge is refused in its
+       write cycle, and it finds no free entry.
+   * - P5
+     - While the head waits for a free miss register, no other request takes
+       one (release 1.1).
+     - A later request takes the register freed in the cycle before the
+       head's lookup, and the head is passed over.
+   * - P6
+     - A binning request completes only with a free result place
+       (release 1.1).
+     - A second result completes before the first one's place is back.
+   * - P7
+     - The retry port issues an entry only if it is still ready and flagged
+       when it issues (release 1.1).
+     - The retry port issues an entry that it issued the cycle before.
+   * - P8
+     - A request that finds no free miss register in the cycle one is written
+       becomes ready at once (release 1.1).
+     - The request waits forever, since no other write may follow.
+
+For release 1.1 the models were extended with the new rules before the RTL
+was changed (commit 4a889bf, then the RTL in a7dd4b6). The message model
+then has two fetch queue entries for three miss registers, the smallest size
+at which the queue is full and misses still merge, and one run keeps three
+entries, where the forwarding of rule M2 acts. The pipeline model adds the
+retry port, the oldest-first rule and one result place that the environment
+returns one or more cycles after completion. Its retry runs hold one miss
+register and four lines, since in one set of two ways two busy registers
+leave both ways pending and no request could wait for a register. All 24
+runs of ``make model`` gave their expected verdicts (Kyanite-VAF Protocol
+Models, Section 3.4). The models leave out the tickets, which never bind at
+four requests, two returned places in one cycle, and the argument across
+slices that the oldest element always gets a place (Section 3.2). Liveness
+at the model's size cannot show a head that is passed over again and again,
+so rule P5 is checked as a safety property: the head never lacks a register
+twice in a row. The model also showed that a retried request must not be
+issued again while its lookup is failing. The RTL marks the entry issued
+when the retry port takes it, which covers that case.
 
 The testbench applies a memory rewrite of a test case when the packet after
 the next cache invalidate is accepted, because the invalidate guarantees
