@@ -215,9 +215,9 @@ Release 1.1 changed the RTL text of the slice's miss registers and replay
 queue, so the draws moved there. With the locked testbench of release 1.0,
 the top's draw on commit a7dd4b6 caught 29 of 30 mutants over all modules
 and 18 of 20 in control logic, and the slice's draw caught 23 of 30 over all
-modules, under its bar of 26, and passed its control draw (runs r27 and
-r27a). The slice's survivors 9 and 27 are those argued below (27 is the
-replay queue entry pushed as issued and marked ready, numbered 102 before).
+modules, under its bar of 26, and passed its control draw (run r27). The
+slice's survivors 9 and 27 are those argued below (27 is the replay queue
+entry pushed as issued and marked ready, numbered 102 before).
 Its five new survivors lie in the miss path of release 1.1:
 
 * 5, 16 and 30 change which queued request the retry port takes and when
