@@ -10,8 +10,7 @@ Run r27: Layout and Sign-off of Release 1.1
 ===============
 
 ``make THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record signoff`` ran on a
-clean clone of commit 654a237 with an empty build folder, from 00:19 to
-END_TIME UTC on 2026-12-26. It rebuilt both levels to GDS with their views,
+clean clone of commit 654a237 with an empty build folder, from 00:19 UTC on 2026-12-26. It rebuilt both levels to GDS with their views,
 ran the sign-off command with ``--record`` on the slice and then on the top,
 and ran ``make own-checks``. The record renewed ``runs/signoff.csv``. Runs
 r27a to r27e, before it, found the top's routing and clock settings, each
@@ -99,9 +98,11 @@ RTL and is listed in the design review.
 6. Verdicts
 ===========
 
-VERDICTS
+The slice's run gave SIGNOFF OPEN with its mutant draw and its outline open,
+both listed in ``signoff/pending``. The top's run had not ended when this was
+written.
 
 7. Not Checked Here
 ===================
 
-NOT_CHECKED
+CI was not run on release 1.1's commit here.
