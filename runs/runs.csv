@@ -51,3 +51,11 @@ r24,2026-12-25 17:38,kyanite_vaf_slice,route,9021589 (clean checkout; .ci/run in
 r24,2026-12-25 17:38,kyanite_vaf,route,9021589 (clean checkout; .ci/run in 1705 s; four threads),57928,13.7,0.0,149.1,0.0,13.1,0,0,97824,70,19.1,r24_ci_time.rst
 r25,2026-12-25 17:47,kyanite_vaf_slice,route,9021589 (clean checkout; make signoff --release; four threads),16726,11.1,0.0,79.4,0.0,9.6,0,0,6125,63,15.0,r25_release_1_0_1.rst
 r25,2026-12-25 17:47,kyanite_vaf,route,9021589 (clean checkout; make signoff --release; four threads),57928,13.7,0.0,149.1,0.0,13.1,0,0,97824,70,19.1,r25_release_1_0_1.rst
+r27a,2026-12-25 22:59,kyanite_vaf,route (stopped),7ac0f33 (clean checkout; derate 0.25; four threads),60683,,,,,,,,,,,r27_release_1_1_layout.rst
+r27b,2026-12-25 23:40,kyanite_vaf,route,68becbe with derate 0.15 (four threads),60610,19.3,0.0,36.2,0.0,12.4,0,0,106716,77,25.0,r27_release_1_1_layout.rst
+r27c,2026-12-25 23:36,kyanite_vaf,route,68becbe with derate 0.15 and density 0.50 (four threads),60610,-24.1,-3563.8,68.3,0.0,12.0,,0,105984,76,,r27_release_1_1_layout.rst
+r27d,2026-12-26 00:19,kyanite_vaf,route (stopped),68becbe with derate 0.15 and tree limit 40 ps (four threads),60610,-153.7,-541.1,29.9,0.0,,,,,,,r27_release_1_1_layout.rst
+r27e,2026-12-26 00:01,kyanite_vaf,route,68becbe with derate 0.15 and tree limit 55 ps (four threads),60610,-3.9,-3.9,29.1,0.0,12.5,,0,105559,76,,r27_release_1_1_layout.rst
+r27f,2026-12-26 02:00,kyanite_vaf,route,34bc683 (miss queue head by explicit select; four threads),,-293.5,-33996.2,34.7,0.0,,,,,,,r27_release_1_1_layout.rst
+r27,2026-12-26 00:19,kyanite_vaf_slice,route,654a237 (clean checkout; make signoff --record; four threads),19429,7.8,0.0,87.7,0.0,12.8,0,0,6619,63,17.9,r27_release_1_1_layout.rst
+r27,2026-12-26 02:20,kyanite_vaf,route,742b786 (same RTL and flow as 654a237; top rebuilt in the clean build; four threads),60610,19.3,0.0,36.2,0.0,12.4,0,0,106716,77,25.0,r27_release_1_1_layout.rst
