@@ -10,11 +10,18 @@ Run r27: Layout and Sign-off of Release 1.1
 ===============
 
 ``make THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record signoff`` ran on a
-clean clone of commit 654a237 with an empty build folder, from 00:19 UTC on 2026-12-26. It rebuilt both levels to GDS with their views,
-ran the sign-off command with ``--record`` on the slice and then on the top,
-and ran ``make own-checks``. The record renewed ``runs/signoff.csv``. Runs
-r27a to r27e, before it, found the top's routing and clock settings, each
-from the top's synthesized netlist at four threads.
+clean clone of commit 654a237 with an empty build folder from 00:19 UTC on
+2026-12-26. It rebuilt both levels to GDS with their views and ran the
+sign-off command with ``--record`` on the slice (00:40 to 01:05). The top's
+sign-off run was stopped when the top's equivalence was found to fail
+(section 5). After the detour of run r27f, the clone was set to commit
+742b786, whose RTL and flow are those of 654a237, the top was rebuilt in
+the same build folder (02:01 to 02:20, byte for byte the layout of run
+r27b), ``signoff run signoff/kyanite_vaf.toml -j 8 --record`` ran from 02:20
+to 03:38, and ``make own-checks`` followed. The record renewed
+``runs/signoff.csv`` at both levels. Runs r27a to r27f found the top's
+routing and clock settings, each from the top's synthesized netlist at four
+threads.
 
 2. Sizes
 ========
@@ -98,11 +105,36 @@ RTL and is listed in the design review.
 6. Verdicts
 ===========
 
-The slice's run gave SIGNOFF OPEN with its mutant draw and its outline open,
-both listed in ``signoff/pending``. The top's run had not ended when this was
-written.
+The verdicts and the main figures are listed below.
+
+.. code-block:: text
+
+   SIGNOFF OPEN kyanite_vaf_slice (not signed off): 27 passed; open: mutants, goals
+   SIGNOFF FAIL kyanite_vaf (not signed off): 28 passed; failed: faults; open: levels
+   slice  slack    setup/func/SS +9.6 ps, hold +12.5 ps
+   slice  ir       drop/VDD 0.80343 %, drop/VSS 0.82929 % (at most 1)
+   slice  goals    die_area_um2 11027 (at most 10200)
+   slice  mutants  76.667 % (23 of 30, 1 set aside), control 95 % (19 of 20)
+   top    slack    setup/func/SS 0.01708 ns, g_slice[5].u_slice/miss_valid to u_miss_collect.pending[5]
+   top    slack    hold 0.012408 ns
+   top    ir       drop/VDD 0.54429 %, drop/VSS 0.70486 % (at most 2)
+   top    goals    die_area_um2 140355, varyings 8, positions 2, hit latency 13
+   top    mutants  96.667 % (29 of 30), control 90 % (18 of 20)
+   top    faults   slice_resistance_unit, slice_clock_delayed: the command fails without the fault
+   both   coverage 100 % of lines and branches
+   own    flat_timing FAIL -13.7 ps (scan_out[13]); clock_skew FAIL 75.3 ps
+
+The two faults of the top drive the own flat timing and clock skew checks,
+which fail on the clean layout, so the faults cannot show their catch. They
+are listed in ``signoff/pending`` since, with the two own checks, the
+slice's outline and its mutant draw. Every other own check passed (scan
+shift through all 36 chains, reset, SLVT share, slice utilization 62.60%,
+channels, views). ``make equiv`` on the same build proved the slice in 12 s
+and the top in 56 s.
 
 7. Not Checked Here
 ===================
 
-CI was not run on release 1.1's commit here.
+CI was not run on release 1.1's commits here, so its time is not measured.
+The release runs (``--release``) were not made, since more than the slice's
+outline is open.
