@@ -135,6 +135,11 @@ and the top in 56 s.
 7. Not Checked Here
 ===================
 
-CI was not run on release 1.1's commits here, so its time is not measured.
+``.ci/run`` on a clean clone of commit 03af4a4, with an empty HOME, passed
+in 1,898 s (03:42 to 04:14 UTC), every step with status 0. The longest steps
+were the mutant draw (1,336 s from the start) and the top's routing check
+(861 s, after the top's layout ended 1,034 s in), so release 1.1's CI is
+about two minutes over its aim of 30, against 28.4 minutes for release
+1.0.1 (run r24).
 The release runs (``--release``) were not made, since more than the slice's
 outline is open.
