@@ -73,7 +73,7 @@ set mem_clock [at_mean_arrival clk_mem]
 set shd_clock [at_mean_arrival clk_shd]
 
 # Lookup channel (clk_mem)
-set req_inputs  [get_ports {req_valid req_pass req_epoch req_line* req_byte* req_cross req_format* req_count* req_inval}]
+set req_inputs  [get_ports {req_valid req_pass req_epoch req_current_epoch req_line* req_byte* req_cross req_format* req_count* req_inval}]
 set req_outputs [get_ports {req_ready* req_idle}]
 set_input_delay  {*}$mem_clock -max 500 $req_inputs
 set_input_delay  {*}$mem_clock -min 0   $req_inputs

@@ -80,6 +80,7 @@ module kyanite_vaf (
     logic [7:0] deferred_ready;
     logic       deferred_reset;
     logic       deferred_epoch;
+    logic [7:0] slice_epoch;
     logic       deferred_hold;
 
     vaf_top_reset u_reset (
@@ -96,6 +97,7 @@ module kyanite_vaf (
         .deferred_ready  (deferred_ready),
         .deferred_reset  (deferred_reset),
         .deferred_epoch  (deferred_epoch),
+        .slice_epoch     (slice_epoch),
         .deferred_hold   (deferred_hold)
     );
 
@@ -379,37 +381,38 @@ module kyanite_vaf (
 
     for (genvar s = 0; s < 8; s++) begin : g_slice
         kyanite_vaf_slice u_slice (
-            .clk_mem    (clk_mem),
-            .clk_shd    (clk_shd),
-            .rst_mem_n  (slice_rst_mem_n[s]),
-            .rst_shd_n  (slice_rst_shd_n[s]),
-            .req_valid  (req_valid[s]),
-            .req_pass   (req_pass[s]),
-            .req_epoch  (req_epoch[s]),
-            .req_line   (req_line[s]),
-            .req_byte   (req_byte[s]),
-            .req_cross  (req_cross[s]),
-            .req_format (req_format[s]),
-            .req_count  (req_count[s]),
-            .req_inval  (req_inval[s]),
-            .req_ready  (req_ready[s]),
-            .req_idle   (slice_req_idle[s]),
-            .miss_valid (miss_valid[s]),
-            .miss_block (miss_block[s]),
-            .miss_id    (miss_id[s]),
-            .fill_valid (fill_valid[s]),
-            .fill_miss  (fill_miss[s]),
-            .fill_error (fill_error[s]),
-            .fill_data  (s[1] ? fill_data_east : fill_data_west),
-            .res_valid  (res_valid[s]),
-            .res_data   (res_data[s]),
-            .res_credit (res_credit[s]),
-            .vry_valid  (slice_vry_valid[s]),
-            .vry_data   (slice_vry_data[s]),
-            .vry_credit (slice_vry_credit[s]),
-            .scan_en    (scan_en),
-            .scan_in    (4'b0000),
-            .scan_out   ()
+            .clk_mem           (clk_mem),
+            .clk_shd           (clk_shd),
+            .rst_mem_n         (slice_rst_mem_n[s]),
+            .rst_shd_n         (slice_rst_shd_n[s]),
+            .req_valid         (req_valid[s]),
+            .req_pass          (req_pass[s]),
+            .req_epoch         (req_epoch[s]),
+            .req_current_epoch (slice_epoch[s]),
+            .req_line          (req_line[s]),
+            .req_byte          (req_byte[s]),
+            .req_cross         (req_cross[s]),
+            .req_format        (req_format[s]),
+            .req_count         (req_count[s]),
+            .req_inval         (req_inval[s]),
+            .req_ready         (req_ready[s]),
+            .req_idle          (slice_req_idle[s]),
+            .miss_valid        (miss_valid[s]),
+            .miss_block        (miss_block[s]),
+            .miss_id           (miss_id[s]),
+            .fill_valid        (fill_valid[s]),
+            .fill_miss         (fill_miss[s]),
+            .fill_error        (fill_error[s]),
+            .fill_data         (s[1] ? fill_data_east : fill_data_west),
+            .res_valid         (res_valid[s]),
+            .res_data          (res_data[s]),
+            .res_credit        (res_credit[s]),
+            .vry_valid         (slice_vry_valid[s]),
+            .vry_data          (slice_vry_data[s]),
+            .vry_credit        (slice_vry_credit[s]),
+            .scan_en           (scan_en),
+            .scan_in           (4'b0000),
+            .scan_out          ()
         );
 
         vaf_top_link u_link (

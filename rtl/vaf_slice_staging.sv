@@ -8,6 +8,7 @@ module vaf_slice_staging (
     input  logic         clk_shd,
     input  logic         rst_shd_n,
 
+    input  logic         current_epoch,
     input  logic         deferred_enter,
     input  logic         deferred_enter_epoch,
     input  logic         stage_valid,
@@ -28,13 +29,10 @@ module vaf_slice_staging (
     // Shader reset seen in clk_mem
     // ------------------------------------------------------------------------
 
-    // The view counts as asserted while rst_mem_n is low, so the release of
-    // rst_mem_n never toggles the epoch.
+    // This view resets the write side only. The top decides the epoch from a
+    // view of its own, which may resolve the same reset an edge apart.
     logic shd_reset_seen_n;
     logic shd_reset_seen;
-    logic shd_reset_last_q;
-    logic epoch_q;
-    logic epoch_next;
 
     vaf_sync #(
         .WIDTH       (1),
@@ -47,15 +45,18 @@ module vaf_slice_staging (
     );
 
     assign shd_reset_seen = !shd_reset_seen_n;
-    assign epoch_next     = epoch_q ^ (shd_reset_seen && !shd_reset_last_q);
+
+    // ------------------------------------------------------------------------
+    // Deferred epoch
+    // ------------------------------------------------------------------------
+
+    logic epoch_q;
 
     always_ff @(posedge clk_mem) begin
         if (!rst_mem_n) begin
-            shd_reset_last_q <= 1'b1;
-            epoch_q          <= 1'b0;
+            epoch_q <= 1'b0;
         end else begin
-            shd_reset_last_q <= shd_reset_seen;
-            epoch_q          <= epoch_next;
+            epoch_q <= current_epoch;
         end
     end
 
@@ -219,7 +220,7 @@ module vaf_slice_staging (
             stale_q          <= 1'b0;
         end else begin
             deferred_reset_q <= write_hold;
-            stale_q          <= (flight_next[!epoch_next] != 3'd0);
+            stale_q          <= (flight_next[!epoch_q] != 3'd0);
         end
     end
 

@@ -22,6 +22,7 @@ module vaf_top_reset (
     input  logic [7:0] deferred_ready,
     output logic       deferred_reset,
     output logic       deferred_epoch,
+    output logic [7:0] slice_epoch,
     output logic       deferred_hold
 );
 
@@ -95,7 +96,7 @@ module vaf_top_reset (
 
     // The view counts as asserted during the clk_mem reset, and the edge
     // register starts asserted, so the release of rst_mem_n never toggles the
-    // epoch. The slices' staging logic follows the same rule.
+    // epoch.
     logic view_released;
     logic view_active;
     logic view_last_q;
@@ -127,6 +128,17 @@ module vaf_top_reset (
 
     assign deferred_reset = view_active;
     assign deferred_epoch = epoch_q;
+
+    // Every slice takes the epoch from here. A synchronizer of its own could
+    // resolve a fall of rst_shd_n just after the clk_mem reset one edge later
+    // than this one, and only one of the two would then toggle.
+    logic [7:0] slice_epoch_q;
+
+    always_ff @(posedge clk_mem) begin
+        slice_epoch_q <= {8{epoch_q}};
+    end
+
+    assign slice_epoch = slice_epoch_q;
 
     // ------------------------------------------------------------------------
     // Deferred hold

@@ -94,12 +94,12 @@ from     = ["u_staging.write_pointer_gray_q", "u_staging.u_link.read_pointer_gra
 gated_by = ["u_staging.write_reset_q", "u_staging.u_read_reset_sync.stage_second", "u_staging.u_link.read_reset_q"]
 reason   = "Gray-coded staging pointers, one bit changes per write or read"
 
-# The clk_shd reset seen in clk_mem, which toggles the deferred epoch
+# The clk_shd reset seen in clk_mem, which resets the write side
 [[crossing]]
 scheme = "reset"
 from   = ["rst_shd_n"]
 to     = ["u_staging.u_shd_reset_sync.stage_first"]
-reason = "rst_shd_n synchronized into clk_mem for the epoch and the write-side reset"
+reason = "rst_shd_n synchronized into clk_mem for the write-side reset"
 
 # Reset handshake between the two sides of the staging buffer
 [[crossing]]
