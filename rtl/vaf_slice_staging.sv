@@ -282,22 +282,17 @@ module vaf_slice_staging (
     // Assertions
     // ------------------------------------------------------------------------
 
-    // A Gray pointer may change in more than one bit only while the
-    // synchronizer that samples it in the other clock is held, at the edge of
-    // that clock before the change and at the edge after it. The checks start
-    // once both resets have been seen low and then high, because the state
-    // powers up random. These registers feed only the assertions, so
-    // synthesis removes them.
-    logic check_mem_reset_seen = 1'b0;
-    logic check_mem_released   = 1'b0;
-    logic check_shd_reset_seen = 1'b0;
-    logic check_shd_released   = 1'b0;
-    logic check_armed          = 1'b0;
-    logic write_sync_reset_q   = 1'b0;
-    logic read_sync_reset_q    = 1'b0;
-    logic write_sync_reset;
-    logic write_sync_held;
-    logic read_sync_held;
+    // A synchronizer may sample a Gray pointer whose last change was in more
+    // than one bit only while its own reset input is asserted, at each edge of
+    // its clock after that change. The checks start once both resets have
+    // been seen low and then high, because the state powers up random. These
+    // registers feed only the assertions, so synthesis removes them.
+    logic       check_mem_reset_seen = 1'b0;
+    logic       check_mem_released   = 1'b0;
+    logic       check_shd_reset_seen = 1'b0;
+    logic       check_shd_released   = 1'b0;
+    logic       check_armed          = 1'b0;
+    logic       write_sync_reset;
 
     assign write_sync_reset = !rst_shd_n || read_reset;
 
@@ -305,28 +300,73 @@ module vaf_slice_staging (
         check_mem_reset_seen <= check_mem_reset_seen || !rst_mem_n;
         check_mem_released   <= check_mem_reset_seen && rst_mem_n;
         check_armed          <= check_armed || (check_mem_released && check_shd_released);
-        read_sync_reset_q    <= write_hold;
     end
 
     always_ff @(posedge clk_shd) begin
         check_shd_reset_seen <= check_shd_reset_seen || !rst_shd_n;
         check_shd_released   <= check_shd_reset_seen && rst_shd_n;
-        write_sync_reset_q   <= write_sync_reset;
     end
 
-    assign write_sync_held = write_sync_reset_q && write_sync_reset;
-    assign read_sync_held  = read_sync_reset_q && write_hold;
+    // Write pointer changes, counted in clk_mem
+    logic [7:0] write_gray_last_q    = 8'd0;
+    logic [7:0] write_change_count_q = 8'd0;
+    logic       write_multi_q        = 1'b0;
+    logic       write_changed;
+    logic       write_multi;
+    logic       write_last_multi;
+    logic [7:0] write_change_count;
+    logic [7:0] write_count_sampled_q = 8'd0;
+
+    assign write_changed      = (write_pointer_gray_q != write_gray_last_q);
+    assign write_multi        = ($countones(write_pointer_gray_q ^ write_gray_last_q) > 1);
+    assign write_last_multi   = write_changed ? write_multi : write_multi_q;
+    assign write_change_count = write_change_count_q + {7'd0, write_changed};
+
+    always_ff @(posedge clk_mem) begin
+        write_gray_last_q    <= write_pointer_gray_q;
+        write_change_count_q <= write_change_count;
+        write_multi_q        <= write_last_multi;
+    end
+
+    always_ff @(posedge clk_shd) begin
+        write_count_sampled_q <= write_change_count;
+    end
+
+    // Read pointer changes, counted in clk_shd
+    logic [7:0] read_gray_last_q    = 8'd0;
+    logic [7:0] read_change_count_q = 8'd0;
+    logic       read_multi_q        = 1'b0;
+    logic       read_changed;
+    logic       read_multi;
+    logic       read_last_multi;
+    logic [7:0] read_change_count;
+    logic [7:0] read_count_sampled_q = 8'd0;
+
+    assign read_changed      = (read_pointer_gray != read_gray_last_q);
+    assign read_multi        = ($countones(read_pointer_gray ^ read_gray_last_q) > 1);
+    assign read_last_multi   = read_changed ? read_multi : read_multi_q;
+    assign read_change_count = read_change_count_q + {7'd0, read_changed};
+
+    always_ff @(posedge clk_shd) begin
+        read_gray_last_q    <= read_pointer_gray;
+        read_change_count_q <= read_change_count;
+        read_multi_q        <= read_last_multi;
+    end
+
+    always_ff @(posedge clk_mem) begin
+        read_count_sampled_q <= read_change_count;
+    end
 
     write_pointer_jump : assert property (
-        @(posedge clk_mem) disable iff (!check_armed)
-        ($countones(write_pointer_gray_q ^ $past(write_pointer_gray_q)) > 1) |-> $past(write_sync_held)
-    ) else $error("staging write pointer %h became %h in clk_mem while its clk_shd synchronizer was out of reset",
-                  $past(write_pointer_gray_q), write_pointer_gray_q);
+        @(posedge clk_shd) disable iff (!check_armed)
+        ((write_change_count != write_count_sampled_q) && write_last_multi) |-> write_sync_reset
+    ) else $error("staging write pointer became %h in clk_mem in more than one bit while its clk_shd synchronizer was out of reset",
+                  write_pointer_gray_q);
 
     read_pointer_jump : assert property (
-        @(posedge clk_shd) disable iff (!check_armed)
-        ($countones(read_pointer_gray ^ $past(read_pointer_gray)) > 1) |-> $past(read_sync_held)
-    ) else $error("staging read pointer %h became %h in clk_shd while its clk_mem synchronizer was out of reset",
-                  $past(read_pointer_gray), read_pointer_gray);
+        @(posedge clk_mem) disable iff (!check_armed)
+        ((read_change_count != read_count_sampled_q) && read_last_multi) |-> write_hold
+    ) else $error("staging read pointer became %h in clk_shd in more than one bit while its clk_mem synchronizer was out of reset",
+                  read_pointer_gray);
 
 endmodule
