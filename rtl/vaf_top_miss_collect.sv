@@ -35,6 +35,7 @@ module vaf_top_miss_collect (
 
     logic [SLICES-1:0]        pending;
     logic [SLICES-1:0]        full;
+    logic [2:0]               head_index [SLICES];
     logic [34:0]              head_block [SLICES];
     logic [2:0]               head_id    [SLICES];
     logic [5:0]               head_waiter [SLICES];
@@ -93,8 +94,11 @@ module vaf_top_miss_collect (
         end
 
         assign full[s]        = write_pointer[s] == {~read_pointer[s][3], read_pointer[s][2:0]};
-        assign head_block[s]  = entry_block[s][read_pointer[s][2:0]];
-        assign head_id[s]     = entry_id[s][read_pointer[s][2:0]];
+        // The unused pointer values 6 and 7 read entries 4 and 5, so that the
+        // read never indexes past the array.
+        assign head_index[s]  = {read_pointer[s][2], read_pointer[s][1] && !read_pointer[s][2], read_pointer[s][0]};
+        assign head_block[s]  = entry_block[s][head_index[s]];
+        assign head_id[s]     = entry_id[s][head_index[s]];
         assign head_waiter[s] = 6'(DEPTH * s) + 6'(head_id[s]);
 
         // Six misses at most
