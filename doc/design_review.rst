@@ -202,14 +202,6 @@ rate would need a result place for each of the eight tickets, five more
 integration notes state the rule that follows for the binner (Kyanite-VAF
 Integration Notes, Section 5).
 
-One weakness of the new RTL is known. The head of each six-entry miss queue
-at the top is read with a three-bit pointer, whose two unused values index
-past the array. The pointers never take them from reset, but simulation
-would give x there and the netlist some value. The equivalence check takes
-the reference's x as any value for this reason (run r27). An explicit select
-was tried and changed the top's layout for the worse, so it waits for a
-later layout.
-
 The hit latency of 13 cycles is the worst of 84 measured elements, which
 include line-crossing positions and the last index of a beat, and leaves no
 cycle in reserve. The spare register after the macros that the plan kept for

@@ -81,6 +81,7 @@ rst_shd_n             in     1       clk_shd    slice branch of the shader-side 
 req_valid             in     1       clk_mem    lookup valid
 req_pass              in     1       clk_mem    0 binning, 1 deferred
 req_epoch             in     1       clk_mem    deferred epoch of the request
+req_current_epoch     in     1       clk_mem    epoch of the deferred pass now open
 req_line              in     36      clk_mem    first 16-byte line (address bits 39:4)
 req_byte              in     4       clk_mem    first byte of the attribute in that line
 req_cross             in     1       clk_mem    attribute continues into line + 1
@@ -131,6 +132,20 @@ while a place is free, so ``res_valid`` never finds the merger's places full.
 A binning request that finds no place waits in the slice, and requests of
 both passes behind it wait with it (Kyanite-VAF Design Specification,
 Section 3.2).
+
+The slice registers ``req_current_epoch`` and compares every deferred request
+inside it with the registered value. A deferred request whose ``req_epoch``
+differs is dropped, at its lookup, in the replay queue or at the staging
+write, and a change of the value drops every deferred request then inside the
+slice. The top drives the epoch of its reset unit, which is 0 after every
+``clk_mem`` reset and changes once for each ``clk_shd`` reset, at the edge at
+which the top's own synchronizer first shows ``rst_shd_n`` low. No deferred
+request is granted from that edge until the reset has ended and every slice's
+``req_ready[1]`` is high again, so each slice has registered the new value,
+two cycles after the change, long before a request of the new epoch arrives.
+The
+slice's own synchronizer of ``rst_shd_n`` resets only the write side of its
+staging buffer, so the two may resolve one reset at different edges.
 
 ``req_inval`` is sent only after every slice has reported ``req_idle`` for
 four consecutive cycles with no request sent, because ``req_idle`` lags a

@@ -108,6 +108,10 @@ read is outstanding across it.
 
 Each reset is carried into the other clock through a two-stage synchronizer,
 in the top for the top's own logic and in each slice for the slice's logic.
+Two synchronizers of one reset can resolve its edge one cycle apart, so
+anything that they must agree on is decided once. The deferred epoch is
+decided by the top's synchronizer of ``rst_shd_n``, and every slice takes it
+from the top (Kyanite-VAF Interface, Section 3.1).
 The effect of each reset alone is given in the Kyanite-VAF Interface,
 Section 6.3. The pointer synchronizers of a staging buffer are held in reset
 whenever either side is in reset, so a pointer that returns to zero is never
