@@ -202,7 +202,8 @@ Format  Name               Bytes  Conversion of component c to FP32
 1       SNORM8             1      max(c / 127, -1)
 2       UNORM16            2      c / 65535
 3       SNORM16            2      max(c / 32767, -1)
-4       FP16               2      exact, denormals normalized, NaN payload kept
+4       FP16               2      exact, denormals normalized, NaN sign and payload kept bit
+                                  for bit, so a signalling NaN stays signalling
 5       UNORM 10-10-10-2   4      x, y, z in bits 9:0, 19:10, 29:20 over 1023; w in 31:30 over 3
 6       FP32               4      unchanged
 7       reserved           4      as FP32
