@@ -156,7 +156,10 @@ receives exactly one fill.
 ----------------
 
 A packet is transferred in a cycle in which ``idx_valid`` and ``idx_ready``
-are both high. ``idx_kind`` selects its meaning.
+are both high. A packet may change or be withdrawn until it is taken,
+because ``idx_ready`` is a register that never depends on the packet offered,
+and the block takes exactly the packets transferred. ``idx_kind`` selects a
+packet's meaning.
 
 ========  =====================  ==============================================
 idx_kind  Packet                 Payload
