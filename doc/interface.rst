@@ -344,6 +344,18 @@ beats are discarded until the next tile-start packet, from which the deferred
 pass resumes. The binning pass continues throughout, except behind a waiting
 deferred packet.
 
+A tile-start packet takes effect when it leaves the decoder's input
+register, which is the cycle after it is accepted, or later when a packet
+ahead of it waits (for room in the vertex queues, for example). One that has
+not left when the top's memory side sees ``rst_shd_n`` low through its
+synchronizer counts as after the reset, even if it was accepted before
+``rst_shd_n`` was asserted, and the deferred pass resumes from it. One that
+has left counts as before. The memory side sees the reset by the third
+``clk_mem`` edge after the first ``clk_shd`` edge that samples ``rst_shd_n``
+low, so every tile-start packet accepted from that edge on counts as after
+the reset. Primitive assembly that must know where the pass resumes sends
+its tile-start packet from that edge on.
+
 Every deferred pass begins with a tile-start packet. After any reset, deferred
 index beats are accepted and discarded until a tile-start packet has been
 accepted.
