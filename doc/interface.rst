@@ -323,12 +323,21 @@ A reset of ``clk_mem`` alone resets the whole memory side: caches, miss
 registers, fetch queue, decoder, generators and descriptors. It also empties
 every staging buffer on the ``clk_shd`` side. The credit counters of the
 links are kept, because the receivers were not reset. The ``clk_shd`` side
-learns of the reset through a synchronizer, so up to five beats that it had
-already read from the staging buffer (three reads and two link registers)
-are still delivered, counted from the first ``clk_mem`` edge that samples
-``rst_mem_n`` low. After them, a link delivers only data of indices accepted
-after the reset. The staging write pointer returns to zero only once the
-read side is seen in reset, so no beat of an empty buffer is ever sent.
+learns of the reset through a synchronizer, so a link still delivers some
+beats of older indices, with correct data, after the first ``clk_mem`` edge
+that samples ``rst_mem_n`` low. The slice's write reset register rises one
+``clk_mem`` cycle after that edge, and the read side makes its last read at
+the second ``clk_shd`` edge after that rise, or the third when the
+synchronizer resolves one edge late. A beat reaches the receiver three
+``clk_shd`` cycles after it is read. The older beats sampled after the reset
+edge are therefore those read from three ``clk_shd`` cycles before it to one
+``clk_mem`` cycle and two ``clk_shd`` cycles after it, and they include any
+beat already on the port at that edge. With clock periods ``T_mem`` and
+``T_shd`` they number at most ``5 + ceil(T_mem / T_shd)``, six at the rated
+clocks and seven with ``clk_mem`` slowed to 1,428 ps, and one more when the
+synchronizer resolves late. After them, a link delivers only data of indices
+accepted after the reset. The staging write pointer returns to zero only once
+the read side is seen in reset, so no beat of an empty buffer is ever sent.
 
 A reset of ``clk_shd`` alone aborts the deferred pass. The links and their
 credits are reset with the receivers. On the memory side the varying
