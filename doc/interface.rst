@@ -86,7 +86,8 @@ req_byte              in     4       clk_mem    first byte of the attribute in t
 req_cross             in     1       clk_mem    attribute continues into line + 1
 req_format            in     3       clk_mem    attribute format (Section 4.2)
 req_count             in     2       clk_mem    components minus one
-req_inval             in     1       clk_mem    invalidate command, other fields ignored
+req_inval             in     1       clk_mem    invalidate command, ``req_valid`` and the
+                                                other fields ignored
 req_ready             out    2       clk_mem    bit 0 binning, bit 1 deferred may be sent
 req_idle              out    1       clk_mem    no request, miss or fill in the slice
 miss_valid            out    1       clk_mem    one pulse per new miss
@@ -106,6 +107,11 @@ scan_en               in     1       both       scan shift enable
 scan_in               in     4       both       chains 0 to 2 clk_mem, chain 3 clk_shd
 scan_out              out    4       both       chain outputs
 ====================  =====  ======  =========  =============================================
+
+In reset, ``res_valid`` is low from the first ``clk_mem`` edge that samples
+the slice's ``rst_mem_n`` low, and ``req_ready``, ``req_idle`` and
+``miss_valid`` from the second, because the cache part registers the reset
+once more.
 
 3.1 Lookup Channel
 ------------------
