@@ -184,8 +184,8 @@ deferred pass resumes as soon as the binner takes results again.
 6. Latency
 ==========
 
-Latency is counted in ``clk_mem`` cycles from the edge at which an index is
-accepted (``idx_valid`` and ``idx_ready`` high) and is measured on hits by the
+Latency is counted in ``clk_mem`` cycles as the Kyanite-VAF Design
+Specification, Section 5.1, defines it, and is measured on hits by the
 testbench's ``workload`` run. The requirement of at most 13 cycles applies at
 the slice's result register. In the deferred pass that register is the
 staging buffer's write port, so the staging write is the point that the

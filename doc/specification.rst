@@ -370,12 +370,18 @@ Edge   Register                                      Edge   Register
 5      RAM access                                    11     binner port register
 =====  ============================================  =====  ============================================
 
-The unpacked attribute is at the slice's result register at edge 9, which is
-the slice port of the hit-latency requirement. In the binning pass that
-register drives the slice's ``res_`` port and a position reaches the binner
-port at edge 11. An attribute whose first line is not kept and that crosses
-into the next line takes a second lookup and arrives one edge later, at 12.
-The binner-port latency of hits without contention is held to at most 13
+A latency is counted in ``clk_mem`` cycles from edge 0 to the edge that
+loads the register at the point named, so a receiver samples the value one
+cycle later. The unpacked attribute is at the slice's result register at
+edge 9, which is the slice port of the hit-latency requirement. In the
+binning pass that register drives the slice's ``res_`` port, and the
+position of a beat of one index is loaded into the binner port register at
+edge 11. An attribute whose first line is not kept and that crosses into the
+next line takes a second lookup and arrives one edge later, at 12. The port
+takes two elements a cycle, so for a beat of four indices in four slices the
+third and fourth positions are loaded one edge after the first two, at 12,
+or at 13 when they cross a line. With one enabled binning attribute the
+binner-port latency of hits without contention is therefore at most 13
 cycles, which is stricter than the requirement at the slice port.
 
 In the deferred pass the result register is the staging buffer's write port,
