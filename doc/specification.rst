@@ -397,10 +397,11 @@ measures 16.11.
 5.2 Throughput
 --------------
 
-On hits, each slice takes one lookup per ``clk_mem`` cycle. With four unpack
-lanes a slice unpacks one varying per ``clk_mem`` cycle, 1.27 per ``clk_shd``
-cycle, so the eight links, at one beat per ``clk_shd`` cycle each, limit the
-deferred rate to 8.0. The rate holds when these conditions are met:
+On hits, each slice takes one deferred lookup per ``clk_mem`` cycle. With
+four unpack lanes a slice unpacks one varying per ``clk_mem`` cycle, 1.27 per
+``clk_shd`` cycle, so the eight links, at one beat per ``clk_shd`` cycle
+each, limit the deferred rate to 8.0. The rate holds when these conditions
+are met:
 
 * a slice needs at most 1.27 lookups per varying,
 * vertices carry at least 1.6 varyings each, since the index stream gives
@@ -413,7 +414,22 @@ varying still takes two cycles, since the pipeline converts whole attributes,
 so three lanes give the rate of two for such varyings.
 
 The position rate is two per ``clk_mem`` cycle, set by the 256-bit binner
-port, for vertices with one enabled binning attribute.
+port, for vertices with one enabled binning attribute whose low three index
+bits are balanced over at least six slices. A slice completes a binning
+lookup only with a free result place (Section 3.2), and a place comes back
+only after the merger has taken its result, so each slice in use gives at
+most about one position every three ``clk_mem`` cycles. A slice alone, with
+every place given back at once, completes three binning lookups in eight
+cycles. The position rates on hits are listed below.
+
+======================================  =====================
+Slices in use                           Positions per clk_mem
+======================================  =====================
+one                                     0.333
+two                                     0.664
+four                                    1.335
+eight, low three index bits balanced    2.000
+======================================  =====================
 
 6. Physical Design
 ==================
