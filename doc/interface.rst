@@ -87,7 +87,8 @@ req_byte              in     4       clk_mem    first byte of the attribute in t
 req_cross             in     1       clk_mem    attribute continues into line + 1
 req_format            in     3       clk_mem    attribute format (Section 4.2)
 req_count             in     2       clk_mem    components minus one
-req_inval             in     1       clk_mem    invalidate command, other fields ignored
+req_inval             in     1       clk_mem    invalidate command, ``req_valid`` and the
+                                                other fields ignored
 req_ready             out    2       clk_mem    bit 0 binning, bit 1 deferred may be sent
 req_idle              out    1       clk_mem    no request, miss or fill in the slice
 miss_valid            out    1       clk_mem    one pulse per new miss
@@ -107,6 +108,11 @@ scan_en               in     1       both       scan shift enable
 scan_in               in     4       both       chains 0 to 2 clk_mem, chain 3 clk_shd
 scan_out              out    4       both       chain outputs
 ====================  =====  ======  =========  =============================================
+
+In reset, ``res_valid`` is low from the first ``clk_mem`` edge that samples
+the slice's ``rst_mem_n`` low, and ``req_ready``, ``req_idle`` and
+``miss_valid`` from the second, because the cache part registers the reset
+once more.
 
 3.1 Lookup Channel
 ------------------
@@ -171,7 +177,10 @@ receives exactly one fill.
 ----------------
 
 A packet is transferred in a cycle in which ``idx_valid`` and ``idx_ready``
-are both high. ``idx_kind`` selects its meaning.
+are both high. A packet may change or be withdrawn until it is taken,
+because ``idx_ready`` is a register that never depends on the packet offered,
+and the block takes exactly the packets transferred. ``idx_kind`` selects a
+packet's meaning.
 
 ========  =====================  ==============================================
 idx_kind  Packet                 Payload
@@ -217,7 +226,8 @@ Format  Name               Bytes  Conversion of component c to FP32
 1       SNORM8             1      max(c / 127, -1)
 2       UNORM16            2      c / 65535
 3       SNORM16            2      max(c / 32767, -1)
-4       FP16               2      exact, denormals normalized, NaN payload kept
+4       FP16               2      exact, denormals normalized, NaN sign and payload kept bit
+                                  for bit, so a signalling NaN stays signalling
 5       UNORM 10-10-10-2   4      x, y, z in bits 9:0, 19:10, 29:20 over 1023; w in 31:30 over 3
 6       FP32               4      unchanged
 7       reserved           4      as FP32
@@ -334,12 +344,21 @@ A reset of ``clk_mem`` alone resets the whole memory side: caches, miss
 registers, fetch queue, decoder, generators and descriptors. It also empties
 every staging buffer on the ``clk_shd`` side. The credit counters of the
 links are kept, because the receivers were not reset. The ``clk_shd`` side
-learns of the reset through a synchronizer, so up to five beats that it had
-already read from the staging buffer (three reads and two link registers)
-are still delivered, counted from the first ``clk_mem`` edge that samples
-``rst_mem_n`` low. After them, a link delivers only data of indices accepted
-after the reset. The staging write pointer returns to zero only once the
-read side is seen in reset, so no beat of an empty buffer is ever sent.
+learns of the reset through a synchronizer, so a link still delivers some
+beats of older indices, with correct data, after the first ``clk_mem`` edge
+that samples ``rst_mem_n`` low. The slice's write reset register rises one
+``clk_mem`` cycle after that edge, and the read side makes its last read at
+the second ``clk_shd`` edge after that rise, or the third when the
+synchronizer resolves one edge late. A beat reaches the receiver three
+``clk_shd`` cycles after it is read. The older beats sampled after the reset
+edge are therefore those read from three ``clk_shd`` cycles before it to one
+``clk_mem`` cycle and two ``clk_shd`` cycles after it, and they include any
+beat already on the port at that edge. With clock periods ``T_mem`` and
+``T_shd`` they number at most ``5 + ceil(T_mem / T_shd)``, six at the rated
+clocks and seven with ``clk_mem`` slowed to 1,428 ps, and one more when the
+synchronizer resolves late. After them, a link delivers only data of indices
+accepted after the reset. The staging write pointer returns to zero only once
+the read side is seen in reset, so no beat of an empty buffer is ever sent.
 
 A reset of ``clk_shd`` alone aborts the deferred pass. The links and their
 credits are reset with the receivers. On the memory side the varying
@@ -354,6 +373,18 @@ decoder, and the packets behind it wait too. After the hold, deferred index
 beats are discarded until the next tile-start packet, from which the deferred
 pass resumes. The binning pass continues throughout, except behind a waiting
 deferred packet.
+
+A tile-start packet takes effect when it leaves the decoder's input
+register, which is the cycle after it is accepted, or later when a packet
+ahead of it waits (for room in the vertex queues, for example). One that has
+not left when the top's memory side sees ``rst_shd_n`` low through its
+synchronizer counts as after the reset, even if it was accepted before
+``rst_shd_n`` was asserted, and the deferred pass resumes from it. One that
+has left counts as before. The memory side sees the reset by the third
+``clk_mem`` edge after the first ``clk_shd`` edge that samples ``rst_shd_n``
+low, so every tile-start packet accepted from that edge on counts as after
+the reset. Primitive assembly that must know where the pass resumes sends
+its tile-start packet from that edge on.
 
 Every deferred pass begins with a tile-start packet. After any reset, deferred
 index beats are accepted and discarded until a tile-start packet has been

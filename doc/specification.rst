@@ -374,12 +374,18 @@ Edge   Register                                      Edge   Register
 5      RAM access                                    11     binner port register
 =====  ============================================  =====  ============================================
 
-The unpacked attribute is at the slice's result register at edge 9, which is
-the slice port of the hit-latency requirement. In the binning pass that
-register drives the slice's ``res_`` port and a position reaches the binner
-port at edge 11. An attribute whose first line is not kept and that crosses
-into the next line takes a second lookup and arrives one edge later, at 12.
-The binner-port latency of hits without contention is held to at most 13
+A latency is counted in ``clk_mem`` cycles from edge 0 to the edge that
+loads the register at the point named, so a receiver samples the value one
+cycle later. The unpacked attribute is at the slice's result register at
+edge 9, which is the slice port of the hit-latency requirement. In the
+binning pass that register drives the slice's ``res_`` port, and the
+position of a beat of one index is loaded into the binner port register at
+edge 11. An attribute whose first line is not kept and that crosses into the
+next line takes a second lookup and arrives one edge later, at 12. The port
+takes two elements a cycle, so for a beat of four indices in four slices the
+third and fourth positions are loaded one edge after the first two, at 12,
+or at 13 when they cross a line. With one enabled binning attribute the
+binner-port latency of hits without contention is therefore at most 13
 cycles, which is stricter than the requirement at the slice port.
 
 In the deferred pass the result register is the staging buffer's write port,
@@ -395,10 +401,11 @@ measures 16.11.
 5.2 Throughput
 --------------
 
-On hits, each slice takes one lookup per ``clk_mem`` cycle. With four unpack
-lanes a slice unpacks one varying per ``clk_mem`` cycle, 1.27 per ``clk_shd``
-cycle, so the eight links, at one beat per ``clk_shd`` cycle each, limit the
-deferred rate to 8.0. The rate holds when these conditions are met:
+On hits, each slice takes one deferred lookup per ``clk_mem`` cycle. With
+four unpack lanes a slice unpacks one varying per ``clk_mem`` cycle, 1.27 per
+``clk_shd`` cycle, so the eight links, at one beat per ``clk_shd`` cycle
+each, limit the deferred rate to 8.0. The rate holds when these conditions
+are met:
 
 * a slice needs at most 1.27 lookups per varying,
 * vertices carry at least 1.6 varyings each, since the index stream gives
@@ -411,7 +418,22 @@ varying still takes two cycles, since the pipeline converts whole attributes,
 so three lanes give the rate of two for such varyings.
 
 The position rate is two per ``clk_mem`` cycle, set by the 256-bit binner
-port, for vertices with one enabled binning attribute.
+port, for vertices with one enabled binning attribute whose low three index
+bits are balanced over at least six slices. A slice completes a binning
+lookup only with a free result place (Section 3.2), and a place comes back
+only after the merger has taken its result, so each slice in use gives at
+most about one position every three ``clk_mem`` cycles. A slice alone, with
+every place given back at once, completes three binning lookups in eight
+cycles. The position rates on hits are listed below.
+
+======================================  =====================
+Slices in use                           Positions per clk_mem
+======================================  =====================
+one                                     0.333
+two                                     0.664
+four                                    1.335
+eight, low three index bits balanced    2.000
+======================================  =====================
 
 6. Physical Design
 ==================
