@@ -422,18 +422,10 @@ port, for vertices with one enabled binning attribute whose low three index
 bits are balanced over at least six slices. A slice completes a binning
 lookup only with a free result place (Section 3.2), and a place comes back
 only after the merger has taken its result, so each slice in use gives at
-most about one position every three ``clk_mem`` cycles. A slice alone, with
-every place given back at once, completes three binning lookups in eight
-cycles. The position rates on hits are listed below.
-
-======================================  =====================
-Slices in use                           Positions per clk_mem
-======================================  =====================
-one                                     0.333
-two                                     0.664
-four                                    1.335
-eight, low three index bits balanced    2.000
-======================================  =====================
+most about one position every three ``clk_mem`` cycles, about 0.33 positions
+per ``clk_mem`` cycle with every index in one slice and about 1.33 with four
+slices in use. A slice alone, with every place given back at once, completes
+three binning lookups in eight cycles.
 
 6. Physical Design
 ==================
