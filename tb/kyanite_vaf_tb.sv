@@ -11,7 +11,8 @@ module kyanite_vaf_tb;
     localparam int  CONTENTION_LIMIT = 80;
     localparam int  ALTERNATION_LAG = 0;
     localparam real SHD_OFFSET    = 0.301;
-    localparam real SHD_PERIOD    = 0.909;
+    localparam real RATED_MEM_PERIOD = 0.714;
+    localparam real RATED_SHD_PERIOD = 0.909;
     localparam int  POINTER_STEPS = 24;
     localparam int  FULL_STEPS    = 12;
     localparam int  OVERLAP_STEPS = 9;
@@ -25,8 +26,13 @@ module kyanite_vaf_tb;
     // ------------------------------------------------------------------------
     string  test_name = "workload";
     int     seed = 1;
-    real    mem_period = 0.714;
+    real    mem_period = RATED_MEM_PERIOD;
+    real    shd_period = RATED_SHD_PERIOD;
+    real    slow_factor = 1.0;
     longint cycle_limit = 40000;
+    longint stall_limit = STALL_CYCLES;
+    int     contention_limit = CONTENTION_LIMIT;
+    int     tail_beats = 5;
     int     phase_start [string];
     int     window_first [string];
     int     window_last [string];
@@ -69,7 +75,7 @@ module kyanite_vaf_tb;
     initial begin
         if ($value$plusargs("period_ns=%f", mem_period)) begin
             if (mem_period <= 0.0) begin
-                mem_period = 0.714;
+                mem_period = RATED_MEM_PERIOD;
             end
         end
         forever begin
@@ -78,14 +84,23 @@ module kyanite_vaf_tb;
         end
     end
 
-    // clk_shd runs at 0.909 ns, offset so that its edges never meet those of a 0.714 ns clk_mem.
+    // clk_shd is offset so that at the rated periods its edges never meet those of clk_mem. Its high phase is
+    // the longer one by a picosecond at odd periods, which keeps the rated 0.909 ns at 455 ps high.
+    int shd_high_ps = 455;
+
     initial begin
+        if ($value$plusargs("shd_period_ns=%f", shd_period)) begin
+            if (shd_period <= 0.0) begin
+                shd_period = RATED_SHD_PERIOD;
+            end
+        end
+        shd_high_ps = (int'(shd_period * 1000.0) + 1) / 2;
         #(SHD_OFFSET);
         forever begin
             clk_shd = 1'b1;
-            #0.455;
+            #(real'(shd_high_ps) / 1000.0);
             clk_shd = 1'b0;
-            #(SHD_PERIOD - 0.455);
+            #(shd_period - real'(shd_high_ps) / 1000.0);
         end
     end
 
@@ -371,6 +386,7 @@ module kyanite_vaf_tb;
             .rst_mem_n         (rst_mem_n),
             .rst_shd_n         (rst_shd_n),
             .shd_reset_next_n  (shd_next_n),
+            .tail_beats        (tail_beats),
             .credit_percent    (credit_percent[link]),
             .credit_limit      (credit_limit[link]),
             .latency_enable    (latency_enable),
@@ -430,9 +446,9 @@ module kyanite_vaf_tb;
         if (!(idx_valid === 1'b1 || position_pending > 0 || links_pending > 0 || outstanding > 0)) begin
             last_progress = cycle;
         end
-        if (cycle - last_progress > STALL_CYCLES) begin
+        if (cycle - last_progress > stall_limit) begin
             $display("ERROR watchdog: no progress for %0d clk_mem cycles at cycle %0d (packets %0d of %0d, positions owed %0d, beats owed %0d, reads in flight %0d)",
-                     STALL_CYCLES, cycle, accepted, packets, position_pending, links_pending, outstanding);
+                     stall_limit, cycle, accepted, packets, position_pending, links_pending, outstanding);
             verdict(1);
         end
         if (cycle > cycle_limit) begin
@@ -511,8 +527,8 @@ module kyanite_vaf_tb;
     // clk_shd phase in ps
     function automatic int shd_phase_ps(input realtime at);
         real periods;
-        periods = (at - SHD_OFFSET) / SHD_PERIOD;
-        return int'((periods - $floor(periods)) * SHD_PERIOD * 1000.0);
+        periods = (at - SHD_OFFSET) / shd_period;
+        return int'((periods - $floor(periods)) * shd_period * 1000.0);
     endfunction
 
     // Memory-side reset at a clk_shd phase step
@@ -520,8 +536,8 @@ module kyanite_vaf_tb;
         int low;
         int high;
         int tries;
-        low = step * int'(SHD_PERIOD * 1000.0) / steps;
-        high = (step + 1) * int'(SHD_PERIOD * 1000.0) / steps;
+        low = step * int'(shd_period * 1000.0) / steps;
+        high = (step + 1) * int'(shd_period * 1000.0) / steps;
         tries = 0;
         do begin
             @(negedge clk_mem);
@@ -1084,9 +1100,9 @@ module kyanite_vaf_tb;
         packet_limit = phase_start["alternation"];
         link_delay(phase_start["contention"] + 8, 7, 16, mem_delay, shd_delay);
         $display("contention: last link 7 beat of the vertex %0d clk_mem cycles after its index", mem_delay);
-        if (mem_delay > CONTENTION_LIMIT) begin
+        if (mem_delay > contention_limit) begin
             $display("ERROR contention: last link 7 beat of the vertex %0d clk_mem cycles after its index, over %0d",
-                     mem_delay, CONTENTION_LIMIT);
+                     mem_delay, contention_limit);
             verdict(1);
         end
 
@@ -1145,7 +1161,7 @@ module kyanite_vaf_tb;
 
     // Edge 9 plus one clk_mem cycle, five clk_shd cycles and 80 ps for the crossing to the link port
     function automatic real deferred_bound_ns();
-        return 10.0 * mem_period + 5.0 * SHD_PERIOD + 0.080;
+        return 10.0 * mem_period + 5.0 * shd_period + 0.080;
     endfunction
 
     task automatic figures();
@@ -1183,6 +1199,31 @@ module kyanite_vaf_tb;
         end
         if (miss_bytes_rate >= 0.0) begin
             $display("FIGURE miss_bytes_per_clk_mem %.2f", miss_bytes_rate);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Limits away from the rated clocks
+    // ------------------------------------------------------------------------
+
+    // Every latency is a count of cycles of either clock, so at clocks slower than rated it lasts at most the
+    // larger of the two slow-downs in ns. In clk_mem cycles that is the clk_shd slow-down over the clk_mem one,
+    // by which the cycle limits and the contention limit grow. After a clk_mem reset alone the links deliver two
+    // reads, one more for each clk_shd edge inside one clk_mem cycle and the two link registers, which is five at
+    // the rated clocks.
+    task automatic clock_limits();
+        real mem_ratio;
+        real shd_ratio;
+        mem_ratio = mem_period / RATED_MEM_PERIOD;
+        shd_ratio = shd_period / RATED_SHD_PERIOD;
+        slow_factor = shd_ratio > mem_ratio ? shd_ratio / mem_ratio : 1.0;
+        cycle_limit = longint'($ceil(real'(cycle_limit) * slow_factor));
+        stall_limit = longint'($ceil(real'(STALL_CYCLES) * slow_factor));
+        contention_limit = int'($ceil(real'(CONTENTION_LIMIT) * slow_factor));
+        tail_beats = 4 + int'($ceil(mem_period / shd_period - 0.0005));
+        if (mem_ratio != 1.0 || shd_ratio != 1.0) begin
+            $display("clocks: clk_mem %.3f ns, clk_shd %.3f ns, cycle and contention limits scaled by %.2f, deferred latency bound from both periods, %0d beats after a clk_mem reset",
+                     mem_period, shd_period, slow_factor, tail_beats);
         end
     endtask
 
@@ -1267,6 +1308,7 @@ module kyanite_vaf_tb;
         do begin
             @(negedge clk_mem);
         end while (!rst_mem_n || !rst_shd_n);
+        clock_limits();
 
         case (test_name)
             "workload":     run_workload();

@@ -10,6 +10,7 @@ module vaf_tb_link_checker #(
     input  logic          rst_mem_n,
     input  logic          rst_shd_n,
     input  logic          shd_reset_next_n,
+    input  int            tail_beats,
     input  int            credit_percent,
     input  int            credit_limit,
     input  logic          latency_enable,
@@ -30,7 +31,6 @@ module vaf_tb_link_checker #(
 );
 
     localparam int RING = 4096;
-    localparam int TAIL_BEATS = 5;
 
     typedef enum logic [1:0] {
         WAITING,
@@ -333,7 +333,7 @@ module vaf_tb_link_checker #(
                 if (ring_read != ring_write) begin
                     owed = owed_total - ring_start[ring_read % RING] - taken_in_entry;
                 end
-                tail_left = owed < TAIL_BEATS ? owed : TAIL_BEATS;
+                tail_left = owed < tail_beats ? owed : tail_beats;
                 if (state == SYNCED || state == TAIL) begin
                     state = tail_left > 0 ? TAIL : WAITING;
                 end
