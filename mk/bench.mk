@@ -7,21 +7,27 @@ BENCH_PROGRAM := $(BENCH_DIR)/obj/kyanite_vaf_tb
 BENCH_SOURCES  = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard sim/*.sv)) $(sort $(wildcard tb/*.sv))
 BENCH_PERIOD  := 0.714
 BENCH_RUNS    := workload layouts formats misses streaming config_inval backpressure \
-                 reset_mem reset_shd reset_both reset_epoch protocol
+                 reset_mem reset_shd reset_both reset_epoch protocol \
+                 reset_slow_shd reset_slow_mem
 
 # Plusargs of each run, every run but the workload from a random start state
-BENCH_ARGS_workload     := +test=workload
-BENCH_ARGS_layouts      := +test=layouts +seed=2 $(call BENCH_RANDOM,2)
-BENCH_ARGS_formats      := +test=formats +seed=3 $(call BENCH_RANDOM,3)
-BENCH_ARGS_misses       := +test=misses +seed=4 $(call BENCH_RANDOM,4)
-BENCH_ARGS_streaming    := +test=streaming +seed=5 $(call BENCH_RANDOM,5)
-BENCH_ARGS_config_inval := +test=config_inval +seed=6 $(call BENCH_RANDOM,6)
-BENCH_ARGS_backpressure := +test=backpressure +seed=7 $(call BENCH_RANDOM,7)
-BENCH_ARGS_reset_mem    := +test=reset_mem +seed=8 $(call BENCH_RANDOM,8)
-BENCH_ARGS_reset_shd    := +test=reset_shd +seed=9 $(call BENCH_RANDOM,9)
-BENCH_ARGS_reset_both   := +test=reset_both +seed=10 $(call BENCH_RANDOM,10)
-BENCH_ARGS_reset_epoch  := +test=reset_epoch +seed=11 $(call BENCH_RANDOM,11)
-BENCH_ARGS_protocol     := +test=protocol +seed=12 $(call BENCH_RANDOM,12)
+BENCH_ARGS_workload       := +test=workload
+BENCH_ARGS_layouts        := +test=layouts +seed=2 $(call BENCH_RANDOM,2)
+BENCH_ARGS_formats        := +test=formats +seed=3 $(call BENCH_RANDOM,3)
+BENCH_ARGS_misses         := +test=misses +seed=4 $(call BENCH_RANDOM,4)
+BENCH_ARGS_streaming      := +test=streaming +seed=5 $(call BENCH_RANDOM,5)
+BENCH_ARGS_config_inval   := +test=config_inval +seed=6 $(call BENCH_RANDOM,6)
+BENCH_ARGS_backpressure   := +test=backpressure +seed=7 $(call BENCH_RANDOM,7)
+BENCH_ARGS_reset_mem      := +test=reset_mem +seed=8 $(call BENCH_RANDOM,8)
+BENCH_ARGS_reset_shd      := +test=reset_shd +seed=9 $(call BENCH_RANDOM,9)
+BENCH_ARGS_reset_both     := +test=reset_both +seed=10 $(call BENCH_RANDOM,10)
+BENCH_ARGS_reset_epoch    := +test=reset_epoch +seed=11 $(call BENCH_RANDOM,11)
+BENCH_ARGS_protocol       := +test=protocol +seed=12 $(call BENCH_RANDOM,12)
+BENCH_ARGS_reset_slow_shd := +test=reset_ratio +seed=13 +shd_period_ns=2.727 $(call BENCH_RANDOM,13)
+BENCH_ARGS_reset_slow_mem := +test=reset_ratio +seed=14 +shd_period_ns=0.909 $(call BENCH_RANDOM,14)
+
+# clk_mem period of a run that does not take BENCH_PERIOD
+BENCH_PERIOD_reset_slow_mem := 2.856
 
 # The program is rebuilt when the content of a source changes, not its date.
 $(BENCH_DIR)/sources.sum: FORCE
@@ -35,7 +41,8 @@ $(BENCH_PROGRAM): $(BENCH_DIR)/sources.sum
 
 bench: $(BENCH_PROGRAM)
 	@$(foreach run,$(BENCH_RUNS),start=$$(date +%s.%N); \
-	    $(BENCH_PROGRAM) $(BENCH_ARGS_$(run)) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$(run).log 2>&1; \
+	    $(BENCH_PROGRAM) $(BENCH_ARGS_$(run)) +period_ns=$(or $(BENCH_PERIOD_$(run)),$(BENCH_PERIOD)) \
+	        > $(BENCH_DIR)/$(run).log 2>&1; \
 	    echo "$$start $$(date +%s.%N)" | awk '{ printf "%.1f\n", $$2 - $$1 }' > $(BENCH_DIR)/$(run).seconds;)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
@@ -43,7 +50,7 @@ bench: $(BENCH_PROGRAM)
 	    verdict=$$(grep -v -e '^- ' -e '^FIGURE ' $$log | tail -n 1); \
 	    seconds=$$(cat $(BENCH_DIR)/$$run.seconds); \
 	    figures=$$(grep '^FIGURE ' $$log | cut -d ' ' -f 2- | tr '\n' ' '); \
-	    printf '%-13s %8s s  %s  %s\n' $$run "$$seconds" "$$verdict" "$$figures"; \
+	    printf '%-15s %8s s  %s  %s\n' $$run "$$seconds" "$$verdict" "$$figures"; \
 	    if [ "$$verdict" != "BENCH PASS" ]; then \
 	        grep -m 1 -e 'Assertion failed' -e 'ERROR' $$log; \
 	        failed=1; \

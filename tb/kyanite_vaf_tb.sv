@@ -1045,6 +1045,47 @@ module kyanite_vaf_tb;
         reset_shader_side();
     endtask
 
+    // ------------------------------------------------------------------------
+    // Resets away from the rated clocks
+    // ------------------------------------------------------------------------
+    localparam int RATIO_LINK         = 4;
+    localparam int RATIO_MOVED        = 4;
+    localparam int RATIO_OWED         = 24;
+
+    // Each reset alone and both, with link 4 behind on its credits
+    task automatic run_reset_ratio();
+        wait_accepted(phase_start["block1"] + 1);
+        wait_link_traffic("clk_mem reset alone");
+        reset_memory_side();
+        wait_accepted(phase_start["block1"] + 1);
+        wait_link_traffic("clk_shd reset alone");
+        reset_shader_side();
+        wait_accepted(phase_start["block2"] + 1);
+        wait_link_traffic("both resets");
+        reset_both_sides();
+    endtask
+
+    // Every link has sent beats since the wait began, so that its staging pointers have left zero, and the links
+    // still owe beats.
+    task automatic wait_link_traffic(input string step);
+        int     start [8];
+        logic   moved;
+        for (int link = 0; link < 8; link++) begin
+            start[link] = link_delivered[link];
+        end
+        do begin
+            @(negedge clk_mem);
+            window_reachable(step);
+            moved = 1'b1;
+            for (int link = 0; link < 8; link++) begin
+                moved = moved && link_delivered[link] - start[link] >= RATIO_MOVED;
+            end
+        end while (!moved || links_pending < RATIO_OWED);
+        $display("%s: %0d %0d %0d %0d %0d %0d %0d %0d beats owed", step, link_pending[0], link_pending[1],
+                 link_pending[2], link_pending[3], link_pending[4], link_pending[5], link_pending[6],
+                 link_pending[7]);
+    endtask
+
     // Protocol corner cases
     task automatic run_protocol();
         int mem_delay;
@@ -1301,6 +1342,9 @@ module kyanite_vaf_tb;
             "reset_epoch": begin
                 credit_limit[2] = 1;
             end
+            "reset_ratio": begin
+                credit_limit[RATIO_LINK] = 1;
+            end
             default: begin
             end
         endcase
@@ -1321,6 +1365,7 @@ module kyanite_vaf_tb;
             "reset_both":   run_reset_both();
             "config_inval": run_config_inval();
             "reset_epoch":  run_reset_epoch();
+            "reset_ratio":  run_reset_ratio();
             "protocol":     run_protocol();
             default: begin
             end

@@ -724,6 +724,28 @@ def reset_epoch():
     case.write()
 
 
+def reset_ratio():
+    case = Case("reset_ratio", 27)
+    positions = (0x0045_0000_0000, 16, 0, 16)
+    varyings = (0x0045_0100_0000, 32, 0, 32)
+    case.touch_vertices([positions, varyings], range(256))
+    case.config(BINNING, 0, positions[0], 16, 0, FP32, 3)
+    case.config(DEFERRED, 0, varyings[0], 32, 0, FP32, 3)
+    case.config(DEFERRED, 1, varyings[0], 32, 16, UNORM16, 3)
+
+    # blocks of 32 deferred beats for every link behind a tile start
+    for block in range(4):
+        case.phase(f"block{block}")
+        case.tile()
+        order = grouped_order(case.random, 128, 128 * (block % 2))
+        for start in range(0, 128, 8):
+            case.beat(DEFERRED, order[start:start + 4])
+            case.beat(DEFERRED, order[start + 4:start + 8])
+            case.beat(BINNING, order[start:start + 4])
+    case.phase("end")
+    case.write()
+
+
 def fourth_register(case):
     """A slow line missed into the last miss register of each slice behind three fast misses, then looked up again
     once the other three registers are free. The second lookup must wait for the first miss, so the line in the
@@ -1312,6 +1334,7 @@ CASES = {
     "reset_shd": reset_shd,
     "reset_both": reset_both,
     "reset_epoch": reset_epoch,
+    "reset_ratio": reset_ratio,
     "protocol": protocol,
 }
 
