@@ -8,7 +8,7 @@ BENCH_SOURCES  = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard sim/*.sv)) $(sor
 BENCH_PERIOD  := 0.714
 BENCH_RUNS    := workload layouts formats misses streaming config_inval backpressure \
                  reset_mem reset_shd reset_both reset_epoch protocol \
-                 reset_slow_shd reset_slow_mem
+                 reset_slow_shd reset_slow_mem reset_order
 
 # Plusargs of each run, every run but the workload from a random start state
 BENCH_ARGS_workload       := +test=workload
@@ -25,6 +25,7 @@ BENCH_ARGS_reset_epoch    := +test=reset_epoch +seed=11 $(call BENCH_RANDOM,11)
 BENCH_ARGS_protocol       := +test=protocol +seed=12 $(call BENCH_RANDOM,12)
 BENCH_ARGS_reset_slow_shd := +test=reset_ratio +seed=13 +shd_period_ns=2.727 $(call BENCH_RANDOM,13)
 BENCH_ARGS_reset_slow_mem := +test=reset_ratio +seed=14 +shd_period_ns=0.909 $(call BENCH_RANDOM,14)
+BENCH_ARGS_reset_order    := +test=reset_order +seed=15 $(call BENCH_RANDOM,15)
 
 # clk_mem period of a run that does not take BENCH_PERIOD
 BENCH_PERIOD_reset_slow_mem := 2.856

@@ -106,14 +106,22 @@ module kyanite_vaf_tb;
 
     longint cycle = 0;
     longint shd_cycle = 0;
+    longint mem_edge_ps = 0;
+    longint shd_edge_ps = 0;
     logic   trace = 1'b0;
+
+    function automatic longint now_ps();
+        return longint'($realtime * 1000.0);
+    endfunction
 
     always @(posedge clk_mem) begin
         cycle <= cycle + 1;
+        mem_edge_ps = now_ps();
     end
 
     always @(posedge clk_shd) begin
         shd_cycle <= shd_cycle + 1;
+        shd_edge_ps = now_ps();
     end
 
     // ------------------------------------------------------------------------
@@ -135,14 +143,22 @@ module kyanite_vaf_tb;
     int     mem_resets = 0;
     int     shd_resets = 0;
 
+    // Planned edges of a run that places the two resets against each other, in ps
+    longint mem_release_ps = 0;
+    longint shd_assert_ps = 0;
+    longint mem_rise_ps = 0;
+    longint shd_fall_ps = 0;
+
     always @(posedge clk_mem) begin
         if (!rst_shd_n) begin
             shd_low_on_mem = shd_low_on_mem + 1;
         end
         if (!rst_mem_n) begin
             mem_low_on_mem = mem_low_on_mem + 1;
-            if (mem_low_on_mem >= RESET_CYCLES && mem_low_on_shd - mem_low_on_shd_base >= RESET_CYCLES) begin
+            if (mem_low_on_mem >= RESET_CYCLES && mem_low_on_shd - mem_low_on_shd_base >= RESET_CYCLES
+                && now_ps() >= mem_release_ps) begin
                 rst_mem_n <= 1'b1;
+                mem_rise_ps = now_ps();
                 if (trace) begin
                     $display("trace %0t: rst_mem_n released after %0d clk_mem and %0d clk_shd edges", $realtime,
                              mem_low_on_mem, mem_low_on_shd - mem_low_on_shd_base);
@@ -171,6 +187,7 @@ module kyanite_vaf_tb;
             shd_low_on_shd = 0;
             shd_low_on_mem_base = shd_low_on_mem;
             shd_resets = shd_resets + 1;
+            shd_fall_ps = now_ps();
             if (trace) begin
                 $display("trace %0t: rst_shd_n asserted at clk_shd cycle %0d", $realtime, shd_cycle);
             end
@@ -188,7 +205,8 @@ module kyanite_vaf_tb;
                              shd_low_on_shd + 1, shd_low_on_mem - shd_low_on_mem_base);
                 end
             end
-        end else if (shd_reset_asks != shd_reset_taken) begin
+        end else if (shd_reset_asks != shd_reset_taken
+                     && now_ps() + longint'(int'(shd_period * 1000.0) - shd_high_ps) >= shd_assert_ps) begin
             shd_reset_taken = shd_reset_asks;
             shd_next_n = 1'b0;
         end
@@ -1046,11 +1064,15 @@ module kyanite_vaf_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // Resets away from the rated clocks
+    // Resets away from the rated clocks and in sequence
     // ------------------------------------------------------------------------
     localparam int RATIO_LINK         = 4;
     localparam int RATIO_MOVED        = 4;
     localparam int RATIO_OWED         = 24;
+    localparam int ORDER_STEPS        = 25;
+    localparam int ORDER_OWED         = 32;
+    localparam int ORDER_SETTLE       = 1500;
+    localparam int ORDER_TOLERANCE_PS = 15;
 
     // Each reset alone and both, with link 4 behind on its credits
     task automatic run_reset_ratio();
@@ -1084,6 +1106,99 @@ module kyanite_vaf_tb;
         $display("%s: %0d %0d %0d %0d %0d %0d %0d %0d beats owed", step, link_pending[0], link_pending[1],
                  link_pending[2], link_pending[3], link_pending[4], link_pending[5], link_pending[6],
                  link_pending[7]);
+    endtask
+
+    // A clk_mem reset alone amid deferred traffic, then rst_shd_n at an offset from the release of rst_mem_n that
+    // steps over three clk_mem cycles. The stream is held until both resets are over, and then every link must
+    // deliver all that the stream up to its traffic phase owes it. A step that fails does not end the sweep,
+    // because the next clk_mem reset starts the stream and the links afresh.
+    int order_failures = 0;
+
+    task automatic run_reset_order();
+        int offset_ps;
+        for (int step = 0; step < ORDER_STEPS; step++) begin
+            offset_ps = 3 * step * int'(mem_period * 1000.0) / (ORDER_STEPS - 1);
+            packet_limit = NO_LIMIT;
+            wait_accepted(phase_start["traffic"] + 1);
+            do begin
+                @(negedge clk_mem);
+                window_reachable("reset order");
+            end while (links_pending < ORDER_OWED);
+            packet_limit = 0;
+            reset_memory_then_shader_at(offset_ps);
+            check_owed_after_resets();
+        end
+        if (order_failures > 0) begin
+            $display("ERROR reset order: beats undelivered after %0d of %0d offsets", order_failures, ORDER_STEPS);
+            verdict(1);
+        end
+    endtask
+
+    // The clk_shd edge at which rst_shd_n falls and the clk_mem edge at which rst_mem_n rises are picked from the
+    // edges after the minimum reset, so that the first lies the offset after the second within the tolerance.
+    task automatic reset_memory_then_shader_at(input int offset_ps);
+        longint mem_ps;
+        longint shd_ps;
+        longint earliest;
+        longint rise;
+        longint fall;
+        int     tries;
+        mem_ps = longint'(int'(mem_period * 1000.0));
+        shd_ps = longint'(int'(shd_period * 1000.0));
+        mem_reset_asks = mem_reset_asks + 1;
+        wait (!rst_mem_n);
+
+        // Edge pair
+        earliest = now_ps() + longint'(RESET_CYCLES + 2) * (mem_ps > shd_ps ? mem_ps : shd_ps) + longint'(offset_ps);
+        fall = shd_edge_ps + ((earliest - shd_edge_ps) / shd_ps + 1) * shd_ps;
+        tries = 0;
+        rise = mem_edge_ps + ((fall - longint'(offset_ps) - mem_edge_ps) / mem_ps) * mem_ps;
+        while (fall - rise - longint'(offset_ps) > ORDER_TOLERANCE_PS && tries < 1000) begin
+            fall = fall + shd_ps;
+            rise = mem_edge_ps + ((fall - longint'(offset_ps) - mem_edge_ps) / mem_ps) * mem_ps;
+            tries = tries + 1;
+        end
+        if (tries >= 1000) begin
+            $display("ERROR reset order: no clk_shd edge %0d ps after a clk_mem edge within %0d ps", offset_ps,
+                     ORDER_TOLERANCE_PS);
+            verdict(1);
+        end
+        mem_release_ps = rise;
+        shd_assert_ps = fall;
+        shd_reset_asks = shd_reset_asks + 1;
+
+        wait (rst_mem_n);
+        wait (!rst_shd_n);
+        wait (rst_shd_n);
+        mem_release_ps = 0;
+        shd_assert_ps = 0;
+        note_link_base();
+        if (mem_rise_ps != rise || shd_fall_ps != fall) begin
+            $display("ERROR reset order: rst_mem_n rose at %0d ps and rst_shd_n fell at %0d ps, planned %0d and %0d",
+                     mem_rise_ps, shd_fall_ps, rise, fall);
+            verdict(1);
+        end
+        $display("reset order: rst_shd_n fell %0d ps after rst_mem_n rose, %0d ps after the clk_mem edge that sampled it high",
+                 fall - rise, fall - rise - mem_ps);
+    endtask
+
+    task automatic check_owed_after_resets();
+        int settle;
+        int waited;
+        settle = int'($ceil(real'(ORDER_SETTLE) * slow_factor));
+        packet_limit = phase_start["traffic"];
+        waited = 0;
+        while ((accepted < phase_start["traffic"] || !quiet || idx_valid === 1'b1) && waited < settle) begin
+            mem_cycles(1);
+            waited = waited + 1;
+        end
+        if (waited >= settle) begin
+            $display("ERROR reset order, rst_shd_n %0d ps after rst_mem_n: %0d of %0d packets taken and %0d %0d %0d %0d %0d %0d %0d %0d beats owed %0d clk_mem cycles after the resets",
+                     shd_fall_ps - mem_rise_ps, accepted, phase_start["traffic"], link_pending[0], link_pending[1],
+                     link_pending[2], link_pending[3], link_pending[4], link_pending[5], link_pending[6],
+                     link_pending[7], settle);
+            order_failures = order_failures + 1;
+        end
     endtask
 
     // Protocol corner cases
@@ -1366,6 +1481,7 @@ module kyanite_vaf_tb;
             "config_inval": run_config_inval();
             "reset_epoch":  run_reset_epoch();
             "reset_ratio":  run_reset_ratio();
+            "reset_order":  run_reset_order();
             "protocol":     run_protocol();
             default: begin
             end

@@ -746,6 +746,30 @@ def reset_ratio():
     case.write()
 
 
+def reset_order():
+    case = Case("reset_order", 28)
+    positions = (0x0047_0000_0000, 16, 0, 16)
+    varyings = (0x0047_0100_0000, 32, 0, 32)
+    case.touch_vertices([positions, varyings], range(256))
+    case.config(BINNING, 0, positions[0], 16, 0, FP32, 3)
+    case.config(DEFERRED, 0, varyings[0], 32, 0, FP32, 3)
+    case.config(DEFERRED, 1, varyings[0], 32, 16, UNORM16, 3)
+    case.tile()
+
+    # two vertices for every link, which must all arrive after each pair of resets
+    case.phase("owed")
+    case.beats(DEFERRED, grouped_order(case.random, 16))
+
+    # deferred traffic that the next pair of resets interrupts
+    case.phase("traffic")
+    order = grouped_order(case.random, 256)
+    for start in range(0, 256, 8):
+        case.beat(DEFERRED, order[start:start + 4])
+        case.beat(BINNING, order[start + 4:start + 8])
+    case.phase("end")
+    case.write()
+
+
 def fourth_register(case):
     """A slow line missed into the last miss register of each slice behind three fast misses, then looked up again
     once the other three registers are free. The second lookup must wait for the first miss, so the line in the
@@ -1335,6 +1359,7 @@ CASES = {
     "reset_both": reset_both,
     "reset_epoch": reset_epoch,
     "reset_ratio": reset_ratio,
+    "reset_order": reset_order,
     "protocol": protocol,
 }
 
