@@ -102,4 +102,45 @@ bench-fault-staging:
 	fi; \
 	echo "bench-fault-staging: PASS, the reset_mem run fails on the damaged staging buffer"
 
-.PHONY: bench bench-fault-staging cases probe-miss-bandwidth FORCE
+# ----------------------------------------------------------------------------
+# Deferred epoch with one clk_shd reset synchronizer late
+# ----------------------------------------------------------------------------
+
+# The reset order run in a build whose synchronizer of rst_shd_n into clk_mem
+# resolves a change one clk_mem edge late, in slice 3's staging buffer in one
+# variant and in the top's reset unit in the other. A flop may do so in
+# silicon, never in the simulator, and the two views of the deferred epoch
+# must still agree. Each variant must match exactly one synchronizer.
+LATE_DIR         ?= $(BUILD)/bench_late_sync
+LATE_FILE        := rtl/vaf_sync.sv
+LATE_SOURCES      = $(filter-out $(LATE_FILE),$(BENCH_SOURCES)) tb/late_sync/vaf_sync.sv
+LATE_VARIANTS    := slice top
+LATE_SYNC_slice  := g_slice[3].u_slice.u_staging.u_shd_reset_sync
+LATE_SYNC_top    := u_reset.u_shd_reset_sync
+
+bench-late-sync:
+	@mkdir -p $(LATE_DIR)
+	$(call BENCH_BUILD,kyanite_vaf_tb,$(LATE_DIR)/obj,$(LATE_SOURCES)) > $(LATE_DIR)/build.log 2>&1 \
+	    || { grep -m 10 '%Error' $(LATE_DIR)/build.log; exit 1; }
+	@$(foreach variant,$(LATE_VARIANTS),start=$$(date +%s.%N); \
+	    $(LATE_DIR)/obj/kyanite_vaf_tb $(BENCH_ARGS_reset_order) +period_ns=$(BENCH_PERIOD) \
+	        '+late_sync=$(LATE_SYNC_$(variant))' > $(LATE_DIR)/$(variant).log 2>&1; \
+	    echo "$$start $$(date +%s.%N)" | awk '{ printf "%.1f\n", $$2 - $$1 }' > $(LATE_DIR)/$(variant).seconds;)
+	@failed=0; \
+	for variant in $(LATE_VARIANTS); do \
+	    log=$(LATE_DIR)/$$variant.log; \
+	    verdict=$$(grep -v -e '^- ' -e '^FIGURE ' $$log | tail -n 1); \
+	    late=$$(grep -c '^- late synchronizer ' $$log); \
+	    printf 'late %-10s %8s s  %s\n' $$variant "$$(cat $(LATE_DIR)/$$variant.seconds)" "$$verdict"; \
+	    if [ "$$late" != 1 ]; then \
+	        echo "bench-late-sync: FAIL, the $$variant variant made $$late synchronizers late, not one"; \
+	        failed=1; \
+	    elif [ "$$verdict" != "BENCH PASS" ]; then \
+	        grep -m 1 -e 'Assertion failed' -e 'ERROR' $$log; \
+	        failed=1; \
+	    fi; \
+	done; \
+	if [ $$failed = 0 ]; then echo "bench-late-sync: PASS, both views of the deferred epoch agree"; fi; \
+	exit $$failed
+
+.PHONY: bench bench-fault-staging bench-late-sync cases probe-miss-bandwidth FORCE
