@@ -11,7 +11,8 @@ module kyanite_vaf_tb;
     localparam int  CONTENTION_LIMIT = 80;
     localparam int  ALTERNATION_LAG = 0;
     localparam real SHD_OFFSET    = 0.301;
-    localparam real SHD_PERIOD    = 0.909;
+    localparam real RATED_MEM_PERIOD = 0.714;
+    localparam real RATED_SHD_PERIOD = 0.909;
     localparam int  POINTER_STEPS = 24;
     localparam int  FULL_STEPS    = 12;
     localparam int  OVERLAP_STEPS = 9;
@@ -25,8 +26,13 @@ module kyanite_vaf_tb;
     // ------------------------------------------------------------------------
     string  test_name = "workload";
     int     seed = 1;
-    real    mem_period = 0.714;
+    real    mem_period = RATED_MEM_PERIOD;
+    real    shd_period = RATED_SHD_PERIOD;
+    real    slow_factor = 1.0;
     longint cycle_limit = 40000;
+    longint stall_limit = STALL_CYCLES;
+    int     contention_limit = CONTENTION_LIMIT;
+    int     tail_beats = 5;
     int     phase_start [string];
     int     window_first [string];
     int     window_last [string];
@@ -69,7 +75,7 @@ module kyanite_vaf_tb;
     initial begin
         if ($value$plusargs("period_ns=%f", mem_period)) begin
             if (mem_period <= 0.0) begin
-                mem_period = 0.714;
+                mem_period = RATED_MEM_PERIOD;
             end
         end
         forever begin
@@ -78,27 +84,44 @@ module kyanite_vaf_tb;
         end
     end
 
-    // clk_shd runs at 0.909 ns, offset so that its edges never meet those of a 0.714 ns clk_mem.
+    // clk_shd is offset so that at the rated periods its edges never meet those of clk_mem. Its high phase is
+    // the longer one by a picosecond at odd periods, which keeps the rated 0.909 ns at 455 ps high.
+    int shd_high_ps = 455;
+
     initial begin
+        if ($value$plusargs("shd_period_ns=%f", shd_period)) begin
+            if (shd_period <= 0.0) begin
+                shd_period = RATED_SHD_PERIOD;
+            end
+        end
+        shd_high_ps = (int'(shd_period * 1000.0) + 1) / 2;
         #(SHD_OFFSET);
         forever begin
             clk_shd = 1'b1;
-            #0.455;
+            #(real'(shd_high_ps) / 1000.0);
             clk_shd = 1'b0;
-            #(SHD_PERIOD - 0.455);
+            #(shd_period - real'(shd_high_ps) / 1000.0);
         end
     end
 
     longint cycle = 0;
     longint shd_cycle = 0;
+    longint mem_edge_ps = 0;
+    longint shd_edge_ps = 0;
     logic   trace = 1'b0;
+
+    function automatic longint now_ps();
+        return longint'($realtime * 1000.0);
+    endfunction
 
     always @(posedge clk_mem) begin
         cycle <= cycle + 1;
+        mem_edge_ps = now_ps();
     end
 
     always @(posedge clk_shd) begin
         shd_cycle <= shd_cycle + 1;
+        shd_edge_ps = now_ps();
     end
 
     // ------------------------------------------------------------------------
@@ -120,14 +143,22 @@ module kyanite_vaf_tb;
     int     mem_resets = 0;
     int     shd_resets = 0;
 
+    // Planned edges of a run that places the two resets against each other, in ps
+    longint mem_release_ps = 0;
+    longint shd_assert_ps = 0;
+    longint mem_rise_ps = 0;
+    longint shd_fall_ps = 0;
+
     always @(posedge clk_mem) begin
         if (!rst_shd_n) begin
             shd_low_on_mem = shd_low_on_mem + 1;
         end
         if (!rst_mem_n) begin
             mem_low_on_mem = mem_low_on_mem + 1;
-            if (mem_low_on_mem >= RESET_CYCLES && mem_low_on_shd - mem_low_on_shd_base >= RESET_CYCLES) begin
+            if (mem_low_on_mem >= RESET_CYCLES && mem_low_on_shd - mem_low_on_shd_base >= RESET_CYCLES
+                && now_ps() >= mem_release_ps) begin
                 rst_mem_n <= 1'b1;
+                mem_rise_ps = now_ps();
                 if (trace) begin
                     $display("trace %0t: rst_mem_n released after %0d clk_mem and %0d clk_shd edges", $realtime,
                              mem_low_on_mem, mem_low_on_shd - mem_low_on_shd_base);
@@ -156,6 +187,7 @@ module kyanite_vaf_tb;
             shd_low_on_shd = 0;
             shd_low_on_mem_base = shd_low_on_mem;
             shd_resets = shd_resets + 1;
+            shd_fall_ps = now_ps();
             if (trace) begin
                 $display("trace %0t: rst_shd_n asserted at clk_shd cycle %0d", $realtime, shd_cycle);
             end
@@ -173,7 +205,8 @@ module kyanite_vaf_tb;
                              shd_low_on_shd + 1, shd_low_on_mem - shd_low_on_mem_base);
                 end
             end
-        end else if (shd_reset_asks != shd_reset_taken) begin
+        end else if (shd_reset_asks != shd_reset_taken
+                     && now_ps() + longint'(int'(shd_period * 1000.0) - shd_high_ps) >= shd_assert_ps) begin
             shd_reset_taken = shd_reset_asks;
             shd_next_n = 1'b0;
         end
@@ -371,6 +404,7 @@ module kyanite_vaf_tb;
             .rst_mem_n         (rst_mem_n),
             .rst_shd_n         (rst_shd_n),
             .shd_reset_next_n  (shd_next_n),
+            .tail_beats        (tail_beats),
             .credit_percent    (credit_percent[link]),
             .credit_limit      (credit_limit[link]),
             .latency_enable    (latency_enable),
@@ -430,9 +464,9 @@ module kyanite_vaf_tb;
         if (!(idx_valid === 1'b1 || position_pending > 0 || links_pending > 0 || outstanding > 0)) begin
             last_progress = cycle;
         end
-        if (cycle - last_progress > STALL_CYCLES) begin
+        if (cycle - last_progress > stall_limit) begin
             $display("ERROR watchdog: no progress for %0d clk_mem cycles at cycle %0d (packets %0d of %0d, positions owed %0d, beats owed %0d, reads in flight %0d)",
-                     STALL_CYCLES, cycle, accepted, packets, position_pending, links_pending, outstanding);
+                     stall_limit, cycle, accepted, packets, position_pending, links_pending, outstanding);
             verdict(1);
         end
         if (cycle > cycle_limit) begin
@@ -511,8 +545,8 @@ module kyanite_vaf_tb;
     // clk_shd phase in ps
     function automatic int shd_phase_ps(input realtime at);
         real periods;
-        periods = (at - SHD_OFFSET) / SHD_PERIOD;
-        return int'((periods - $floor(periods)) * SHD_PERIOD * 1000.0);
+        periods = (at - SHD_OFFSET) / shd_period;
+        return int'((periods - $floor(periods)) * shd_period * 1000.0);
     endfunction
 
     // Memory-side reset at a clk_shd phase step
@@ -520,8 +554,8 @@ module kyanite_vaf_tb;
         int low;
         int high;
         int tries;
-        low = step * int'(SHD_PERIOD * 1000.0) / steps;
-        high = (step + 1) * int'(SHD_PERIOD * 1000.0) / steps;
+        low = step * int'(shd_period * 1000.0) / steps;
+        high = (step + 1) * int'(shd_period * 1000.0) / steps;
         tries = 0;
         do begin
             @(negedge clk_mem);
@@ -1029,6 +1063,144 @@ module kyanite_vaf_tb;
         reset_shader_side();
     endtask
 
+    // ------------------------------------------------------------------------
+    // Resets away from the rated clocks and in sequence
+    // ------------------------------------------------------------------------
+    localparam int RATIO_LINK         = 4;
+    localparam int RATIO_MOVED        = 4;
+    localparam int RATIO_OWED         = 24;
+    localparam int ORDER_STEPS        = 25;
+    localparam int ORDER_OWED         = 32;
+    localparam int ORDER_SETTLE       = 1500;
+    localparam int ORDER_TOLERANCE_PS = 15;
+
+    // Each reset alone and both, with link 4 behind on its credits
+    task automatic run_reset_ratio();
+        wait_accepted(phase_start["block1"] + 1);
+        wait_link_traffic("clk_mem reset alone");
+        reset_memory_side();
+        wait_accepted(phase_start["block1"] + 1);
+        wait_link_traffic("clk_shd reset alone");
+        reset_shader_side();
+        wait_accepted(phase_start["block2"] + 1);
+        wait_link_traffic("both resets");
+        reset_both_sides();
+    endtask
+
+    // Every link has sent beats since the wait began, so that its staging pointers have left zero, and the links
+    // still owe beats.
+    task automatic wait_link_traffic(input string step);
+        int     start [8];
+        logic   moved;
+        for (int link = 0; link < 8; link++) begin
+            start[link] = link_delivered[link];
+        end
+        do begin
+            @(negedge clk_mem);
+            window_reachable(step);
+            moved = 1'b1;
+            for (int link = 0; link < 8; link++) begin
+                moved = moved && link_delivered[link] - start[link] >= RATIO_MOVED;
+            end
+        end while (!moved || links_pending < RATIO_OWED);
+        $display("%s: %0d %0d %0d %0d %0d %0d %0d %0d beats owed", step, link_pending[0], link_pending[1],
+                 link_pending[2], link_pending[3], link_pending[4], link_pending[5], link_pending[6],
+                 link_pending[7]);
+    endtask
+
+    // A clk_mem reset alone amid deferred traffic, then rst_shd_n at an offset from the release of rst_mem_n that
+    // steps over three clk_mem cycles. The stream is held until both resets are over, and then every link must
+    // deliver all that the stream up to its traffic phase owes it. A step that fails does not end the sweep,
+    // because the next clk_mem reset starts the stream and the links afresh.
+    int order_failures = 0;
+
+    task automatic run_reset_order();
+        int offset_ps;
+        for (int step = 0; step < ORDER_STEPS; step++) begin
+            offset_ps = 3 * step * int'(mem_period * 1000.0) / (ORDER_STEPS - 1);
+            packet_limit = NO_LIMIT;
+            wait_accepted(phase_start["traffic"] + 1);
+            do begin
+                @(negedge clk_mem);
+                window_reachable("reset order");
+            end while (links_pending < ORDER_OWED);
+            packet_limit = 0;
+            reset_memory_then_shader_at(offset_ps);
+            check_owed_after_resets();
+        end
+        if (order_failures > 0) begin
+            $display("ERROR reset order: beats undelivered after %0d of %0d offsets", order_failures, ORDER_STEPS);
+            verdict(1);
+        end
+    endtask
+
+    // The clk_shd edge at which rst_shd_n falls and the clk_mem edge at which rst_mem_n rises are picked from the
+    // edges after the minimum reset, so that the first lies the offset after the second within the tolerance.
+    task automatic reset_memory_then_shader_at(input int offset_ps);
+        longint mem_ps;
+        longint shd_ps;
+        longint earliest;
+        longint rise;
+        longint fall;
+        int     tries;
+        mem_ps = longint'(int'(mem_period * 1000.0));
+        shd_ps = longint'(int'(shd_period * 1000.0));
+        mem_reset_asks = mem_reset_asks + 1;
+        wait (!rst_mem_n);
+
+        // Edge pair
+        earliest = now_ps() + longint'(RESET_CYCLES + 2) * (mem_ps > shd_ps ? mem_ps : shd_ps) + longint'(offset_ps);
+        fall = shd_edge_ps + ((earliest - shd_edge_ps) / shd_ps + 1) * shd_ps;
+        tries = 0;
+        rise = mem_edge_ps + ((fall - longint'(offset_ps) - mem_edge_ps) / mem_ps) * mem_ps;
+        while (fall - rise - longint'(offset_ps) > ORDER_TOLERANCE_PS && tries < 1000) begin
+            fall = fall + shd_ps;
+            rise = mem_edge_ps + ((fall - longint'(offset_ps) - mem_edge_ps) / mem_ps) * mem_ps;
+            tries = tries + 1;
+        end
+        if (tries >= 1000) begin
+            $display("ERROR reset order: no clk_shd edge %0d ps after a clk_mem edge within %0d ps", offset_ps,
+                     ORDER_TOLERANCE_PS);
+            verdict(1);
+        end
+        mem_release_ps = rise;
+        shd_assert_ps = fall;
+        shd_reset_asks = shd_reset_asks + 1;
+
+        wait (rst_mem_n);
+        wait (!rst_shd_n);
+        wait (rst_shd_n);
+        mem_release_ps = 0;
+        shd_assert_ps = 0;
+        note_link_base();
+        if (mem_rise_ps != rise || shd_fall_ps != fall) begin
+            $display("ERROR reset order: rst_mem_n rose at %0d ps and rst_shd_n fell at %0d ps, planned %0d and %0d",
+                     mem_rise_ps, shd_fall_ps, rise, fall);
+            verdict(1);
+        end
+        $display("reset order: rst_shd_n fell %0d ps after rst_mem_n rose, %0d ps after the clk_mem edge that sampled it high",
+                 fall - rise, fall - rise - mem_ps);
+    endtask
+
+    task automatic check_owed_after_resets();
+        int settle;
+        int waited;
+        settle = int'($ceil(real'(ORDER_SETTLE) * slow_factor));
+        packet_limit = phase_start["traffic"];
+        waited = 0;
+        while ((accepted < phase_start["traffic"] || !quiet || idx_valid === 1'b1) && waited < settle) begin
+            mem_cycles(1);
+            waited = waited + 1;
+        end
+        if (waited >= settle) begin
+            $display("ERROR reset order, rst_shd_n %0d ps after rst_mem_n: %0d of %0d packets taken and %0d %0d %0d %0d %0d %0d %0d %0d beats owed %0d clk_mem cycles after the resets",
+                     shd_fall_ps - mem_rise_ps, accepted, phase_start["traffic"], link_pending[0], link_pending[1],
+                     link_pending[2], link_pending[3], link_pending[4], link_pending[5], link_pending[6],
+                     link_pending[7], settle);
+            order_failures = order_failures + 1;
+        end
+    endtask
+
     // Protocol corner cases
     task automatic run_protocol();
         int mem_delay;
@@ -1084,9 +1256,9 @@ module kyanite_vaf_tb;
         packet_limit = phase_start["alternation"];
         link_delay(phase_start["contention"] + 8, 7, 16, mem_delay, shd_delay);
         $display("contention: last link 7 beat of the vertex %0d clk_mem cycles after its index", mem_delay);
-        if (mem_delay > CONTENTION_LIMIT) begin
+        if (mem_delay > contention_limit) begin
             $display("ERROR contention: last link 7 beat of the vertex %0d clk_mem cycles after its index, over %0d",
-                     mem_delay, CONTENTION_LIMIT);
+                     mem_delay, contention_limit);
             verdict(1);
         end
 
@@ -1145,7 +1317,7 @@ module kyanite_vaf_tb;
 
     // Edge 9 plus one clk_mem cycle, five clk_shd cycles and 80 ps for the crossing to the link port
     function automatic real deferred_bound_ns();
-        return 10.0 * mem_period + 5.0 * SHD_PERIOD + 0.080;
+        return 10.0 * mem_period + 5.0 * shd_period + 0.080;
     endfunction
 
     task automatic figures();
@@ -1183,6 +1355,31 @@ module kyanite_vaf_tb;
         end
         if (miss_bytes_rate >= 0.0) begin
             $display("FIGURE miss_bytes_per_clk_mem %.2f", miss_bytes_rate);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Limits away from the rated clocks
+    // ------------------------------------------------------------------------
+
+    // Every latency is a count of cycles of either clock, so at clocks slower than rated it lasts at most the
+    // larger of the two slow-downs in ns. In clk_mem cycles that is the clk_shd slow-down over the clk_mem one,
+    // by which the cycle limits and the contention limit grow. After a clk_mem reset alone the links deliver two
+    // reads, one more for each clk_shd edge inside one clk_mem cycle and the two link registers, which is five at
+    // the rated clocks.
+    task automatic clock_limits();
+        real mem_ratio;
+        real shd_ratio;
+        mem_ratio = mem_period / RATED_MEM_PERIOD;
+        shd_ratio = shd_period / RATED_SHD_PERIOD;
+        slow_factor = shd_ratio > mem_ratio ? shd_ratio / mem_ratio : 1.0;
+        cycle_limit = longint'($ceil(real'(cycle_limit) * slow_factor));
+        stall_limit = longint'($ceil(real'(STALL_CYCLES) * slow_factor));
+        contention_limit = int'($ceil(real'(CONTENTION_LIMIT) * slow_factor));
+        tail_beats = 4 + int'($ceil(mem_period / shd_period - 0.0005));
+        if (mem_ratio != 1.0 || shd_ratio != 1.0) begin
+            $display("clocks: clk_mem %.3f ns, clk_shd %.3f ns, cycle and contention limits scaled by %.2f, deferred latency bound from both periods, %0d beats after a clk_mem reset",
+                     mem_period, shd_period, slow_factor, tail_beats);
         end
     endtask
 
@@ -1260,6 +1457,9 @@ module kyanite_vaf_tb;
             "reset_epoch": begin
                 credit_limit[2] = 1;
             end
+            "reset_ratio": begin
+                credit_limit[RATIO_LINK] = 1;
+            end
             default: begin
             end
         endcase
@@ -1267,6 +1467,7 @@ module kyanite_vaf_tb;
         do begin
             @(negedge clk_mem);
         end while (!rst_mem_n || !rst_shd_n);
+        clock_limits();
 
         case (test_name)
             "workload":     run_workload();
@@ -1279,6 +1480,8 @@ module kyanite_vaf_tb;
             "reset_both":   run_reset_both();
             "config_inval": run_config_inval();
             "reset_epoch":  run_reset_epoch();
+            "reset_ratio":  run_reset_ratio();
+            "reset_order":  run_reset_order();
             "protocol":     run_protocol();
             default: begin
             end
