@@ -83,6 +83,9 @@ ci-bench: ci-function-top
 ci-bench-fault: ci-bench
 	$(CI_STEP) bench_fault $(CI_LOW) $(MAKE) bench-fault-staging
 
+ci-bench-late-sync: ci-bench-fault
+	$(CI_STEP) bench_late_sync $(CI_LOW) $(MAKE) bench-late-sync
+
 # The mutant draw and coverage take every module of both levels, so they
 # run at the top.
 ci-mutants:
@@ -142,7 +145,7 @@ ci-flow: flow-ci
 # steps of their chains.
 CI_STEPS = ci-mutants ci-routing-top ci-slack-top ci-equiv-top ci-routed-slice ci-equiv-slice \
            ci-early-top ci-early-slice ci-floorplan ci-withdrawn-macro ci-flow ci-reference ci-config \
-           ci-function-slice ci-function-top ci-bench ci-bench-fault ci-coverage
+           ci-function-slice ci-function-top ci-bench ci-bench-fault ci-bench-late-sync ci-coverage
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -152,6 +155,7 @@ ci:
 	@cat $(CI_DIR)/steps.csv
 
 .PHONY: help ci ci-reference ci-config ci-function ci-function-slice ci-function-top ci-bench ci-bench-fault
+.PHONY: ci-bench-late-sync
 .PHONY: ci-mutants ci-coverage ci-early ci-early-slice ci-early-top ci-floorplan ci-routed ci-routed-slice
 .PHONY: ci-routed-top ci-routing-top ci-slack-top ci-equiv-slice ci-equiv-top ci-withdrawn-macro ci-flow
 
