@@ -53,9 +53,15 @@ set die_height [expr {double([$die dy]) / $dbu}]
 set column_step 0.432
 set row_step    2.16
 # Both snaps round towards the neighbouring slice, so no channel ends up wider
-# than its setting.
+# than its setting. The band keeps at least the height that the slice's shape
+# was derived for, and the channel between the rows takes the rest: a slice
+# one cell row taller would otherwise cost the band a whole row step.
 set north_y [snap_down [expr {$die_height - $edge - $slice_height}] $row_step]
 set south_y [expr {ceil(($north_y - $channel - $slice_height) / $row_step - 1e-6) * $row_step}]
+set band_least [expr {ceil($slice(band_height) / $row_step - 1e-6) * $row_step}]
+if {$south_y < $band_least} {
+    set south_y $band_least
+}
 set band_height $south_y
 
 set column_x [list [snap $edge $column_step]]
