@@ -50,7 +50,7 @@ The findings of the first review are listed below.
      - A reset of clk_shd alone leaves the staging buffers at different points of a tile, so attribute order is lost on the links.
      - high
      - Each reset is synchronized into the other clock; the clk_shd reset aborts the deferred pass, which resumes at the next tile start; pointer synchronizers are held while either side is in reset; minimum lengths are specified.
-     - ``reset_shd``, ``reset_both``, ``reset_epoch``
+     - ``reset_shd``, ``reset_both``, ``reset_epoch``, ``reset_slow_shd``, ``reset_slow_mem``, ``reset_order``
    * - 5
      - axi_arvalid stays high for cycles after the L2 port's reset asserts.
      - medium
@@ -136,6 +136,37 @@ The cases of the second review are listed below.
      - high
      - None needed: the write pointer is frozen on reset entry and clears only once the read side is seen in reset, while its synchronizer is held, and this handshake lies within the minimum reset length.
      - ``reset_mem`` (pointers left at values that flip four to eight Gray bits, rst_mem_n alone at the minimum length, stepped over a whole clk_shd period, with drained and with full buffers); the staging buffer's own write and read pointer assertions in its RTL, which every testbench build compiles, seen to fail on a write pointer that clears too early (``make bench-fault-staging`` and a fault of each level's sign-off configuration)
+
+3.1 Later Findings
+------------------
+
+The findings below were found in the design after release 1.1, each with an
+input that fails, and are fixed in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - rst_mem_n alone, then rst_shd_n falling around the first clk_mem edge after the release. The top's and a slice's synchronizers of rst_shd_n resolve the fall one edge apart, only one of them toggles its deferred epoch, and the slice drops every later deferred request, so its link stops until the next rst_mem_n.
+     - high
+     - The epoch is decided once, by the top's synchronizer, and each slice takes it on ``req_current_epoch``; the slice's own synchronizer resets only its staging write side.
+     - ``reset_order`` (rst_shd_n at 25 offsets over three clk_mem cycles after a clk_mem reset); ``make bench-late-sync``, the same run with the slice's or the top's synchronizer resolving one clk_mem edge late
+   * - 20
+     - With clk_shd at 2.727 ns or clk_mem at 2.856 ns, a reset of either clock in mid-traffic stops the simulation on a staging pointer assertion, although the pointer changes only while its synchronizer is held: the assertions also wanted the hold at the sampling edge before the change.
+     - medium
+     - Each assertion runs on the sampling clock and requires the synchronizer's reset input at every edge after a multi-bit change.
+     - ``reset_slow_shd``, ``reset_slow_mem`` (each reset alone and both, in mid-traffic); ``make bench-fault-staging`` still fails on the early-clearing write pointer
+   * - 21
+     - The head of each six-entry miss queue at the top was read with a three-bit pointer whose values 6 and 7 index past the array, so the equivalence job took every x of the RTL as any value, at both levels.
+     - medium
+     - The head index maps 6 and 7 onto entries 4 and 5, and the job takes x as a free value again.
+     - ``make equiv`` at both levels
 
 4. Results of the Covering Runs
 ===============================

@@ -116,9 +116,9 @@ be asserted alone. The effect of each is given in the Kyanite-VAF Interface,
 Section 6.3.
 
 The staging buffer's RTL holds assertions on its two Gray pointers. In a
-simulation of the block they fail where a pointer changes in more than one
-bit while the synchronizer that samples it in the other clock is not held in
-reset. Synthesis drops them.
+simulation of the block they fail where the synchronizer that samples a
+pointer in the other clock takes a sample after a change in more than one
+bit while its reset input is not asserted. Synthesis drops them.
 
 ``rst_mem_n`` is the reset of the AXI interface. The L2 port must be reset by
 the same signal, because the AXI protocol allows no transfer to be outstanding

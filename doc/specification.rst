@@ -739,7 +739,7 @@ was committed with the first wrappers, before the RTL of any unit (commit
 5edbcb6). It reads every attribute straight from the case's memory and
 leaves out timing, the caches, the credits and the resets. The
 self-checking top-level testbench is written from this specification and the
-Kyanite-VAF Interface. Its twelve runs and what each covers are listed in the
+Kyanite-VAF Interface. Its fifteen runs and what each covers are listed in the
 Kyanite-VAF Design Review, and its workload run measures the throughput and
 the hit latency.
 
