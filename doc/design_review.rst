@@ -168,6 +168,17 @@ input that fails, and are fixed in release 1.2.
      - The head index maps 6 and 7 onto entries 4 and 5, and the job takes x as a free value again.
      - ``make equiv`` at both levels
 
+One weakness of the testbench is known. Its link checker takes a tile-start
+packet to take effect when it is accepted, where the design takes it when it
+leaves the decoder's input register (Kyanite-VAF Interface, Section 6.3). A
+tile start that waits at the decoder through a clk_shd reset therefore counts
+as after the reset in the design and as before it in the checker. The
+``reset_shd`` run at clk_shd 2.727 ns has such a case: the tile start of its
+tile 4 is accepted while the deferred pass is still held from the reset
+before, waits through the next reset, and the design then delivers that
+tile, which the checker reports as wrong data on links 0 to 3. The run is
+made only at the rated clocks, where no tile start waits so.
+
 4. Results of the Covering Runs
 ===============================
 
