@@ -4,7 +4,12 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-load_stage route
+# The top finishes from its ECO stage, the slice from routing.
+set source_stage route
+if {[info exists ::env(FINISH_FROM)] && $::env(FINISH_FROM) ne ""} {
+    set source_stage $::env(FINISH_FROM)
+}
+load_stage $source_stage
 set ::clock_tree_built 1
 load_constraints
 run_hook finish

@@ -268,12 +268,21 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sum
 	    || (tail -20 $(TOP_DIR)/route.log; exit 1)
 	cat $(TOP_DIR)/reports/groute_clocks.csv
 
-$(TOP_DIR)/final.sum: $(TOP_DIR)/route.odb flow/finish.tcl $(call stage_hooks,finish) $(FLOW_COMMON)
+# Metal and timing repairs on the routed top
+$(TOP_DIR)/eco.sum: $(TOP_DIR)/route.odb flow/eco_top.tcl $(call stage_hooks,eco) $(FLOW_COMMON)
+	$(stamp)
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.sum
+	$(TOP_ENV) $(REPAIR_ENV) $(PLACE_ROUTE) flow/eco_top.tcl > $(TOP_DIR)/eco.log 2>&1 \
+	    || (tail -20 $(TOP_DIR)/eco.log; exit 1)
+	grep '^eco:' $(TOP_DIR)/eco.log
+
+$(TOP_DIR)/final.sum: $(TOP_DIR)/eco.odb flow/finish.tcl $(call stage_hooks,finish) $(FLOW_COMMON)
 	$(stamp)
 
 TOP_FINAL = $(addprefix $(TOP_DIR)/final,.odb .def .v .sdc _slow.spef _typical.spef _fast.spef)
 $(TOP_FINAL) &: $(TOP_DIR)/final.sum
-	$(TOP_ENV) $(REPAIR_ENV) $(PLACE_ROUTE) flow/finish.tcl > $(TOP_DIR)/finish.log 2>&1 \
+	$(TOP_ENV) $(REPAIR_ENV) FINISH_FROM=eco $(PLACE_ROUTE) flow/finish.tcl > $(TOP_DIR)/finish.log 2>&1 \
 	    || (tail -20 $(TOP_DIR)/finish.log; exit 1)
 	cat $(TOP_DIR)/reports/final_clocks.csv
 
@@ -287,6 +296,7 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/image.tcl
 
 cts-top:   $(TOP_DIR)/cts.odb
 route-top: $(TOP_DIR)/route.odb
+eco-top:   $(TOP_DIR)/eco.odb
 final-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 
 # The slices are macros here, each timing view read with the slice's view of
