@@ -45,47 +45,47 @@ of the slice is on the slice's own south edge. The committed table
 ports and its stretch of the edge as shares of the die width from west to
 east, and buses run from bit 0 in the west. The tables below give each group
 as it was placed, with the centres of its first and last pin. They are the
-output of ``scripts/pin_spans.py`` on the routed DEF of each level of run r18
-(the slice's layout is that of run r15), and they are regenerated the same way for
-every new layout. The generator fails on a port that the DEF lacks, on a group
-with no pin and on a pin outside every group.
+output of ``scripts/pin_spans.py`` on the routed DEF of each level of run
+r28, and they are regenerated the same way for every new layout. The
+generator fails on a port that the DEF lacks, on a group with no pin and on
+a pin outside every group.
 
-The top is 530.55 um wide, and its groups are listed below.
+The top is 530.334 um wide, and its groups are listed below.
 
 ==============================  ==============  ==========  ==========  =====
 Group                           Share of width  First (um)   Last (um)   Pins
 ==============================  ==============  ==========  ==========  =====
 varying link 0                  0.020 to 0.080      10.716      42.300    130
-varying link 4                  0.090 to 0.150      47.868      79.452    130
-varying link 1                  0.270 to 0.330     143.388     174.972    130
-varying link 5                  0.340 to 0.400     180.492     212.076    130
-index and configuration         0.405 to 0.440     214.956     233.388    134
-position                        0.443 to 0.498     235.068     264.156    260
-clocks resets and scan enable   0.500 to 0.508     265.692     269.100      5
-axi read address                0.510 to 0.525     270.684     278.460     47
-axi read data                   0.527 to 0.585     279.660     310.332    265
-scan chains                     0.586 to 0.599     310.956     317.724     64
-varying link 2                  0.600 to 0.660     318.444     350.028    130
-varying link 6                  0.670 to 0.730     355.596     387.180    130
-varying link 3                  0.770 to 0.830     408.636     440.220    130
-varying link 7                  0.840 to 0.900     445.788     477.372    130
+varying link 4                  0.090 to 0.150      47.868      79.404    130
+varying link 1                  0.270 to 0.330     143.292     174.876    130
+varying link 5                  0.340 to 0.400     180.444     212.028    130
+index and configuration         0.405 to 0.440     214.860     233.292    134
+position                        0.443 to 0.498     234.972     264.060    260
+clocks resets and scan enable   0.500 to 0.508     265.596     269.004      5
+axi read address                0.510 to 0.525     270.540     278.364     47
+axi read data                   0.527 to 0.585     279.564     310.188    265
+scan chains                     0.586 to 0.599     310.812     317.628     64
+varying link 2                  0.600 to 0.660     318.300     349.884    130
+varying link 6                  0.670 to 0.730     355.452     387.036    130
+varying link 3                  0.770 to 0.830     408.492     440.076    130
+varying link 7                  0.840 to 0.900     445.596     477.180    130
 ==============================  ==============  ==========  ==========  =====
 
 ``clk_mem`` enters at the middle of the edge, in the clocks group.
 
-The slice is 120.636 um wide, and its groups are listed below.
+The slice is 120.582 um wide, and its groups are listed below.
 
 ==============================  ==============  ==========  ==========  =====
 Group                           Share of width  First (um)   Last (um)   Pins
 ==============================  ==============  ==========  ==========  =====
 varying link                    0.020 to 0.230       2.508      27.660    130
-shader clock and reset          0.235 to 0.250      28.812      29.724      2
-result                          0.260 to 0.460      31.452      55.404    129
-memory clock and reset          0.465 to 0.480      56.556      57.468      2
-lookup                          0.490 to 0.600      59.244      72.252     53
-miss                            0.605 to 0.670      73.068      80.700     38
-fill                            0.675 to 0.955      81.516     115.164    262
-scan                            0.960 to 0.985     115.980     118.668      9
+shader clock and reset          0.235 to 0.250      28.812      29.676      2
+result                          0.260 to 0.460      31.452      55.356    131
+memory clock and reset          0.465 to 0.480      56.508      57.420      2
+lookup                          0.490 to 0.600      59.196      72.204     54
+miss                            0.605 to 0.670      73.068      80.700     39
+fill                            0.675 to 0.955      81.468     115.068    264
+scan                            0.960 to 0.985     115.932     118.620      9
 ==============================  ==============  ==========  ==========  =====
 
 3. Clocks and Resets
