@@ -224,20 +224,21 @@ chain, and the top's own flops fill every chain of a clock to an equal share.
 ======  =======  =====================================================  ================
 Chain   Clock    Contents                                               Flops
 ======  =======  =====================================================  ================
-0-23    clk_mem  chain 3s + c holds chain c of slice s (1,444 flops)    1,711 (chains 4,
-                 between 266 or 267 flops of the top                    9, 14, 19),
-                                                                        else 1,710
-24-29   clk_mem  flops of the top                                       1,711 (chains 24,
-                                                                        29), else 1,710
+0-23    clk_mem  chain 3s + c holds chain c of slice s (1,627 or        1,899 (chains 4,
+                 1,628 flops) amid 270 to 272 flops of the top          8, 12, 17, 21),
+                                                                        else 1,898
+24-29   clk_mem  flops of the top                                       1,899 (chains 25,
+                                                                        29), else 1,898
 30      clk_shd  the clk_shd chains of slices 0, 4, 1 and 5 (172        1,212
                  flops each) and 524 flops of the top
 31      clk_shd  the clk_shd chains of slices 2, 6, 3 and 7 and 525     1,213
                  flops of the top
 ======  =======  =====================================================  ================
 
-A pattern therefore takes as many shift cycles as the longest chain, 1,711,
-or 8.6 us at 200 MHz (run r18). The slice's own chains are chains 0 to 2 on
-``clk_mem`` with 1,444 flops each and chain 3 on ``clk_shd`` with 172.
+A pattern therefore takes as many shift cycles as the longest chain, 1,899,
+or 9.5 us at 200 MHz (run r28). The slice's own chains are chains 0 to 2 on
+``clk_mem`` with 1,627, 1,628 and 1,628 flops and chain 3 on ``clk_shd``
+with 172.
 
 8. SRAM Mapping
 ===============

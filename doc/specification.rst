@@ -578,16 +578,16 @@ those of the east slices. The chains are listed below.
 =============  ======  =======  ================================================
 Level          Chain   Clock    Length (flops)
 =============  ======  =======  ================================================
-slice          0-2     clk_mem  1,444 each
+slice          0-2     clk_mem  1,627 (chain 0), else 1,628
 slice          3       clk_shd  172
-top            0-23    clk_mem  266 or 267 of the top and one slice chain:
-                                1,710 or 1,711
-top            24-29   clk_mem  1,710 or 1,711 of the top
+top            0-23    clk_mem  270 to 272 of the top and one slice chain:
+                                1,898 or 1,899
+top            24-29   clk_mem  1,898 or 1,899 of the top
 top            30-31   clk_shd  524 or 525 of the top and 4 slice chains: 1,212
                                 or 1,213
 =============  ======  =======  ================================================
 
-A pattern load at the top takes 1,711 shift cycles (8.6 us at 200 MHz), set
+A pattern load at the top takes 1,899 shift cycles (9.5 us at 200 MHz), set
 by the longest ``clk_mem`` chain. The ``clk_shd`` chains finish after 1,213.
 
 6.5 Routing
