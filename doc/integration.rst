@@ -248,33 +248,33 @@ own. Each slice instance ``g_slice[s].u_slice`` (``s`` from 0 to 7) holds the
 seven macros listed below, so the full name of a macro is the slice instance
 followed by the name in the table. The row address is the cache set for the
 cache RAMs and the entry number for the staging buffer. The placement is the
-macro's origin in the slice's routed DEF.
+macro's origin and orientation in the slice's routed DEF of run r28.
 
 ============================================  ==================  ==============  =======  ==================  ====================
 Instance in the slice                         Master              Function        Way      Bank, bits          Placement (um)
 ============================================  ==================  ==============  =======  ==================  ====================
-``u_cache.u_tag_ram.u_macro``                 fakeram7_128x64     tag RAM         0 and 1  way 0 in 31:0,      31.590, 58.320, FN
+``u_cache.u_tag_ram.u_macro``                 fakeram7_128x64     tag RAM         0 and 1  way 0 in 31:0,      31.590, 66.960, FN
                                                                                            way 1 in 63:32
-``u_cache.g_data_ram[0].u_data_ram.u_macro``  fakeram7_128x64     data RAM        0        bank 0, bytes 7:0   31.590, 34.560, FN
-``u_cache.g_data_ram[1].u_data_ram.u_macro``  fakeram7_128x64     data RAM        0        bank 1, bytes 15:8  31.590, 10.800, FN
-``u_cache.g_data_ram[2].u_data_ram.u_macro``  fakeram7_128x64     data RAM        1        bank 0, bytes 7:0   72.306, 34.560, N
-``u_cache.g_data_ram[3].u_data_ram.u_macro``  fakeram7_128x64     data RAM        1        bank 1, bytes 15:8  72.306, 10.800, N
+``u_cache.g_data_ram[0].u_data_ram.u_macro``  fakeram7_128x64     data RAM        0        bank 0, bytes 7:0   31.590, 43.200, FN
+``u_cache.g_data_ram[1].u_data_ram.u_macro``  fakeram7_128x64     data RAM        0        bank 1, bytes 15:8  31.590, 19.440, FN
+``u_cache.g_data_ram[2].u_data_ram.u_macro``  fakeram7_128x64     data RAM        1        bank 0, bytes 7:0   72.306, 43.200, N
+``u_cache.g_data_ram[3].u_data_ram.u_macro``  fakeram7_128x64     data RAM        1        bank 1, bytes 15:8  72.306, 19.440, N
 ``u_staging.u_regfile_low.u_macro``           fakeregfile_128x64  staging buffer  none     entry bits 63:0     1.080, 38.880, FN
 ``u_staging.u_regfile_high.u_macro``          fakeregfile_128x64  staging buffer  none     entry bits 127:64   1.080, 4.320, FN
 ============================================  ==================  ==============  =======  ==================  ====================
 
 A tag entry holds the line address bits 35:7 in bits 28:0 and the poison bit
 in bit 29, and bits 31:30 are zero. The set of a 16-byte line is its line
-address bits 6:0 exclusive-ORed with bits 13:7. The slice instances are placed at
-the origins below, all in orientation N.
+address bits 6:0 exclusive-ORed with bits 13:7. The slice instances are
+placed at the origins below, all in orientation N.
 
 =========  ==================  =========  ==================
 Slice      Origin (um)         Slice      Origin (um)
 =========  ==================  =========  ==================
-0          6.048, 79.920       4          6.048, 174.960
-1          138.672, 79.920     5          138.672, 174.960
-2          271.296, 79.920     6          271.296, 174.960
-3          403.920, 79.920     7          403.920, 174.960
+0          6.048, 64.800       4          6.048, 166.320
+1          138.240, 64.800     5          138.240, 166.320
+2          270.432, 64.800     6          270.432, 166.320
+3          402.624, 64.800     7          402.624, 166.320
 =========  ==================  =========  ==================
 
 9. Power
