@@ -435,9 +435,10 @@ three binning lookups in eight cycles.
 
 The top outline is a 2:1 rectangle with every pin on its south long edge. The
 slices stand in two rows of four, all in orientation R0, with their pins on
-their own south edges and 12 um channels between them. The shared units lie
-in a band along the south edge, with the AXI, index and position pins in the
-middle of the edge and each varying link under its own slice column. The pin
+their own south edges. The channels between the columns are 11.61 um wide
+and the channel between the rows is 9.72 um. The shared units lie in a band
+along the south edge, with the AXI, index and position pins in the middle of
+the edge and each varying link under its own slice column. The pin
 order west to east is ``vry0``, ``vry4``, ``vry1``, ``vry5``, ``idx``,
 ``pos``, the clocks and resets, ``axi_ar``, ``axi_r``, the scan chains,
 ``vry2``, ``vry6``, ``vry3``, ``vry7``.
@@ -446,7 +447,7 @@ leaves free.
 
 The channels between the columns have no placement rows, so they hold no
 cell at all. A repeater in a column channel pulls the routes of its net into
-the channel's 12 um instead of letting them cross the south row on M7, and
+the channel's 11.61 um instead of letting them cross the south row on M7, and
 the first global route of the top overflowed there. The channel between the
 rows may take repeaters, pipeline flip-flops and clock buffers.
 
@@ -454,17 +455,18 @@ The sizes follow from synthesis. A slice synthesizes to about 19,400 cells,
 about 57% of the plan's estimate. Its core is sized for 63%
 utilization of the routed layout, counted as cells, taps and macros over the
 core area. The clock tree, repair buffers, port buffers and taps add about
-25% to the synthesized cell area, so the core is 118.31 by 89.37 um. The
-band height of a 2:1 top with four columns, two rows, 12 um channels and
-6 um edges is twice the amount by which the slice's width exceeds its
-height, plus a few um, so a wide and low slice gives a tall band. The top's
-shared units synthesize to about 60,700 cells. Release 1.0's slice was
-118.48 by 81.54 um with a band of 79.92 um. Release 1.1's slice needs 9.4%
-more core for its six miss registers and retry port, so its aspect is chosen
-for a band of about 64 um and it keeps its width. After the slices are
-snapped to the cell sites and rows, the top is 529.90 by 264.87 um
-(140,355 um2) with a band of 64.80 um, and the slice is 120.47 by 91.53 um
-(11,027 um2).
+25% to the synthesized cell area, so the core is 118.42 by 89.64 um in
+332 rows. The band height of a 2:1 top with four columns, two rows, 12 um
+channels and 6 um edges is twice the amount by which the slice's width
+exceeds its height, plus a few um, so a wide and low slice gives a tall
+band. The top's shared units synthesize to about 60,700 cells. The top's
+outline limit of 141,500 um2 allows a slice about 121 um wide, so the
+slice's aspect is chosen for a band of about 64 um. The south row is placed
+no lower than that band rounded up to the 2.16 um row step, and the channel
+between the rows takes the rest. After the slices are snapped to the cell
+sites and rows, the top is 530.33 by 265.14 um (140,613 um2) with a band of
+64.80 um, and the slice is 120.58 by 91.80 um (11,069 um2), as built in
+run r28.
 
 Inside a slice the five cache macros form a cluster around a vertical spine
 that holds the input register, the tag compare and the way and bank
@@ -501,8 +503,8 @@ down by the strap pitch. With straps every 5.6 um per net the top dropped
 0.54% on VDD and 0.57% on VSS (run r14, sign-off), against 7.72% and 5.70%
 with straps every 21.6 um and whole slice pins (run r12).
 
-The slice's abstract writes each M6 supply strap as abutting pieces of
-5.4 um. The metal is unchanged. The drop analysis at the top draws a
+The slice's abstract writes each M6 supply strap as 22 abutting pieces of
+5.38 um. The metal is unchanged. The drop analysis at the top draws a
 block's current through one node in the middle of each of its supply pin
 shapes, and with whole straps it took each slice's 51 mW in at 14 points
 down the slice's middle, which read 7.7% at the slice pins (run r12).
