@@ -45,47 +45,47 @@ of the slice is on the slice's own south edge. The committed table
 ports and its stretch of the edge as shares of the die width from west to
 east, and buses run from bit 0 in the west. The tables below give each group
 as it was placed, with the centres of its first and last pin. They are the
-output of ``scripts/pin_spans.py`` on the routed DEF of each level of run r18
-(the slice's layout is that of run r15), and they are regenerated the same way for
-every new layout. The generator fails on a port that the DEF lacks, on a group
-with no pin and on a pin outside every group.
+output of ``scripts/pin_spans.py`` on the routed DEF of each level of run
+r28, and they are regenerated the same way for every new layout. The
+generator fails on a port that the DEF lacks, on a group with no pin and on
+a pin outside every group.
 
-The top is 530.55 um wide, and its groups are listed below.
+The top is 530.334 um wide, and its groups are listed below.
 
 ==============================  ==============  ==========  ==========  =====
 Group                           Share of width  First (um)   Last (um)   Pins
 ==============================  ==============  ==========  ==========  =====
 varying link 0                  0.020 to 0.080      10.716      42.300    130
-varying link 4                  0.090 to 0.150      47.868      79.452    130
-varying link 1                  0.270 to 0.330     143.388     174.972    130
-varying link 5                  0.340 to 0.400     180.492     212.076    130
-index and configuration         0.405 to 0.440     214.956     233.388    134
-position                        0.443 to 0.498     235.068     264.156    260
-clocks resets and scan enable   0.500 to 0.508     265.692     269.100      5
-axi read address                0.510 to 0.525     270.684     278.460     47
-axi read data                   0.527 to 0.585     279.660     310.332    265
-scan chains                     0.586 to 0.599     310.956     317.724     64
-varying link 2                  0.600 to 0.660     318.444     350.028    130
-varying link 6                  0.670 to 0.730     355.596     387.180    130
-varying link 3                  0.770 to 0.830     408.636     440.220    130
-varying link 7                  0.840 to 0.900     445.788     477.372    130
+varying link 4                  0.090 to 0.150      47.868      79.404    130
+varying link 1                  0.270 to 0.330     143.292     174.876    130
+varying link 5                  0.340 to 0.400     180.444     212.028    130
+index and configuration         0.405 to 0.440     214.860     233.292    134
+position                        0.443 to 0.498     234.972     264.060    260
+clocks resets and scan enable   0.500 to 0.508     265.596     269.004      5
+axi read address                0.510 to 0.525     270.540     278.364     47
+axi read data                   0.527 to 0.585     279.564     310.188    265
+scan chains                     0.586 to 0.599     310.812     317.628     64
+varying link 2                  0.600 to 0.660     318.300     349.884    130
+varying link 6                  0.670 to 0.730     355.452     387.036    130
+varying link 3                  0.770 to 0.830     408.492     440.076    130
+varying link 7                  0.840 to 0.900     445.596     477.180    130
 ==============================  ==============  ==========  ==========  =====
 
 ``clk_mem`` enters at the middle of the edge, in the clocks group.
 
-The slice is 120.636 um wide, and its groups are listed below.
+The slice is 120.582 um wide, and its groups are listed below.
 
 ==============================  ==============  ==========  ==========  =====
 Group                           Share of width  First (um)   Last (um)   Pins
 ==============================  ==============  ==========  ==========  =====
 varying link                    0.020 to 0.230       2.508      27.660    130
-shader clock and reset          0.235 to 0.250      28.812      29.724      2
-result                          0.260 to 0.460      31.452      55.404    129
-memory clock and reset          0.465 to 0.480      56.556      57.468      2
-lookup                          0.490 to 0.600      59.244      72.252     53
-miss                            0.605 to 0.670      73.068      80.700     38
-fill                            0.675 to 0.955      81.516     115.164    262
-scan                            0.960 to 0.985     115.980     118.668      9
+shader clock and reset          0.235 to 0.250      28.812      29.676      2
+result                          0.260 to 0.460      31.452      55.356    131
+memory clock and reset          0.465 to 0.480      56.508      57.420      2
+lookup                          0.490 to 0.600      59.196      72.204     54
+miss                            0.605 to 0.670      73.068      80.700     39
+fill                            0.675 to 0.955      81.468     115.068    264
+scan                            0.960 to 0.985     115.932     118.620      9
 ==============================  ==============  ==========  ==========  =====
 
 3. Clocks and Resets
@@ -224,20 +224,21 @@ chain, and the top's own flops fill every chain of a clock to an equal share.
 ======  =======  =====================================================  ================
 Chain   Clock    Contents                                               Flops
 ======  =======  =====================================================  ================
-0-23    clk_mem  chain 3s + c holds chain c of slice s (1,444 flops)    1,711 (chains 4,
-                 between 266 or 267 flops of the top                    9, 14, 19),
-                                                                        else 1,710
-24-29   clk_mem  flops of the top                                       1,711 (chains 24,
-                                                                        29), else 1,710
+0-23    clk_mem  chain 3s + c holds chain c of slice s (1,627 or        1,899 (chains 4,
+                 1,628 flops) amid 270 to 272 flops of the top          8, 12, 17, 21),
+                                                                        else 1,898
+24-29   clk_mem  flops of the top                                       1,899 (chains 25,
+                                                                        29), else 1,898
 30      clk_shd  the clk_shd chains of slices 0, 4, 1 and 5 (172        1,212
                  flops each) and 524 flops of the top
 31      clk_shd  the clk_shd chains of slices 2, 6, 3 and 7 and 525     1,213
                  flops of the top
 ======  =======  =====================================================  ================
 
-A pattern therefore takes as many shift cycles as the longest chain, 1,711,
-or 8.6 us at 200 MHz (run r18). The slice's own chains are chains 0 to 2 on
-``clk_mem`` with 1,444 flops each and chain 3 on ``clk_shd`` with 172.
+A pattern therefore takes as many shift cycles as the longest chain, 1,899,
+or 9.5 us at 200 MHz (run r28). The slice's own chains are chains 0 to 2 on
+``clk_mem`` with 1,627, 1,628 and 1,628 flops and chain 3 on ``clk_shd``
+with 172.
 
 8. SRAM Mapping
 ===============
@@ -247,33 +248,33 @@ own. Each slice instance ``g_slice[s].u_slice`` (``s`` from 0 to 7) holds the
 seven macros listed below, so the full name of a macro is the slice instance
 followed by the name in the table. The row address is the cache set for the
 cache RAMs and the entry number for the staging buffer. The placement is the
-macro's origin in the slice's routed DEF.
+macro's origin and orientation in the slice's routed DEF of run r28.
 
 ============================================  ==================  ==============  =======  ==================  ====================
 Instance in the slice                         Master              Function        Way      Bank, bits          Placement (um)
 ============================================  ==================  ==============  =======  ==================  ====================
-``u_cache.u_tag_ram.u_macro``                 fakeram7_128x64     tag RAM         0 and 1  way 0 in 31:0,      31.590, 58.320, FN
+``u_cache.u_tag_ram.u_macro``                 fakeram7_128x64     tag RAM         0 and 1  way 0 in 31:0,      31.590, 66.960, FN
                                                                                            way 1 in 63:32
-``u_cache.g_data_ram[0].u_data_ram.u_macro``  fakeram7_128x64     data RAM        0        bank 0, bytes 7:0   31.590, 34.560, FN
-``u_cache.g_data_ram[1].u_data_ram.u_macro``  fakeram7_128x64     data RAM        0        bank 1, bytes 15:8  31.590, 10.800, FN
-``u_cache.g_data_ram[2].u_data_ram.u_macro``  fakeram7_128x64     data RAM        1        bank 0, bytes 7:0   72.306, 34.560, N
-``u_cache.g_data_ram[3].u_data_ram.u_macro``  fakeram7_128x64     data RAM        1        bank 1, bytes 15:8  72.306, 10.800, N
+``u_cache.g_data_ram[0].u_data_ram.u_macro``  fakeram7_128x64     data RAM        0        bank 0, bytes 7:0   31.590, 43.200, FN
+``u_cache.g_data_ram[1].u_data_ram.u_macro``  fakeram7_128x64     data RAM        0        bank 1, bytes 15:8  31.590, 19.440, FN
+``u_cache.g_data_ram[2].u_data_ram.u_macro``  fakeram7_128x64     data RAM        1        bank 0, bytes 7:0   72.306, 43.200, N
+``u_cache.g_data_ram[3].u_data_ram.u_macro``  fakeram7_128x64     data RAM        1        bank 1, bytes 15:8  72.306, 19.440, N
 ``u_staging.u_regfile_low.u_macro``           fakeregfile_128x64  staging buffer  none     entry bits 63:0     1.080, 38.880, FN
 ``u_staging.u_regfile_high.u_macro``          fakeregfile_128x64  staging buffer  none     entry bits 127:64   1.080, 4.320, FN
 ============================================  ==================  ==============  =======  ==================  ====================
 
 A tag entry holds the line address bits 35:7 in bits 28:0 and the poison bit
 in bit 29, and bits 31:30 are zero. The set of a 16-byte line is its line
-address bits 6:0 exclusive-ORed with bits 13:7. The slice instances are placed at
-the origins below, all in orientation N.
+address bits 6:0 exclusive-ORed with bits 13:7. The slice instances are
+placed at the origins below, all in orientation N.
 
 =========  ==================  =========  ==================
 Slice      Origin (um)         Slice      Origin (um)
 =========  ==================  =========  ==================
-0          6.048, 79.920       4          6.048, 174.960
-1          138.672, 79.920     5          138.672, 174.960
-2          271.296, 79.920     6          271.296, 174.960
-3          403.920, 79.920     7          403.920, 174.960
+0          6.048, 64.800       4          6.048, 166.320
+1          138.240, 64.800     5          138.240, 166.320
+2          270.432, 64.800     6          270.432, 166.320
+3          402.624, 64.800     7          402.624, 166.320
 =========  ==================  =========  ==================
 
 9. Power
