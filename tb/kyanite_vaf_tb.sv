@@ -110,8 +110,12 @@ module kyanite_vaf_tb;
     longint shd_edge_ps = 0;
     logic   trace = 1'b0;
 
+    // One simulator rounds $realtime to whole time units inside a product with
+    // a constant, so the time goes through a real variable first.
     function automatic longint now_ps();
-        return longint'($realtime * 1000.0);
+        real now_ns;
+        now_ns = $realtime;
+        return longint'(now_ns * 1000.0);
     endfunction
 
     always @(posedge clk_mem) begin
