@@ -87,10 +87,7 @@
       "+test=reset_shd +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=reset_both +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=reset_epoch +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=protocol +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=reset_ratio +seed=13 +period_ns=0.714 +shd_period_ns=2.727 +verilator+rand+reset+2 +verilator+seed+13",
-      "+test=reset_ratio +seed=14 +period_ns=2.856 +shd_period_ns=0.909 +verilator+rand+reset+2 +verilator+seed+14",
-      "+test=reset_order +seed=15 +verilator+rand+reset+2 +verilator+seed+15"
+      "+test=protocol +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/specification.rst",

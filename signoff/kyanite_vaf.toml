@@ -62,6 +62,20 @@ names  = ["axi_rresp[0]"]
 reason = "rresp 1 (EXOKAY) is taken as OKAY and 3 (DECERR) as 2 (SLVERR), so only bit 1 of the response is read"
 
 # -----------------------------------------------------------------------------
+# Bench runs past the twelve of the main bench
+# -----------------------------------------------------------------------------
+
+# The resets away from the rated clock ratio and the clk_shd reset placed
+# against a clk_mem release, for the coverage and mutant checks
+[[extra_bench]]
+top      = "kyanite_vaf_tb"
+files    = ["tb/vaf_tb_l2_model.sv", "tb/vaf_tb_link_checker.sv", "tb/vaf_tb_position_checker.sv",
+            "tb/vaf_tb_stream_driver.sv", "tb/kyanite_vaf_tb.sv"]
+plusargs = ["+test=reset_ratio +seed=13 +period_ns=0.714 +shd_period_ns=2.727 +verilator+rand+reset+2 +verilator+seed+13",
+            "+test=reset_ratio +seed=14 +period_ns=2.856 +shd_period_ns=0.909 +verilator+rand+reset+2 +verilator+seed+14",
+            "+test=reset_order +seed=15 +verilator+rand+reset+2 +verilator+seed+15"]
+
+# -----------------------------------------------------------------------------
 # Coverage
 # -----------------------------------------------------------------------------
 
