@@ -129,7 +129,8 @@ name    = "slice_mirrored"
 build   = "tclsh scripts/faults/turn_slice.tcl build/flow/kyanite_vaf/place.def"
 command = "make check-floorplan-top"
 says    = "check_floorplan: FAIL macro_orientation"
-needs   = ["build/flow/kyanite_vaf/place.def", "build/flow/kyanite_vaf_slice/views/kyanite_vaf_slice.lef"]
+needs   = ["build/flow/kyanite_vaf/place.def", "build/flow/kyanite_vaf_slice/place.def",
+           "build/flow/kyanite_vaf_slice/views/kyanite_vaf_slice.lef"]
 
 [[fault]]
 name    = "withdrawn_sram_at_top"
