@@ -298,14 +298,15 @@ in x and y, and the VSS bumps sit half a pitch further in both directions,
 so the array holds 72 bumps of each net.
 
 The static IR-drop limit of 3% per rail is shared as 1.0% in the slice and
-2.0% at the top. The results of the signed-off layouts are listed below.
+2.0% at the top. The results of the delivered layouts (run r28, sign-off)
+are listed below.
 
 ===============================  =================  ==================
-Figure                           Slice (run r15)    Top (run r16)
+Figure                           Slice              Top
 ===============================  =================  ==================
-static IR drop, VDD              0.72%              0.56%
-static IR drop, VSS              0.71%              0.71%
-power                            51.2 mW            441.0 mW, slices
+static IR drop, VDD              0.72%              0.62%
+static IR drop, VSS              0.71%              0.80%
+power                            52.2 mW            449.4 mW, slices
                                                     included
 ===============================  =================  ==================
 
@@ -313,7 +314,7 @@ Every figure of this table is an estimate. The macros have a typical Liberty
 view only, and the power and drop analyses count 1.5 mW for each
 fakeram7_128x64 and 2.0 mW for each fakeregfile_128x64 on top of the
 clock-pin power of those views. The macro figures are the specification's
-estimates, and the macros so counted draw 44.7 mW of the slice's 51.2 mW.
+estimates, and the macros so counted draw 44.7 mW of the slice's 52.2 mW.
 The grids are sized for 45 mW of macros per slice. Timing through the macros
 is an estimate too, because the constraints derate their typical view by
 10% at the slow and fast corners in place of real corner views.

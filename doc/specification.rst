@@ -451,15 +451,15 @@ the channel's 11.61 um instead of letting them cross the south row on M7, and
 the first global route of the top overflowed there. The channel between the
 rows may take repeaters, pipeline flip-flops and clock buffers.
 
-The sizes follow from synthesis. A slice synthesizes to about 19,400 cells,
-about 57% of the plan's estimate. Its core is sized for 63%
+The sizes follow from synthesis. A slice synthesizes to about 19,700 cells,
+about 58% of the plan's estimate. Its core is sized for 63%
 utilization of the routed layout, counted as cells, taps and macros over the
 core area. The clock tree, repair buffers, port buffers and taps add about
 25% to the synthesized cell area, so the core is 118.42 by 89.64 um in
 332 rows. The band height of a 2:1 top with four columns, two rows, 12 um
 channels and 6 um edges is twice the amount by which the slice's width
 exceeds its height, plus a few um, so a wide and low slice gives a tall
-band. The top's shared units synthesize to about 60,700 cells. The top's
+band. The top's shared units synthesize to about 60,600 cells. The top's
 outline limit of 141,500 um2 allows a slice about 121 um wide, so the
 slice's aspect is chosen for a band of about 64 um. The south row is placed
 no lower than that band rounded up to the 2.16 um row step, and the channel
@@ -499,9 +499,9 @@ The top is fed from supply bumps on M9. Each supply net has a bump every
 bumps, so the array holds 72 bumps of each net. A bump pad of 16 um covers
 two or three M9 straps of its net and feeds each of them along the pad.
 The kit allows M8 and M9 straps of at most 2 um, so the top's drop is held
-down by the strap pitch. With straps every 5.6 um per net the top dropped
-0.54% on VDD and 0.57% on VSS (run r14, sign-off), against 7.72% and 5.70%
-with straps every 21.6 um and whole slice pins (run r12).
+down by the strap pitch. With straps every 5.6 um per net the top drops
+0.62% on VDD and 0.80% on VSS (run r28, sign-off), against 7.72% and 5.70%
+with straps every 21.6 um and whole slice pins in an early layout (run r12).
 
 The slice's abstract writes each M6 supply strap as 22 abutting pieces of
 5.38 um. The metal is unchanged. The drop analysis at the top draws a
@@ -512,7 +512,7 @@ The static drop limit of 3% is shared as 1.0% in the slice and 2.0% at the
 top. The power and drop analyses count 1.5 mW for each fakeram7_128x64 and
 2.0 mW for each fakeregfile_128x64 on top of the power that the macros'
 typical Liberty gives for their clock pins. The macros so counted draw
-44.7 mW of the slice's 51.2 mW (run r17), and because their figures are
+44.7 mW of the slice's 52.2 mW (run r28), and because their figures are
 estimates, every power and drop figure is an estimate.
 
 6.3 Clock Trees
@@ -534,15 +534,15 @@ slice pins against its own registers. Each tree may skew its registers for
 timing, within a limit of 70 ps that includes what routing may add.
 
 ==================================  ===============  ==========================
-Measure                             Target           Run r12 (slow corner)
+Measure                             Target           Run r28 (slow corner)
 ==================================  ===============  ==========================
-slice clk_mem insertion             at most 220 ps   175 to 196 ps
-slice clk_mem skew (registers)      at most 40 ps    21 ps
-slice clk_shd insertion             at most 130 ps   95 to 106 ps
-slice clk_shd skew (registers)      at most 20 ps    11 ps
+slice clk_mem insertion             at most 220 ps   199 to 225 ps
+slice clk_mem skew (registers)      at most 40 ps    26 ps
+slice clk_shd insertion             at most 130 ps   97 to 105 ps
+slice clk_shd skew (registers)      at most 20 ps    8 ps
 each tree's skew, routing included  at most 70 ps    tree builder's limit
-clk_mem skew, both levels flat      at most 60 ps    57.4 ps (325 to 382 ps)
-clk_shd skew, both levels flat      at most 60 ps    42.0 ps (279 to 321 ps)
+clk_mem skew, both levels flat      at most 60 ps    50.8 ps (343 to 394 ps)
+clk_shd skew, both levels flat      at most 60 ps    47.1 ps (300 to 347 ps)
 register clock slew, typical        at most 60 ps    sign-off ``clocks`` check
 ==================================  ===============  ==========================
 
@@ -551,11 +551,9 @@ its eight slices, as ``make own-checks`` measures them. A slice spreads its
 own clk_mem sinks over about 44 ps, from its earliest register to its latest
 macro pin, so the top must reach the eight slice pins within about 16 ps.
 After routing, every slice clk_mem pin reached more than 12 ps after the
-earliest gets a BUFx12f leaf and its nets are routed again. On the layouts
-of run r16 the flat skew is 55.0 ps on clk_mem and 54.0 ps on clk_shd.
-Release 1.1's layouts miss the clk_mem figure: the top reaches the eight
-slice pins over about 30 ps, and flat skew is 75.3 ps (run r27). The item is
-open in ``signoff/pending``.
+earliest gets a BUFx12f leaf and its nets are routed again. The slice's
+latest clk_mem register is reached 5 ps after its insertion target, which
+serves the flat skew, and the flat skew is met.
 
 6.4 Scan Chains
 ---------------
@@ -564,8 +562,8 @@ Flops are swapped for scan flops after the floorplan and stitched after the
 first global placement, in a snake over the rows, so that neighbours in a
 chain are neighbours on the die. ``scan_en`` reaches the flops through a tree
 of buffers that electrical repair builds up to the clock tree, aiming 25%
-below the slew limit at the top (98 buffers in the slice, 669 at the top,
-run r15). Case analysis holds ``scan_en`` in both modes, so timing repair
+below the slew limit at the top (115 buffers and inverters in the slice,
+703 at the top, run r28). Case analysis holds ``scan_en`` in both modes, so timing repair
 sees no slew on that tree. From the routing stage on, its buffers are marked
 as not to be touched, or repair would shrink them for area. A chain never ends
 on the first stage of a synchronizer. No chain holds more than 2,000 flops,
