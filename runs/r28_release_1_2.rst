@@ -175,9 +175,17 @@ added 5,288 buffers and lost 116 ps (run r28n). The flat clk_mem skew, open
 in release 1.1 at 75.3 ps, now meets its limit, so its pending row and the
 fault that depended on it are removed.
 
-7. Not Run or Not Checked
+7. CI
+=====
+
+``.ci/run`` ran on a clean clone of commit 9a242d0 with an empty HOME from
+14:44 to 15:07 UTC and passed in 1,357 s, every step with status 0. The
+longest chains were the mutant draw (988 s) and the top's layout with its
+ECO stage followed by the routing check (504 s) and the slack check (352 s).
+
+8. Not Run or Not Checked
 =========================
 
-The release run with ``--release`` was not made, since rows are open. No
-run was made from a clean clone of the final commit before CI, whose
-record follows the closing of this release.
+The release run with ``--release`` was not made, since rows are open. The
+sign-off of the top was made once in full on the layout of run r28; its
+``faults`` group alone was run again after the configuration fix.
