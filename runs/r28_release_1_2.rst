@@ -13,8 +13,8 @@ Release 1.2 mends three faults and lays out both levels again. The RTL
 changes are commits 55933da (one deferred epoch), a142e63 (staging pointer
 assertions) and e0e4bc1 (total miss queue head read), with the equivalence
 job back at ``golden_x: free`` (a4279e0). The tests are commits fc053ae to
-5686425, with the CI step dbf196a and the bench fix b3fb02a. The layout
-changes are f8d02b2 (band height) and 867602a (ECO stage of the top).
+5686425, with the CI step 534cd62 and the bench fix a70381f. The layout
+changes are 61671e4 (band height) and 00af965 (ECO stage of the top).
 
 Both levels were built at four threads in an empty build folder on this
 machine, the top through runs r28a and r28b and the ECO stage. ``make
@@ -71,7 +71,7 @@ and ``bench``: ``reset_order`` stopped with ``rst_mem_n rose at 125000 ps
 and rst_shd_n fell at 125000 ps, planned 124534 and 124536``. In the
 command's simulator, ``$realtime * 1000.0`` came out in whole nanoseconds,
 which a two-line test showed (124000 against 124534). The bench now reads
-the time into a real variable first (commit b3fb02a), and the three new runs
+the time into a real variable first (commit a70381f), and the three new runs
 form an extra bench of the top's configuration. All fifteen runs then
 passed in that simulator as in the project's.
 
@@ -91,7 +91,7 @@ of the band: the first layout put the south row at 62.64 um (run r28a) and
 missed by -74.1 ps, with 180 V6 spacing markers on the supply vias above the
 band. The south row now stays at the band height of the slice settings, so
 the band keeps 64.80 um and the channel between the rows has 9.72 um (commit
-f8d02b2, run r28b). The runs that followed are listed below, each from the
+61671e4, run r28b). The runs that followed are listed below, each from the
 top's synthesized netlist at four threads unless the table says otherwise.
 Run r28r rebuilt release 1.1's top on this machine and gave its figures of
 run r27 (+19.3 ps), so the machine repeats the earlier runs.
@@ -122,7 +122,7 @@ the walker registers that feed them, and into the miss collection from slice
 5, through an INVx1 that drives a 280 ps edge onto the long wire. The flow's
 extraction counts no via resistance, and sign-off's takes the kit's values,
 so the routing stage's repair did not see all of them. The ECO stage (commit
-867602a) therefore removes the 90 one-row vias, gives the cut layers the
+00af965) therefore removes the 90 one-row vias, gives the cut layers the
 kit's via resistances, writes and reads the parasitics for both corners,
 sizes cells on the failing paths and routes the changed nets again. Its
 variants were judged by ``signoff run --only slack``, as listed below.
@@ -178,7 +178,7 @@ fault that depended on it are removed.
 7. CI
 =====
 
-``.ci/run`` ran on a clean clone of commit 9a242d0 with an empty HOME from
+``.ci/run`` ran on a clean clone of commit 5bef163 with an empty HOME from
 14:44 to 15:07 UTC and passed in 1,357 s, every step with status 0. The
 longest chains were the mutant draw (988 s) and the top's layout with its
 ECO stage followed by the routing check (504 s) and the slack check (352 s).

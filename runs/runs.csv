@@ -60,7 +60,7 @@ r27f,2026-12-26 02:00,kyanite_vaf,route,34bc683 (miss queue head by explicit sel
 r27,2026-12-26 00:19,kyanite_vaf_slice,route,654a237 (clean checkout; make signoff --record; four threads),19429,7.8,0.0,87.7,0.0,12.8,0,0,6619,63,17.9,r27_release_1_1_layout.rst
 r27,2026-12-26 02:20,kyanite_vaf,route,742b786 (same RTL and flow as 654a237; top rebuilt in the clean build; four threads),60610,19.3,0.0,36.2,0.0,12.4,0,0,106716,77,25.0,r27_release_1_1_layout.rst
 r28a,2026-12-26 10:55,kyanite_vaf,route,55933da..e0e4bc1 (release 1.2 RTL; band 62.64 um; four threads),60620,-74.1,-16301.5,72.0,0.0,,27153,180,,,,r28_release_1_2.rst
-r28b,2026-12-26 11:18,kyanite_vaf,route,f8d02b2 (band kept at 64.80 um; four threads),60620,-17.9,-770.4,113.0,0.0,10.0,985,180,,,,r28_release_1_2.rst
+r28b,2026-12-26 11:18,kyanite_vaf,route,61671e4 (band kept at 64.80 um; four threads),60620,-17.9,-770.4,113.0,0.0,10.0,985,180,,,,r28_release_1_2.rst
 r28r,2026-12-26 11:16,kyanite_vaf,route,935b571 (release 1.1 rebuilt on this machine; four threads),60610,19.3,0.0,36.2,0.0,12.4,25136,0,106716,77,22.0,r28_release_1_2.rst
 r28c,2026-12-26 11:40,kyanite_vaf,route,r28b with slice rows rounded to nearest (slice 91.53 um; four threads),60620,-222.5,-13811.3,36.8,0.0,10.0,50366,0,106489,77,21.7,r28_release_1_2.rst
 r28d,2026-12-26 11:48,kyanite_vaf,route,r28c with tree limit 55 ps at both levels (four threads),60620,-430.1,-11144.6,52.1,0.0,9.7,55595,0,106153,76,22.7,r28_release_1_2.rst
@@ -74,5 +74,5 @@ r28j,2026-12-26 13:02,kyanite_vaf,eco,r28h with a BUFx2 before 72 early clock pi
 r28k,2026-12-26 13:13,kyanite_vaf,eco,r28h with threshold swaps (sign-off slack; six threads),60620,-8.5,-91.9,,,7.1,,0,,,,r28_release_1_2.rst
 r28l,2026-12-26 13:13,kyanite_vaf,eco,r28h with threshold swaps and margin 10 ps (sign-off slack; six threads),60620,-67.0,-477.2,,,7.1,,0,,,,r28_release_1_2.rst
 r28n,2026-12-26 14:13,kyanite_vaf,eco,r28h with limit repair at 10% margin and fixed placement of unchanged cells (sign-off slack; six threads),60620,-115.9,-10480.0,,,0.8,,0,,,,r28_release_1_2.rst
-r28,2026-12-26 13:25,kyanite_vaf_slice,route,935ce80 (make signoff --record; four threads),19699,5.6,0.0,76.5,0.0,12.1,,0,6698,63,20.3,r28_release_1_2.rst
-r28,2026-12-26 13:27,kyanite_vaf,eco,935ce80 (ECO stage on r28b's route; make signoff --record; four threads),60612,-14.6,-769.3,112.9,0.0,7.3,985,0,105565,76,20.3,r28_release_1_2.rst
+r28,2026-12-26 13:25,kyanite_vaf_slice,route,cd8a685 (make signoff --record; four threads),19699,5.6,0.0,76.5,0.0,12.1,,0,6698,63,20.3,r28_release_1_2.rst
+r28,2026-12-26 13:27,kyanite_vaf,eco,cd8a685 (ECO stage on r28b's route; make signoff --record; four threads),60612,-14.6,-769.3,112.9,0.0,7.3,985,0,105565,76,20.3,r28_release_1_2.rst
