@@ -419,13 +419,16 @@ so three lanes give the rate of two for such varyings.
 
 The position rate is two per ``clk_mem`` cycle, set by the 256-bit binner
 port, for vertices with one enabled binning attribute whose low three index
-bits are balanced over at least six slices. A slice completes a binning
+bits are balanced over all eight slices. A slice completes a binning
 lookup only with a free result place (Section 3.2), and a place comes back
 only after the merger has taken its result, so each slice in use gives at
 most about one position every three ``clk_mem`` cycles, about 0.33 positions
 per ``clk_mem`` cycle with every index in one slice and about 1.33 with four
-slices in use. A slice alone, with every place given back at once, completes
-three binning lookups in eight cycles.
+slices in use. A slice alone, with each place given back on ``res_credit`` in
+the cycle after its result, completes three binning lookups in eight cycles
+for an attribute that its unpack lanes convert in one cycle, and three in
+nine for one that takes two (Section 4.4), such as three or four components
+on two lanes.
 
 6. Physical Design
 ==================
