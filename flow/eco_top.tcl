@@ -66,26 +66,9 @@ puts "eco: $removed one-row M6-M7 vias beside full arrays removed"
 # Cell sizes on sign-off's parasitics
 # ----------------------------------------------------------------------------
 
-# The routing stage's extraction counts no via resistance, where sign-off's
-# takes the kit's values for every cut layer. On the layout of run r28b
-# sign-off then found 22 endpoints short by up to 15.3 ps, the worst through
-# an INVx1 that drives a 280 ps edge onto the wire from slice 5's miss port.
-# The cut layers get the via resistances of the kit's wire settings (given
-# there in kilo-ohms), the written parasitics are read for every corner, and
-# failing paths are repaired by cell sizes alone, so that no net loses its
+# Failing paths are repaired by cell sizes alone on parasitics that are
+# written and read again for every corner, so that no net loses its
 # parasitics.
-set tech [ord::get_db_tech]
-set channel [open $kit(wire_rc)]
-foreach line [split [read $channel] "\n"] {
-    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kilo_ohms]} {
-        set layer [$tech findLayer $cut]
-        if {$layer ne "NULL"} {
-            $layer setResistance [expr {1000.0 * $kilo_ohms}]
-        }
-    }
-}
-close $channel
-
 # Parasitics written and read again for every corner
 extract_parasitics -ext_model_file $kit(rcx_rules)
 write_spef $results/eco_input.spef

@@ -98,7 +98,27 @@ proc load_stage {name} {
 proc load_constraints {} {
     read_sdc $::env(SDC)
     source $::kit(wire_rc)
+    via_resistance
     set_dont_use $::kit(dont_use)
+}
+
+# The technology LEF gives the cut layers no resistance, so extraction would
+# count none, where sign-off takes the kit's wire settings for every cut
+# layer. Each stage gives the cut layers those values (there in kilo-ohms),
+# so that its repairs and the written parasitics see the same wires.
+proc via_resistance {} {
+    set tech [ord::get_db_tech]
+    set channel [open $::kit(wire_rc)]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kilo_ohms]} {
+            set layer [$tech findLayer $cut]
+            if {$layer eq "NULL"} {
+                error "via_resistance: no cut layer $cut in the technology"
+            }
+            $layer setResistance [expr {1000.0 * $kilo_ohms}]
+        }
+    }
+    close $channel
 }
 
 # Positions on a grid of step um
