@@ -152,9 +152,12 @@ set cts(max_skew)          70
 # SRAM clock pins are left off the tree builder's sinks and each gets a
 # leaf buffer of its own beside the nearest register leaf of its clock, so
 # that macros and flops share one balanced tree instead of a separate,
-# earlier macro branch.
+# earlier macro branch. A macro's clock pin takes 25 fF, on which a BUFx4f
+# leaf gave an 82 ps edge and reached the cache macros 17 ps after the
+# latest register, past the slice's insertion target (run r28); a BUFx12f
+# brings them to the latest register.
 set cts(macro_clock_pins)  {clk wclk rclk}
-set cts(macro_leaf_buffer) BUFx4f_ASAP7_75t_L
+set cts(macro_leaf_buffer) BUFx12f_ASAP7_75t_L
 
 # Repair after the tree and after global routing, in ps: setup at the slow
 # corner, hold at the fast one. Sign-off takes its own mean clock arrival as
