@@ -66,9 +66,10 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# Repair moved cells, so their nets are routed again.
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+# Repair moved cells and added hold buffers, so every net is routed again.
+# An incremental route took none of the new nets and stopped on an
+# overflow of 77,346 tracks (run r29a).
+global_route -congestion_report_file $reports/route_congestion_repair.rpt {*}$tool_options(global_route)
 
 estimate_parasitics -global_routing
 clock_slack $reports/groute_clocks.csv
