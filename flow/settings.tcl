@@ -146,8 +146,13 @@ set cts(buffers)           {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_7
 set cts(cluster_size)      24
 set cts(cluster_diameter)  40
 # Skew of each tree, what routing may add included; the top's tree also
-# balances its registers against the slices' own insertion delay.
+# balances its registers against the slices' own insertion delay. The tree
+# builder leaves a tree as uneven as its limit allows. At 70 ps the top's
+# registers lay 62 ps apart (run r28), and with via resistance counted its
+# routed setup missed by 19.2 ps (run r29b); at 40 ps it met (run r29c).
 set cts(max_skew)          70
+set cts(max_skew,kyanite_vaf_slice) 70
+set cts(max_skew,kyanite_vaf)       40
 
 # SRAM clock pins are left off the tree builder's sinks and each gets a
 # leaf buffer of its own beside the nearest register leaf of its clock, so
