@@ -150,7 +150,6 @@ set cts(cluster_diameter)  40
 # builder leaves a tree as uneven as its limit allows. At 70 ps the top's
 # registers lay 62 ps apart (run r28), and with via resistance counted its
 # routed setup missed by 19.2 ps (run r29b); at 40 ps it met (run r29c).
-set cts(max_skew)          70
 set cts(max_skew,kyanite_vaf_slice) 70
 set cts(max_skew,kyanite_vaf)       40
 
