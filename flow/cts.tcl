@@ -139,6 +139,138 @@ set_wire_rc -clock -layer $cts(wire_layer)
 run_hook cts_repair
 
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Early capture clocks
+# ----------------------------------------------------------------------------
+
+# The tree builder balances clock arrivals, and on-chip variation then
+# reaches a capture register early against its launch wherever the two
+# branches part near the root. At the top the gated registers of the
+# attribute walks were so clocked up to 63 ps before the walker registers
+# that feed them, and their setup paths missed (run r28). Each clock gate
+# and each leaf buffer whose registers have less setup slack on the paths
+# into them than on the paths out of them gets a delay buffer ahead of its
+# clock pin. A buffer stays only if it raises the worse of the two slacks
+# and leaves its registers no more than early_over after the clock's latest
+# register, which bounds what the tree's skew can grow.
+proc clock_group {driver} {
+    set registers {}
+    set nets [list [[$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                return {}
+            }
+            if {[regexp {^(BUF|INV)} [$master getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
+                lappend registers [$inst getName]
+            } else {
+                return {}
+            }
+        }
+    }
+    return $registers
+}
+
+proc worst_slack {args} {
+    set worst 1e30
+    foreach path [find_timing_paths {*}$args -path_delay max -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+proc latest_arrival {registers} {
+    set latest 0.0
+    foreach pin [get_pins -quiet [lmap name $registers {string cat $name /CLK}]] {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return $latest
+}
+
+# Clock gates, and leaf buffers that drive registers alone
+set groups {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match ICG* $name]} {
+        set input CLK
+    } elseif {[string match BUF* $name] && [string match clkbuf_leaf_* [$inst getName]]} {
+        set input A
+    } else {
+        continue
+    }
+    set registers [clock_group $inst]
+    if {[llength $registers] > 0} {
+        lappend groups [list $inst $input $registers]
+    }
+}
+
+set clock_latest {}
+foreach clock [all_clocks] {
+    set latest 0.0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    dict set clock_latest [get_name $clock] $latest
+}
+
+set early_slack  30.0
+set early_over   $cts(early_over,$level)
+set early_gap    20.0
+set early_most   3
+set early_master [[ord::get_db] findMaster $cts(early_delay_buffer)]
+set early_count  0
+foreach group $groups {
+    lassign $group driver input registers
+    set cells [get_cells $registers]
+    set slack_in [worst_slack -to $cells]
+    if {$slack_in > $early_slack} {
+        continue
+    }
+    set slack_out [worst_slack -from $cells]
+    set clock [get_name [lindex [get_property [lindex [get_pins [lindex $registers 0]/CLK] 0] clocks] 0]]
+    set clock_pin [$driver findITerm $input]
+    for {set step 0} {$step < $early_most && $slack_out - $slack_in > $early_gap} {incr step} {
+        set parent [$clock_pin getNet]
+        set buffer [odb::dbInst_create $block $early_master "clkbuf_early_[expr {$early_count + 1}]"]
+        $buffer setLocation {*}[$driver getLocation]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $parent
+        set net [odb::dbNet_create $block "clknet_early_[expr {$early_count + 1}]"]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        $clock_pin connect $net
+        estimate_parasitics -placement
+        set new_in [worst_slack -to $cells]
+        set new_out [worst_slack -from $cells]
+        if {min($new_in, $new_out) <= min($slack_in, $slack_out) || [latest_arrival $registers] > [dict get $clock_latest $clock] + $early_over} {
+            $clock_pin connect $parent
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            estimate_parasitics -placement
+            break
+        }
+        incr early_count
+        puts [format "cts: %s delayed by %s, setup in %.1f to %.1f ps, out %.1f to %.1f ps" [$driver getName] \
+            [$buffer getName] $slack_in $new_in $slack_out $new_out]
+        set slack_in $new_in
+        set slack_out $new_out
+    }
+}
+puts "cts: $early_count delay buffers ahead of [llength $groups] clock gates and leaves"
+
 repair_design -slew_margin $place(slew_margin,$level) {*}$tool_options(repair_design)
 repair_timing -setup -setup_margin $cts(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)

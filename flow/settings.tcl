@@ -163,6 +163,15 @@ set cts(max_skew,kyanite_vaf)       40
 set cts(macro_clock_pins)  {clk wclk rclk}
 set cts(macro_leaf_buffer) BUFx12f_ASAP7_75t_L
 
+# A BUFx2 ahead of an early clock gate or leaf adds about 21 ps. The gated
+# registers of the top's walks lie 16 to 24 ps before the top's latest
+# register, so their delay may pass it by 5 ps, which the flat skew of
+# about 50 ps against its 60 ps limit allows; the slice's groups stay
+# within its insertion target.
+set cts(early_delay_buffer) BUFx2_ASAP7_75t_L
+set cts(early_over,kyanite_vaf_slice) 0
+set cts(early_over,kyanite_vaf)       5
+
 # Repair after the tree and after global routing, in ps: setup at the slow
 # corner, hold at the fast one. Sign-off takes its own mean clock arrival as
 # the reference of the port budgets, which at the fast corner lay 8.7 ps
