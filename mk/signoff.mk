@@ -180,6 +180,28 @@ check-slice-channels:
 	    exit $$status
 
 # ----------------------------------------------------------------------------
+# Clock insertion report
+# ----------------------------------------------------------------------------
+
+# Insertion delay and register skew of each clock tree of each level at the
+# slow corner, as the specification's clock tree table gives them. A report,
+# not a check: it fails only where a figure cannot be read.
+.PHONY: report-clock-insertion
+report-clock-insertion:
+	@failed=0; \
+	for level in $(OWN_LEVELS); do \
+	    mkdir -p $(OWN_DIR)/$$level; \
+	    blocks=$$([ $$level = kyanite_vaf ] && echo "BLOCK_LEF=$(abspath $(OWN_BLOCK_LEF)) BLOCK_LIB=$(abspath $(OWN_SLICE))/views/kyanite_vaf_slice_slow.lib"); \
+	    env KIT=$(abspath $(OWN_KIT)) LEVEL=$$level RESULTS=$(abspath $(OWN_FLOW))/$$level \
+	        SDC=$(abspath constraints)/$$level.func.sdc THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) $$blocks \
+	        OUT=$(abspath $(OWN_DIR))/$$level/clock_insertion.csv \
+	        $(OWN_RUN) $(PLACE_ROUTE) scripts/clock_insertion.tcl > $(OWN_DIR)/$$level/clock_insertion.log 2>&1 \
+	        || { echo "clock_insertion $$level: no figures, see $(OWN_DIR)/$$level/clock_insertion.log"; failed=1; continue; }; \
+	    echo "$$level:"; cat $(OWN_DIR)/$$level/clock_insertion.csv; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
 # Hand-off views against the routed DEFs
 # ----------------------------------------------------------------------------
 
