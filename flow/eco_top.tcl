@@ -69,7 +69,6 @@ puts "eco: $removed one-row M6-M7 vias beside full arrays removed"
 # Failing paths are repaired by cell sizes alone on parasitics that are
 # written and read again for every corner, so that no net loses its
 # parasitics.
-# Parasitics written and read again for every corner
 extract_parasitics -ext_model_file $kit(rcx_rules)
 write_spef $results/eco_input.spef
 if {[llength $corners] > 1} {
@@ -91,6 +90,102 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -setup -sequence $eco(moves) -setup_margin $eco(setup_margin)
+
+# ----------------------------------------------------------------------------
+# Early capture clocks on the routed wires
+# ----------------------------------------------------------------------------
+
+# The clock tree stage delays early clock gates and leaves on estimated
+# wires, and on the routed top a capture register can still read early
+# against its launch, as the position walk's stride registers did against
+# the control queue's count (-0.8 ps at the slow corner, run r29). Each
+# clock buffer that drives registers with under early_slack of setup slack
+# on the paths into them is tried in every size of the tree's library, and
+# keeps the size that gives the best worse slack of the paths into and out
+# of its registers, with hold at the fast corner above the routing stage's
+# margin and the edge at its registers within the tree's slew aim. A smaller
+# buffer clocks its registers a few ps later and a larger one earlier; the
+# wires stay, so the extracted parasitics still hold.
+proc leaf_registers {buffer} {
+    set registers {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [$master getName]]} {
+            return {}
+        }
+        lappend registers [[$iterm getInst] getName]
+    }
+    return $registers
+}
+
+proc group_slacks {cells sinks} {
+    set timing {}
+    foreach {delay direction} {max -to max -from min -to} {
+        set worst 1e30
+        foreach path [find_timing_paths $direction $cells -path_delay $delay -group_path_count 1] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+        lappend timing $worst
+    }
+    set slew 0.0
+    foreach pin $sinks {
+        set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+    lappend timing $slew
+    return $timing
+}
+
+set eco(early_slack) 10.0
+set eco(clock_slew)  50.0
+set sizes {}
+foreach name {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f} {
+    lappend sizes [[ord::get_db] findMaster ${name}_ASAP7_75t_L]
+}
+
+set count 0
+set tried 0
+foreach buffer [$block getInsts] {
+    if {[[$buffer getMaster] getName] ni [lmap master $sizes {$master getName}]
+        || [[[$buffer findITerm A] getNet] getSigType] ne "CLOCK"} {
+        continue
+    }
+    set registers [leaf_registers $buffer]
+    if {[llength $registers] == 0} {
+        continue
+    }
+    set cells [get_cells $registers]
+    set sinks [get_pins [lmap register $registers {string cat $register /CLK}]]
+    lassign [group_slacks $cells $sinks] slack_in slack_out hold_in slew
+    if {$slack_in > $eco(early_slack)} {
+        continue
+    }
+    incr tried
+    set original [$buffer getMaster]
+    set best $original
+    set best_worst [expr {min($slack_in, $slack_out)}]
+    foreach master $sizes {
+        if {$master eq $original} {
+            continue
+        }
+        $buffer swapMaster $master
+        lassign [group_slacks $cells $sinks] new_in new_out new_hold new_slew
+        set worst [expr {min($new_in, $new_out)}]
+        if {$worst > $best_worst + 0.1 && $new_hold >= $route(hold_margin) && $new_slew <= $eco(clock_slew)} {
+            set best $master
+            set best_worst $worst
+        }
+    }
+    $buffer swapMaster $best
+    if {$best ne $original} {
+        incr count
+        puts [format "eco: %s from %s to %s, worse setup slack %.1f to %.1f ps" [$buffer getName] \
+            [$original getName] [$best getName] [expr {min($slack_in, $slack_out)}] $best_worst]
+    }
+}
+puts "eco: $count clock leaves resized for early capture registers, of $tried tried"
 detailed_placement
 check_placement -verbose
 
