@@ -103,9 +103,10 @@ repair_timing -setup -sequence $eco(moves) -setup_margin $eco(setup_margin)
 # on the paths into them is tried in every size of the tree's library, and
 # keeps the size that gives the best worse slack of the paths into and out
 # of its registers, with hold at the fast corner above the routing stage's
-# margin and the edge at its registers within the tree's slew aim. A smaller
-# buffer clocks its registers a few ps later and a larger one earlier; the
-# wires stay, so the extracted parasitics still hold.
+# margin, the edge at its registers within the tree's slew aim, and its
+# registers no later than the clock tree stage allows. A smaller buffer
+# clocks its registers a few ps later and a larger one earlier; the wires
+# stay, so the extracted parasitics still hold.
 proc leaf_registers {buffer} {
     set registers {}
     foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
@@ -131,15 +132,27 @@ proc group_slacks {cells sinks} {
         lappend timing $worst
     }
     set slew 0.0
+    set latest 0.0
     foreach pin $sinks {
         set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
     }
-    lappend timing $slew
+    lappend timing $slew $latest
     return $timing
 }
 
 set eco(early_slack) 10.0
 set eco(clock_slew)  50.0
+set eco(early_over)  $cts(early_over,$level)
+
+set clock_latest {}
+foreach clock [all_clocks] {
+    set latest 0.0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    dict set clock_latest [get_name $clock] $latest
+}
 set sizes {}
 foreach name {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f} {
     lappend sizes [[ord::get_db] findMaster ${name}_ASAP7_75t_L]
@@ -158,11 +171,13 @@ foreach buffer [$block getInsts] {
     }
     set cells [get_cells $registers]
     set sinks [get_pins [lmap register $registers {string cat $register /CLK}]]
-    lassign [group_slacks $cells $sinks] slack_in slack_out hold_in slew
+    lassign [group_slacks $cells $sinks] slack_in slack_out hold_in slew latest
     if {$slack_in > $eco(early_slack)} {
         continue
     }
     incr tried
+    set clock [get_name [lindex [get_property [lindex $sinks 0] clocks] 0]]
+    set bound [expr {[dict get $clock_latest $clock] + $eco(early_over)}]
     set original [$buffer getMaster]
     set best $original
     set best_worst [expr {min($slack_in, $slack_out)}]
@@ -171,9 +186,10 @@ foreach buffer [$block getInsts] {
             continue
         }
         $buffer swapMaster $master
-        lassign [group_slacks $cells $sinks] new_in new_out new_hold new_slew
+        lassign [group_slacks $cells $sinks] new_in new_out new_hold new_slew new_latest
         set worst [expr {min($new_in, $new_out)}]
-        if {$worst > $best_worst + 0.1 && $new_hold >= $route(hold_margin) && $new_slew <= $eco(clock_slew)} {
+        if {$worst > $best_worst + 0.1 && $new_hold >= $route(hold_margin) && $new_slew <= $eco(clock_slew)
+            && $new_latest <= $bound} {
             set best $master
             set best_worst $worst
         }
