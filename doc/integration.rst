@@ -46,7 +46,7 @@ ports and its stretch of the edge as shares of the die width from west to
 east, and buses run from bit 0 in the west. The tables below give each group
 as it was placed, with the centres of its first and last pin. They are the
 output of ``scripts/pin_spans.py`` on the routed DEF of each level of run
-r28, and they are regenerated the same way for every new layout. The
+r29, and they are regenerated the same way for every new layout. The
 generator fails on a port that the DEF lacks, on a group with no pin and on
 a pin outside every group.
 
@@ -236,7 +236,7 @@ Chain   Clock    Contents                                               Flops
 ======  =======  =====================================================  ================
 
 A pattern therefore takes as many shift cycles as the longest chain, 1,899,
-or 9.5 us at 200 MHz (run r28). The slice's own chains are chains 0 to 2 on
+or 9.5 us at 200 MHz (run r29). The slice's own chains are chains 0 to 2 on
 ``clk_mem`` with 1,627, 1,628 and 1,628 flops and chain 3 on ``clk_shd``
 with 172.
 
@@ -248,7 +248,7 @@ own. Each slice instance ``g_slice[s].u_slice`` (``s`` from 0 to 7) holds the
 seven macros listed below, so the full name of a macro is the slice instance
 followed by the name in the table. The row address is the cache set for the
 cache RAMs and the entry number for the staging buffer. The placement is the
-macro's origin and orientation in the slice's routed DEF of run r28.
+macro's origin and orientation in the slice's routed DEF of run r29.
 
 ============================================  ==================  ==============  =======  ==================  ====================
 Instance in the slice                         Master              Function        Way      Bank, bits          Placement (um)
@@ -298,15 +298,15 @@ in x and y, and the VSS bumps sit half a pitch further in both directions,
 so the array holds 72 bumps of each net.
 
 The static IR-drop limit of 3% per rail is shared as 1.0% in the slice and
-2.0% at the top. The results of the delivered layouts (run r28, sign-off)
+2.0% at the top. The results of the delivered layouts (run r29, sign-off)
 are listed below.
 
 ===============================  =================  ==================
 Figure                           Slice              Top
 ===============================  =================  ==================
-static IR drop, VDD              0.72%              0.62%
-static IR drop, VSS              0.71%              0.80%
-power                            52.2 mW            449.4 mW, slices
+static IR drop, VDD              0.80%              0.52%
+static IR drop, VSS              0.78%              0.71%
+power                            52.2 mW            449.0 mW, slices
                                                     included
 ===============================  =================  ==================
 

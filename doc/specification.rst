@@ -462,14 +462,14 @@ core area. The clock tree, repair buffers, port buffers and taps add about
 332 rows. The band height of a 2:1 top with four columns, two rows, 12 um
 channels and 6 um edges is twice the amount by which the slice's width
 exceeds its height, plus a few um, so a wide and low slice gives a tall
-band. The top's shared units synthesize to about 60,600 cells. The top's
+band. The top's shared units synthesize to about 61,100 cells. The top's
 outline limit of 141,500 um2 allows a slice about 121 um wide, so the
 slice's aspect is chosen for a band of about 64 um. The south row is placed
 no lower than that band rounded up to the 2.16 um row step, and the channel
 between the rows takes the rest. After the slices are snapped to the cell
 sites and rows, the top is 530.33 by 265.14 um (140,613 um2) with a band of
 64.80 um, and the slice is 120.58 by 91.80 um (11,069 um2), as built in
-run r28.
+run r29.
 
 Inside a slice the five cache macros form a cluster around a vertical spine
 that holds the input register, the tag compare and the way and bank
@@ -503,7 +503,7 @@ bumps, so the array holds 72 bumps of each net. A bump pad of 16 um covers
 two or three M9 straps of its net and feeds each of them along the pad.
 The kit allows M8 and M9 straps of at most 2 um, so the top's drop is held
 down by the strap pitch. With straps every 5.6 um per net the top drops
-0.62% on VDD and 0.80% on VSS (run r28, sign-off), against 7.72% and 5.70%
+0.52% on VDD and 0.71% on VSS (run r29, sign-off), against 7.72% and 5.70%
 with straps every 21.6 um and whole slice pins in an early layout (run r12).
 
 The slice's abstract writes each M6 supply strap as 22 abutting pieces of
@@ -515,7 +515,7 @@ The static drop limit of 3% is shared as 1.0% in the slice and 2.0% at the
 top. The power and drop analyses count 1.5 mW for each fakeram7_128x64 and
 2.0 mW for each fakeregfile_128x64 on top of the power that the macros'
 typical Liberty gives for their clock pins. The macros so counted draw
-44.7 mW of the slice's 52.2 mW (run r28), and because their figures are
+44.7 mW of the slice's 52.2 mW (run r29), and because their figures are
 estimates, every power and drop figure is an estimate.
 
 6.3 Clock Trees
@@ -523,40 +523,58 @@ estimates, every power and drop figure is an estimate.
 
 Each level builds its trees from its clock pins, on buffers of the LVT
 library (BUFx4f, BUFx8 and BUFx12f, with a BUFx12f root), with clusters of
-up to 24 sinks within 40 um and wires estimated on M5. The SRAM clock pins
-are taken off the tree builder's sinks, and each gets a BUFx4f leaf buffer of
-its own beside the pin, driven by the net that drives the nearest register
-leaf of its clock. The macros then sit at the depth of the register leaves
-and no register leaf carries a 25 fF macro pin. Only buffers are followed
-toward the root, so a macro never hangs behind a clock gate.
+up to 24 sinks within 40 um and wires estimated on M5. The slice's trees are
+built to a skew limit of 70 ps and the top's to 40 ps, each including what
+routing may add, because the tree builder leaves a tree as uneven as its
+limit allows. The SRAM clock pins are taken off the tree builder's sinks,
+and each gets a BUFx12f leaf buffer of its own beside the pin, driven by the
+net that drives the nearest register leaf of its clock. The macros then sit
+at the depth of the register leaves, no register leaf carries a 25 fF macro
+pin, and the strong leaf reaches the macro no later than the latest
+register. Only buffers are followed toward the root, so a macro never hangs
+behind a clock gate.
 
-The targets at the slow corner are listed below. The slice's own insertion
-delay reaches the top through the slice's timing views
+The 5% derate makes a capture clock early against its launch wherever the
+two branches part near the root. After the tree is built, every clock gate
+and every leaf buffer whose registers have less than 30 ps of setup slack on
+the paths into them, and at least 20 ps more on the paths out of them, gets
+up to three BUFx2 delay buffers ahead of its clock pin. A buffer is kept
+only if the worse of the two slacks rises and its registers stay no later
+than the clock's latest register, with 5 ps allowed at the top. In run r29
+this delayed 18 clock gates and 7 leaves at the top, among them the gates of
+the attribute walks, and 5 gates and 1 leaf in the slice.
+
+The targets at the slow corner are listed below. A pin's insertion is the
+mean of its early and late clock arrival on the routed level's extracted
+wires, as ``make report-clock-insertion`` gives it. The slice's own
+insertion delay reaches the top through the slice's timing views
 (``max_clock_tree_path``), and the top's tree counts it when it balances the
-slice pins against its own registers. Each tree may skew its registers for
-timing, within a limit of 70 ps that includes what routing may add.
+slice pins against its own registers.
 
 ==================================  ===============  ==========================
-Measure                             Target           Run r28 (slow corner)
+Measure                             Target           Run r29 (slow corner)
 ==================================  ===============  ==========================
-slice clk_mem insertion             at most 220 ps   199 to 225 ps
-slice clk_mem skew (registers)      at most 40 ps    26 ps
-slice clk_shd insertion             at most 130 ps   97 to 105 ps
-slice clk_shd skew (registers)      at most 20 ps    8 ps
-each tree's skew, routing included  at most 70 ps    tree builder's limit
-clk_mem skew, both levels flat      at most 60 ps    50.8 ps (343 to 394 ps)
-clk_shd skew, both levels flat      at most 60 ps    47.1 ps (300 to 347 ps)
+slice clk_mem insertion             at most 220 ps   184 to 215 ps
+slice clk_mem skew (registers)      at most 40 ps    31 ps
+slice clk_shd insertion             at most 130 ps   90 to 105 ps
+slice clk_shd skew (registers)      at most 20 ps    7 ps
+each tree's skew, routing included  at most 70 ps    70 ps slice, 40 ps top
+clk_mem skew, both levels flat      at most 60 ps    59.1 ps (354 to 413 ps)
+clk_shd skew, both levels flat      at most 60 ps    28.1 ps (295 to 323 ps)
 register clock slew, typical        at most 60 ps    sign-off ``clocks`` check
 ==================================  ===============  ==========================
 
 The flat figures count every register and macro clock pin of the top and
 its eight slices, as ``make own-checks`` measures them. A slice spreads its
-own clk_mem sinks over about 44 ps, from its earliest register to its latest
-macro pin, so the top must reach the eight slice pins within about 16 ps.
+own clk_mem sinks over about 31 ps, from its earliest register to its
+latest pin, so the top must reach the eight slice pins within about 29 ps.
 After routing, every slice clk_mem pin reached more than 12 ps after the
-earliest gets a BUFx12f leaf and its nets are routed again. The slice's
-latest clk_mem register is reached 5 ps after its insertion target, which
-serves the flat skew, and the flat skew is met.
+earliest gets a BUFx12f leaf and its nets are routed again. The top's ECO
+stage then tries each clock buffer that drives registers with under 10 ps
+of setup slack on the paths into them in every size from BUFx2 to BUFx16f,
+and keeps the size that gives the best worse slack of the paths into and
+out of them, with hold and the register clock edge within their margins.
+In run r29 it resized 52 such buffers.
 
 6.4 Scan Chains
 ---------------
@@ -566,8 +584,8 @@ first global placement, in a snake over the rows, so that neighbours in a
 chain are neighbours on the die. ``scan_en`` reaches the flops through a tree
 of buffers that electrical repair builds up to the clock tree, aiming 25%
 below the slew limit at the top (115 buffers and inverters in the slice,
-703 at the top, run r28). Case analysis holds ``scan_en`` in both modes, so timing repair
-sees no slew on that tree. From the routing stage on, its buffers are marked
+762 at the top, run r29). Case analysis holds ``scan_en`` in both modes, so
+timing repair sees no slew on that tree. From the routing stage on, its buffers are marked
 as not to be touched, or repair would shrink them for area. A chain never ends
 on the first stage of a synchronizer. No chain holds more than 2,000 flops,
 and the chains of one clock differ in length by at most 10%, so that a load
@@ -597,11 +615,15 @@ by the longest ``clk_mem`` chain. The ``clk_shd`` chains finish after 1,213.
 -----------
 
 The slice routes signals on M2 to M6 and the top on M2 to M7, with M8 and M9
-for power only. Clock nets use M4 and above. The router's own repair runs on
-extracted wires after detailed routing. No electrical repair runs on the
-global routes, because there the nets over the slices asked for tens of
-thousands of buffers that the routed wires do not need. The kit's technology
-LEF holds no antenna rules, so no antenna repair runs.
+for power only. Clock nets use M4 and above. After the repairs on the global
+routes every net is routed globally again, and the router's own repair then
+runs on extracted wires after detailed routing. No electrical repair runs on
+the global routes, because there the nets over the slices asked for tens of
+thousands of buffers that the routed wires do not need. The technology LEF
+gives the cut layers no resistance, so every stage gives them the kit's via
+resistances, and the extraction of the repairs, the parasitics and the
+timing views counts the vias as sign-off does. The kit's technology LEF
+holds no antenna rules, so no antenna repair runs.
 
 7. Verification
 ===============
