@@ -76,3 +76,12 @@ r28l,2026-12-26 13:13,kyanite_vaf,eco,r28h with threshold swaps and margin 10 ps
 r28n,2026-12-26 14:13,kyanite_vaf,eco,r28h with limit repair at 10% margin and fixed placement of unchanged cells (sign-off slack; six threads),60620,-115.9,-10480.0,,,0.8,,0,,,,r28_release_1_2.rst
 r28,2026-12-26 13:25,kyanite_vaf_slice,route,cd8a685 (make signoff --record; four threads),19699,5.6,0.0,76.5,0.0,12.1,,0,6698,63,20.3,r28_release_1_2.rst
 r28,2026-12-26 13:27,kyanite_vaf,eco,cd8a685 (ECO stage on r28b's route; make signoff --record; four threads),60612,-14.6,-769.3,112.9,0.0,7.3,985,0,105565,76,20.3,r28_release_1_2.rst
+r29a,2026-12-26 16:25,kyanite_vaf,route (stopped),519d5b8 via resistance and BUFx12f macro leaves with tree limit 70 ps (four threads),61139,,,,,,77346,,,,,r29_release_1_3.rst
+r29b,2026-12-26 16:51,kyanite_vaf,route,r29a with every net routed again after the global-route repairs (four threads),61139,-19.2,-3030.6,,,12.1,,0,,,,r29_release_1_3.rst
+r29c,2026-12-26 16:28,kyanite_vaf,route,r29a with the top's tree limit at 40 ps (sign-off +3.8 ps; four threads),60788,4.6,0.0,109.9,0.0,11.7,2738,0,,,21.6,r29_release_1_3.rst
+r29d,2026-12-26 17:13,kyanite_vaf,route,r29c with every net routed again (four threads),61089,-24.5,-146.8,,,12.0,1491,0,,,,r29_release_1_3.rst
+r29e,2026-12-26 17:13,kyanite_vaf,cts (stopped),r29d with 30 ps of skew on purpose in the tree (no room under 40 ps; four threads),61089,-1.8,-10.0,,,,,,,,,r29_release_1_3.rst
+r29f,2026-12-26 17:32,kyanite_vaf,route,r29c with early gates and leaves delayed (four threads),60586,-32.8,-1428.9,,,1.1,,0,,,,r29_release_1_3.rst
+r29g,2026-12-26 17:27,kyanite_vaf,eco,r29d with early gates and leaves delayed (sign-off +7.7 ps; four threads),61139,4.2,0.0,61.4,0.0,12.0,1692,0,,,15.8,r29_release_1_3.rst
+r29,2026-12-26 17:58,kyanite_vaf_slice,route,cca9789 (make signoff --record; four threads),19699,1.7,0.0,67.3,0.0,12.9,623,0,6653,63,17.0,r29_release_1_3.rst
+r29,2026-12-26 18:20,kyanite_vaf,eco,46df67c (ECO stage with clock leaf sizes on the rebuilt top; four threads),61139,1.8,0.0,37.3,0.0,9.7,1692,0,106111,76,15.4,r29_release_1_3.rst
